@@ -53,7 +53,7 @@ module lmf_tb;
     localparam int EXPECT_MISS_FULL = 3;
     localparam int EXPECT_FETCH_FULL = 5;
 
-    localparam logic [31:0] PARAMS_VALUE = {18'd0, 6'd32, 2'd0, 6'd24};
+    localparam logic [31:0] PARAMS_VALUE = {18'd0, 6'd32, 2'd0, 6'd16};
 
     // Ports
     logic clk;
