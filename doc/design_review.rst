@@ -1,0 +1,177 @@
+=======================
+LMF slice design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding came with
+a failing case, and the plan was changed for every one (R1 to R10). The
+changed plan was reviewed again, which gave cases 1 to 6. The fixes are part
+of the LMF slice plan and the LMF slice interface.
+
+The last column names the run or check that covers each item, not its
+result. Bench runs are named by their plusarg (``+test=NAME``), and sign-off
+checks as the sign-off command names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A window starting at byte offset 31 mod 32 got a two-beat aligned
+       read that held only 33 of its bytes, so a 64-byte match was reported
+       as 33. An aligned read at 4,064 mod 4,096 crossed a 4 KB boundary,
+       which AXI4 forbids.
+     - high
+     - Read the 64 bytes from the window start, in three beats when
+       unaligned, split into two bursts at a 4 KB boundary and never past
+       address 2^40 - 1. Realign the beats into two return-buffer rows.
+     - ``+test=history`` (all 32 offsets, 4 KB boundaries, top of the
+       address space, no AR burst across 4 KB)
+   * - R2
+     - An anchor with four matching entries sent them to AR at edges 8, 9,
+       10 and 11, and an anchor in the next beat then reached AR at its own
+       edge 11.
+     - high
+     - Fingerprint in one cycle, capture the set at edge 2, register the
+       data at edge 3, compare at edge 4 and present on AR at edges 5 to 8
+       ahead of fills. A candidate not on AR by edge 8 is dropped and
+       counted.
+     - ``+test=latency`` (``FIGURE hit_latency_cycles``), sign-off goals
+   * - R3
+     - With anchors on one bucket at beats 0 and 2, the first update was
+       written to the macro after the second anchor had read it, and the
+       second anchor overwrote it. Two fills to one set picked the same
+       victim, and two clean hits to different ways of one set cleared each
+       other's dirty bit.
+     - high
+     - Every write stays visible to forwarding until every lookup that read
+       before it has passed edge 4, and tag rows are forwarded whole by set.
+       Each install reads its victim and writes the new bucket as one
+       operation, installs of one set are serialized, and a miss entry
+       retires only when its install is visible.
+     - Murphi pipeline model (``make model``), ``+test=latency`` (anchors
+       on one bucket one, two and three beats apart), ``+test=misses``
+       (anchor during an install, two fills to one set)
+   * - R4
+     - An anchor on every beat (MASK = 0, or data with an 8-byte or 16-byte
+       period) filled the write buffer by edge 10, lost the inserts of the
+       beats in flight and halved the throughput.
+     - high
+     - An anchor whose bucket is in the forwarding set skips its read, and
+       updates of one row coalesce. Each anchor takes a write-buffer credit
+       at edge 2 and is dropped and counted without one. The input is never
+       stalled.
+     - ``+test=dense`` (one bucket), ``+test=tables`` (many buckets)
+   * - R5
+     - With ``match_ready`` low for 600 cycles, or a fill waiting about 570
+       cycles for a write-back's B response, the scorer compared history
+       with input from 4 KB later and sent a wrong record.
+     - high
+     - Each fetch entry carries its anchor's beat number. A candidate whose
+       input has left the lookahead is dropped and counted before the
+       compare. The compare waits for bytes not yet arrived unless the
+       slice is disabled.
+     - ``+test=stalls`` (match stream stalled 600 cycles, R held back 400
+       cycles)
+   * - R6
+     - A core reset in mid-traffic restored MASK and the bases and restarted
+       traffic, so fills and write-backs went to the reset TABLE_BASE, the
+       same address in all four slices. A base written as a low word
+       (accepted) and a high word (refused) took a mixed value.
+     - high
+     - ENABLE is cleared by a core reset and holds ``in_ready`` low. The
+       bases and size can be written only while disabled, idle and flushed,
+       and a 40-bit value takes effect with its high word.
+     - ``+test=resets``, ``+test=control``
+   * - R7
+     - At the workload with a large table, where nearly every anchor misses,
+       24 miss entries dropped about 12% of anchors.
+     - medium
+     - 32 miss entries, which drop about 2% at a 100% miss rate.
+     - ``+test=workload`` (drop counters beside ``FIGURE bytes_per_cycle``)
+   * - R8
+     - The IR budget was taken as 3% of 0.7 V (21 mV). The targets are at
+       SS and 0.63 V, where 3% is 18.9 mV, so a grid built for 21 mV fails.
+     - medium
+     - Judge the drop at SS and size the grid for about 240 mA a rail
+       against 18.9 mV. The card's drop above the slice's pins is the
+       card's own budget.
+     - Sign-off ir
+   * - R9
+     - The register inputs were sampled by ``clk`` flip-flops, so the 5 ns
+       budget on ``clk_reg`` had no path to time.
+     - medium
+     - Register the port on ``clk_reg`` and cross by the handshake with
+       held data.
+     - Sign-off sdc, slack and crossings
+   * - R10
+     - An anchor in the first 31 bytes after enable had a window that
+       started before stream byte 0, so its fetch read below HISTORY_BASE.
+     - low
+     - No anchor until 32 bytes have arrived after enable.
+     - ``+test=control`` (first anchors at positions 31, 32 and 40)
+   * - Case 1
+     - The plan applied a missed anchor's insert at the install but never
+       compared the anchor with the filled entries. An anchor that missed
+       gave no candidate, and with a large table that is nearly every
+       anchor.
+     - high
+     - After the install, the waiting anchors are taken in order against
+       the bucket as it then stands. Their candidates carry no edge-8
+       deadline and their records follow the fill.
+     - Murphi pipeline model, ``+test=misses``
+   * - Case 2
+     - An entry left from an earlier stream can hold a start at or after a
+       new anchor's window start. The distance a - start then wraps to a
+       large value and passes the 4,096-byte test, and the fetch reads
+       bytes that the stream has not reached.
+     - high
+     - Positions restart at 0 on enable, a flush writes back and
+       invalidates every line, and software zeroes the table before each
+       stream. An entry whose start is not below the anchor's is never a
+       candidate.
+     - ``+test=control`` (a stream restarting at position 0 without a
+       flush), ``+test=misses`` (an entry starting after every anchor)
+   * - Case 3
+     - With forwarding by set, way and slot, an anchor skipped its read when
+       only one slot of its bucket was in the forwarding set, and compared
+       against three entries and a tag row that it had never read.
+     - high
+     - Forwarding holds whole buckets with a write mask per slot. A read is
+       skipped only when the whole bucket and its tag row are in the
+       forwarding set.
+     - Murphi pipeline model, ``+test=latency``, ``+test=dense``
+   * - Case 4
+     - The plan did not say which fingerprint bits form the set index. With
+       the set taken from the low bits that MASK forces to zero, six mask
+       bits leave only 4 of the 256 sets in use.
+     - medium
+     - The bucket is fp[31:12] truncated to TABLE_SIZE bits, the set is
+       fp[19:12], and MASK covers only fp[11:0].
+     - ``+test=workload``, ``+test=tables`` (TABLE_SIZE 14 and 16, fill
+       addresses and the DRAM table against the reference model)
+   * - Case 5
+     - A core reset while a register request was in the core left the
+       register side waiting for an acknowledge that never came. After the
+       reset the core could also carry out the request, still raised, a
+       second time.
+     - medium
+     - The register side completes the request with ``reg_err`` = 1. After
+       reset the core takes a request only once it has seen the request
+       level low.
+     - ``+test=resets``
+   * - Case 6
+     - The keep-out holds the card's monitor, but the slice's cells and M1
+       to M7 wiring surrounded it, so the card had no way to wire the
+       monitor.
+     - high
+     - A corridor 4 um wide runs from the keep-out's west side to the west
+       edge, level with the keep-out's south edge. It has no cells or slice
+       signal wiring on M1 to M7 and is left open in the abstract. The
+       ``in_*`` pins stay below it.
+     - Floorplan check in CI (keep-out and corridor empty, pin sides)

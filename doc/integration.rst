@@ -1,0 +1,158 @@
+=====================
+LMF slice integration
+=====================
+
+The card's top places four copies of the slice ``lmf``, all from the same
+hand-off views. Each copy has its own AXI4 manager port, input stream,
+match stream and register port, and every figure of the slice holds for
+each copy unchanged. The outline, pin edges and port budgets are derived in
+the LMF slice plan, and the port behaviour is specified in the LMF slice
+interface.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed slice with its macros merged
+   * - LEF abstract
+     - Outline, pins, obstructions on M1 to M7 with the keep-out as a hole
+       and the monitor corridor open, supply pins on M9
+   * - Liberty
+     - One timing view per corner, slow (SS, 0.63 V, 100 C) and fast (FF)
+   * - Netlist
+     - Scan-inserted, with the chains stitched
+   * - SPEF
+     - Parasitics of the routed slice
+   * - SDC
+     - Constraints of modes ``func`` and ``shift``
+
+The Makefile builds every view from the project's own checkout. The SRAM
+macros have only a typical timing view, which the constraints derate, so
+every timing figure that passes through a macro is an estimate.
+
+Abstract
+========
+
+The keep-out is a hole in the abstract at one third of the width from the
+west edge and at mid-height. It holds the card's process and thermal
+monitor, which the card places at the same spot in all four copies. The
+slice puts no cells there and no wiring on M1 to M7.
+
+The monitor corridor, 4 um wide, runs from the keep-out's west side to the
+west edge along the keep-out's south edge. It is left open on M1 to M7 so
+that you can route the monitor's wires through it, at most 16 of them at
+the M4 and M5 pitch. The slice's ``in_*`` pins lie below it, and the
+slice's M8 and M9 power straps pass over it.
+
+The keep-out position is given from the west edge. If you place a copy
+flipped about its vertical axis, the keep-out and the corridor move to the
+east side with it, and the monitor must follow.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Pin
+     - What the card supplies
+   * - ``clk``
+     - The 1:4 DFI clock of the DDR5-6400 controllers, the same clock as
+       the slice's port on the DRAM interconnect. The slice divides
+       nothing.
+   * - ``clk_reg``
+     - The 100 MHz register clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - Core reset, active low, asynchronous. It must also reset the slice's
+       port on the DRAM interconnect, so that no AXI response is
+       outstanding when the core leaves reset.
+   * - ``rst_reg_n``
+     - Register-port reset, active low, asynchronous
+
+In mode ``shift`` both clocks run at 10 ns.
+
+Every flip-flop of the slice resets synchronously behind a two-flop
+synchronizer. Keep the clock running while a reset is low, and hold each
+reset low for at least two cycles of its own clock. After ``rst_n`` rises,
+the core initializes for 256 cycles. A register request made meanwhile
+waits, so software can start its set-up at once.
+
+A reset of either domain alone is allowed at any time. What it does at the
+ports is given in the LMF slice interface, section Resets.
+
+Port timing
+===========
+
+The port budgets of the LMF slice plan, section Port budgets, are the
+card's share of each path, counted from the mean clock arrival at the
+slice's port registers. Your launch and capture registers and wiring must
+fit within them. The Liberty views give the slice's side with its clock
+tree. The drivers assumed at the slice's inputs and the loads assumed at its
+outputs are set in the constraints, and the card's drivers and loads must be
+no weaker and no larger. The reset inputs are asynchronous and carry a
+maximum delay in the constraints. Scan ports are timed in mode ``shift``
+only.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Chains
+     - Ports
+     - Shift clock
+   * - 0 to 15
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]``
+     - ``clk``
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk_reg``
+
+``scan_en`` selects shift and is also the test enable of every clock gate.
+It must be 0 in functional operation.
+
+The chains are stitched by placement and balanced in length, and no chain
+ends on the first stage of a synchronizer. The scan flip-flop (SDFH) shifts
+through its inverting QN output, so the pattern at a chain's output carries
+the inversions of that chain. The order and inversions are those of the
+scan-inserted netlist. The RTL ties ``scan_out`` to 0, so you need the
+scan-inserted netlist for any test pattern work.
+
+Power and IR drop
+=================
+
+The slice holds its static IR drop within the whole 3% of the SS supply
+(18.9 mV), counted from its M9 supply pins. The drop of the card's grid
+from its bumps to those pins is the card's own budget and adds to the
+slice's, so the card must plan its share on top of the slice's. Connect
+every M9 supply strap of each copy. The current of one copy is estimated in
+the LMF slice plan, section Power and IR drop.
+
+Four copies
+===========
+
+Every copy resets to the same configuration, with TABLE_BASE and
+HISTORY_BASE at 0. Software must therefore give each copy its own DRAM
+regions before enabling it:
+
+* a bucket table of 2^TABLE_SIZE buckets of 32 bytes at TABLE_BASE, zeroed
+  before each stream
+* a history region at HISTORY_BASE that holds the copy's input stream, with
+  stream byte p at HISTORY_BASE + p
+
+The slice reads history but never writes it. The card writes each copy's
+input stream into its history region. A candidate lies at least 4,096
+bytes behind its anchor, so the last history byte that a fetch reads was
+taken at least 508 beats before the fetch is sent. Every stream byte must
+therefore be readable in DRAM within 508 beats of passing into the slice,
+about 635 ns at the full rate.

@@ -1,0 +1,751 @@
+==============
+LMF slice plan
+==============
+
+The long-range match finder (LMF) is one of four identical slices of the
+archive compressor card. It takes the input stream at 8 bytes a cycle and
+marks anchor positions with a windowed CRC-32C fingerprint. Every anchor is
+recorded in a bucket table in card DRAM through a 1,024-bucket write-back
+cache. For each earlier position in the anchor's bucket whose checksum tag
+matches, the slice fetches 64 bytes of history, compares them with the
+current input and sends the longest match of the anchor to the LZ encoder as
+a 128-bit record.
+
+The slice is one flat level, ``lmf``, on ASAP7 at 800 MHz. What it does at
+its ports, including the exact fingerprint, bucket, candidate and record
+rules, is specified in the LMF slice interface. This plan describes the
+structure that carries those rules out, with its sizes, margins, floorplan
+and clocking.
+
+Units
+=====
+
+Every unit is one module in its own file and runs on ``clk``, except the
+register-port half of ``lmf_regs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Work
+   * - ``lmf_input``
+     - Input register, beat numbering from the last enable
+   * - ``lmf_fingerprint``
+     - CRC-32C of the eight windows that end in the beat
+   * - ``lmf_anchor``
+     - Anchor select, set index and tag, CRC-24 checksum
+   * - ``lmf_bucket_cache``
+     - Pipeline control, tag macro, miss table, write buffer, write-back
+       buffer, flush and initialization
+   * - ``lmf_cache_slot`` (four)
+     - The four way macros of one entry slot, their read registers, way
+       select, forwarding and checksum compare
+   * - ``lmf_fetch_table``
+     - Ring of fetch entries, edge-8 deadline, address and burst split
+   * - ``lmf_axi``
+     - Every ``axi_*`` port, AR arbitration, R routing by ID, write-backs
+   * - ``lmf_return_buffer``
+     - History return macro, realignment to the window start
+   * - ``lmf_lookahead``
+     - Last 4 KB of input in four two-port macros
+   * - ``lmf_scorer``
+     - Overrun test, compare, best candidate, record queue
+   * - ``lmf_regs``
+     - Register port, crossing, configuration and counters
+   * - ``lmf_sync``, ``lmf_reset_sync``, ``lmf_clock_gate``
+     - Synchronizers and the clock gate cell
+   * - ``lmf_sram_256x64``, ``lmf_sram_64x256``, ``lmf_sram_2p_128x64``
+     - Wrappers of the three macro types
+
+Pipeline
+========
+
+Edge 0 is the clock edge at which a beat is taken into the input register.
+A cache-hit candidate must be in the AR output register (``axi_arvalid``
+high with it) at an edge no later than edge 8 of its beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Edge
+     - Work registered at the edge
+     - Unit
+   * - 0
+     - Beat taken into the input register
+     - ``lmf_input``
+   * - 1
+     - Fingerprints of the beat's eight positions. The share of the three
+       older beats is computed in the cycle before.
+     - ``lmf_fingerprint``
+   * - 2
+     - Anchor selected and registered. Its set index is captured by all 17
+       cache macros, and it takes a write-buffer credit.
+     - ``lmf_anchor``, ``lmf_bucket_cache``
+   * - 3
+     - 1,024 data bits and 64 tag bits in the read registers, CRC-24 checksum
+     - ``lmf_cache_slot``, ``lmf_anchor``
+   * - 4
+     - Tag compare, way select, forwarding, checksum compare, distance test
+       and oldest entry. Candidates are registered newest first and the
+       update is posted.
+     - ``lmf_cache_slot``, ``lmf_bucket_cache``
+   * - 5 to 8
+     - One candidate a cycle into the AR output register
+     - ``lmf_fetch_table``, ``lmf_axi``
+
+Edges 0 to 4 cannot be shortened. The macro read data must be registered
+before the tag compare and way select, the macros need a registered address,
+and the address needs the registered fingerprint. That leaves four edges for
+the four candidates that one anchor can have, at one AR request a cycle. For
+this reason history requests go ahead of fills. They leave in strict
+fetch-table order, because history shares one AXI ID and must return in
+order. A candidate that is not in the AR register by edge 8 is dropped and
+counted as DROP_LATE, so the bound holds for every candidate sent.
+
+The bound costs candidates in three cases, all counted as DROP_LATE:
+
+* Of two consecutive anchors with four candidates each, the later one sends
+  one candidate at its edge 8 and loses the other three.
+* A window split at a 4 KB boundary takes two AR cycles, so in a group of
+  four with a split window the last candidate can be late.
+* Entries of a replayed anchor that lie ahead in the fetch table delay the
+  candidates of a hit behind them.
+
+The anchor one beat behind an update of the same bucket reads the macros
+before the update is written. It takes the update from the update register
+at edge 4. This one-cycle forwarding loop, together with slot 0's wiring
+around the keep-out, is the path to watch for timing.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 28 20 8 27
+
+   * - Use
+     - Wrapper instance
+     - Macro
+     - Count
+     - Organization
+   * - Bucket data
+     - ``u_cache/u_slot<e>/u_way<w>``
+     - ``fakeram_256x64``
+     - 16
+     - Slot e, way w, row = set, one 64-bit entry per row
+   * - Tags
+     - ``u_cache/u_tag_ram``
+     - ``fakeram_256x64``
+     - 1
+     - One row per set (layout below)
+   * - History return
+     - ``u_return/u_ram``
+     - ``fakeram7_64x256``
+     - 1
+     - Rows 2i and 2i+1 for fetch entry i
+   * - Lookahead
+     - ``u_lookahead/u_bank<k>``
+     - ``fakeregfile_128x64``
+     - 4
+     - Beat b in bank b mod 4, row (b / 4) mod 128
+
+That is 22 instances. Every wrapper names its macro instance ``u_macro``.
+A tag row holds, for way w, bits [14w+13:14w] = {dirty, valid, tag[11:0]}
+and the set's round-robin victim pointer in bits [57:56]. Bits [63:58] are
+unused.
+
+Former way banks
+----------------
+
+The bucket data was planned as four banks of the withdrawn 256-word by
+256-bit macro, one bank per way with a whole bucket in each row. Each former
+bank is now the four slot macros of its way, so a bucket is spread across
+the four slots with one entry in each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Former bank
+     - New wrapper instances (macro ``u_macro`` inside each)
+   * - Way 0
+     - ``u_cache/u_slot0/u_way0``, ``u_cache/u_slot1/u_way0``,
+       ``u_cache/u_slot2/u_way0``, ``u_cache/u_slot3/u_way0``
+   * - Way 1
+     - ``u_cache/u_slot0/u_way1``, ``u_cache/u_slot1/u_way1``,
+       ``u_cache/u_slot2/u_way1``, ``u_cache/u_slot3/u_way1``
+   * - Way 2
+     - ``u_cache/u_slot0/u_way2``, ``u_cache/u_slot1/u_way2``,
+       ``u_cache/u_slot2/u_way2``, ``u_cache/u_slot3/u_way2``
+   * - Way 3
+     - ``u_cache/u_slot0/u_way3``, ``u_cache/u_slot1/u_way3``,
+       ``u_cache/u_slot2/u_way3``, ``u_cache/u_slot3/u_way3``
+
+The read latency of every path is unchanged from the former banks. A macro
+captures its address at one edge and its data is in the read registers at
+the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Path
+     - Memories read
+     - Read latency
+   * - Anchor lookup
+     - All 16 data macros and the tag macro, one row each
+     - Address at edge 2, data registered at edge 3
+   * - Victim read for a fill or flush
+     - The four slot macros of the victim way and the tag macro
+     - One cycle
+   * - Same bucket one beat later
+     - None, taken from the update register
+     - Forwarded at edge 4
+   * - Bucket wholly in the forwarding set
+     - None, the read is skipped
+     - Forwarded at edge 4
+   * - History to the scorer
+     - ``u_return/u_ram``, one row
+     - One cycle
+   * - Current input to the scorer
+     - ``u_lookahead/u_bank0`` to ``u_bank3``, four consecutive beats
+     - One cycle
+
+The 1,024-bit read no longer converges on one way mux. Each slot selects
+its 64-bit entry from its own four macros in the channel between them, and
+only positions and match flags leave the slot.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Structure
+     - Size and reason
+   * - Cache
+     - 256 sets of 4 ways, 1,024 buckets of 32 bytes (32 KB)
+   * - DRAM bucket table
+     - 2^TABLE_SIZE buckets with TABLE_SIZE from 10 to 20, so 32 KB to
+       32 MB. The set takes 8 bucket bits and the tag the other 2 to 12,
+       which is why the tag field is 12 bits.
+   * - Lookahead
+     - 4 x 128 rows of 8 bytes, 4 KB or 512 beats
+   * - Return buffer
+     - 64 rows of 32 bytes, two rows for each fetch entry, which caps
+       FETCH_ENTRIES at 32
+   * - Fetch table
+     - FETCH_ENTRIES, a multiple of 4 from 16 to 32
+   * - Miss table
+     - MISS_ENTRIES = 32, with a fill-order queue of 32
+   * - Write buffer
+     - 4 whole-bucket entries besides the update register
+   * - Write-back buffer
+     - 2 buckets of data, then 16 writes awaiting their B response
+   * - Record queue
+     - 4 records
+
+FETCH_ENTRIES must be a multiple of 4 (16, 20, 24, 28 or 32). The plan
+proposed 24, and the value is set at the first synthesis of the full RTL to
+the one whose cell count comes nearest 50,000 cells. That synthesis set it
+to 16.
+
+Workload
+--------
+
+The sizing below uses the workload of the testbench (MASK with 6 bits set,
+input always valid, data whose fingerprints are random). A position is
+eligible with probability
+1/64, so a beat of eight positions has an anchor with probability
+1 - (63/64)^8 = 0.118, about one anchor every 8.4 beats.
+
+Fetch entries
+-------------
+
+A fetch entry is held from allocation until the scorer has finished with it,
+about 190 cycles with a DRAM round trip of about 180 cycles. The sustained
+candidate rate is therefore the entry count over 190 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - FETCH_ENTRIES
+     - Sustained rate
+   * - 16
+     - One candidate every 11.9 cycles
+   * - 24
+     - One candidate every 7.9 cycles
+   * - 32
+     - One candidate every 5.9 cycles
+
+At 24 entries the slice would sustain about one candidate for every anchor
+of the workload. At 16 it sustains about 0.7 candidates per anchor (8.4
+cycles over 11.9). Candidates above that rate are dropped (DROP_FETCH_FULL),
+and the input is never stalled.
+
+Miss entries
+------------
+
+With a large table nearly every anchor of the workload misses. A miss entry
+is held about 195 cycles, from the anchor to the point where its install is
+visible to forwarding, so the offered load is about 195 / 8.4 = 23 entries.
+The Erlang B formula gives the share of anchors that find the table full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - MISS_ENTRIES
+     - Anchors dropped at a 100% miss rate (estimate)
+   * - 16
+     - 37%
+   * - 24
+     - 13%
+   * - 32
+     - 1.6%
+
+The arrivals are close to a Bernoulli process per beat, so the formula is a
+fair estimate. The workload run prints the drop counters beside its
+throughput figure.
+
+Lookahead and extension
+-----------------------
+
+An anchor in beat b has its window start at most four beats earlier, and the
+row of beat b - 4 is overwritten when beat b + 508 is written. At one beat a
+cycle the scorer therefore has about 508 cycles from edge 0 to reach the
+candidate, of which the fetch takes about 190. The remaining 300 cycles or
+so cover stalls of the match stream and held-back R data. Past that margin
+the candidate is dropped (DROP_OVERRUN) rather than compared with newer
+bytes.
+
+The last byte that a candidate compares is at most in beat b + 4, so at the
+full input rate the scorer never waits for extension bytes.
+
+Memory and AXI load
+-------------------
+
+Each anchor reads the cache macros once and writes one entry and its tag row
+once, so the macros are busy in under half the cycles of the workload. With
+an anchor on every beat, an anchor whose bucket is wholly in the forwarding
+set skips its read and updates of one row coalesce, so a run of anchors on
+one bucket costs one write a cycle.
+
+On R, fills take one beat per miss and history takes two or three beats per
+candidate. At the workload with every anchor missing and 24 fetch entries,
+that is about 1/8.4 + 3/7.9, or half of the R cycles. Write-backs take at
+most one W beat per anchor.
+
+Cache rules
+===========
+
+These rules keep every anchor's insert in order while reads, writes and
+fills overlap. The outcomes seen at the ports are listed in the LMF slice
+interface, section Colliding requests.
+
+* Every write (an update, an install or a flush invalidation) goes through
+  the update register and the write buffer. Forwarding takes the newest copy
+  from the update register, then the write buffer, then the macros, by whole
+  bucket (set and way) and by tag row (set).
+* A write buffer entry leaves the forwarding set only when it has been
+  written to the macros and no operation of its set is entering the pipeline
+  or between edges 2 and 3. Writes drain in cycles without a read, one entry
+  a cycle.
+* An anchor skips its macro read when its tag hits in the newest forwarded
+  tag row of its set and that way's bucket is in the update register or the
+  write buffer. Replays and installs always read. Updates of one set and way
+  coalesce.
+* An anchor takes a write-buffer credit at edge 2 and is dropped without one
+  (DROP_CREDIT). The write buffer has four entries besides the update
+  register, and so four credits.
+* The first miss on a bucket takes a miss entry and sends its fill once any
+  write-back of that bucket has had its B response. Every later anchor on a
+  bucket that still has a live miss entry (fill outstanding or replays
+  pending) queues behind it in order and counts as a miss, even after the
+  install.
+* Fills of several buckets of one set may be outstanding together. When the
+  fill data is in hand, one install operation reads the victim, passes a
+  dirty victim to the write-back buffer and writes the new bucket. Installs
+  are serialized, and an install waits while its set has an installed bucket
+  with replays pending, so a bucket is never evicted with anchors still to
+  replay.
+* The victim is the way given by the set's round-robin pointer in the tag
+  row, with no preference for invalid ways. The install writes the tag as
+  valid and clean and advances the pointer.
+* After the install the waiting anchors are replayed in arrival order. Each
+  one's candidates are computed against the bucket as it then stands and
+  carry no edge-8 deadline, and its entry is inserted as for a hit. A miss
+  entry retires at its replay's edge 4.
+* Installs, replays and flush operations enter at edge 2 in any cycle whose
+  new anchor does not need the compare stage (no anchor, an anchor that is
+  dropped, or one that queues behind a live miss entry). An operation that
+  has waited 8 cycles takes the slot from an anchor that needs it, and that
+  anchor is dropped and counted in DROP_CREDIT. Installs go first, then the
+  ready replay of the lowest miss entry, then the flush.
+* Write-backs pass a data buffer of two entries and then a list of 16 that
+  await their B response.
+* A flush sends one operation per set and way, 1,024 in all, each writing
+  back a dirty way and invalidating a valid one. It ends when all have been
+  sent, the pipeline and write buffer are empty and every B response has
+  returned.
+
+With these rules, anchors on every beat of one warm bucket drop nothing. On
+a cold bucket the fill is out for about 180 cycles while up to one anchor a
+beat joins its queue, so the 32 miss entries fill and the excess is dropped
+(DROP_MISS_FULL) until the replays drain.
+
+Protocol models
+---------------
+
+Two Murphi models check these rules. ``make model`` builds and runs both
+outside CI, and fails when a model finds an error, gives no verdict or runs
+past five minutes.
+
+The message model covers the fill and write-back messages between the cache
+and DRAM over the independent AR and R, and AW, W and B channels. It has one
+set of two ways and three buckets, the smallest size at which a fill needs a
+victim while two other buckets are live, with channel queues two deep and
+one write-back buffer entry. A bucket's data is a version counter. DRAM
+serves reads and writes in any interleaving, and a flush is modelled as the
+eviction of any line at any time. A message that a state does not expect
+(an R beat with no fill outstanding or for a bucket not being filled, a B
+response with no write outstanding) is an error. The model checks one line
+per bucket, no line while its fill is outstanding, no fill while a
+write-back of the bucket is pending, the newest data in cache, write-back
+buffer and DRAM, and that every fill and write-back can complete.
+
+The pipeline model steps the cache one clock edge at a time, with the
+edge's inputs (an anchor and its bucket, a waiting operation taking the
+anchor's slot, fill data, a B response) as free choices. It contains the
+stages at edges 2 to 4, the update register, the write buffer with per-slot
+masks and credits, the miss table with replay, the install with its
+round-robin victim, the write-back buffer, the rule of no fill before the B
+response, and the flush. It has one set of two ways, three buckets, two
+entries per bucket, two miss entries, three write-buffer entries (two cannot
+reach an anchor queued behind an entry that is already replaying), one
+write-back entry and one pending B response. A run is bounded to seven
+anchors, because with no bound the model did not finish within ten minutes.
+At every edge it checks that cache, write-back buffer, DRAM writes in flight
+and DRAM together equal a reference table updated in anchor order, and that
+every lookup sees the reference bucket. It also checks one line per bucket,
+one fill per bucket and none for a cached bucket, that hits never overtake a
+waiting anchor and replays retire in arrival order, and that the miss table
+can always empty.
+
+The models leave out:
+
+* more than one set (set compares, address selection, forwarding of tag rows
+  by set)
+* four ways and four entry slots
+* the candidate computation and its order (the data check covers the bucket
+  that each lookup sees)
+* initialization, address arithmetic, counters, back-pressure on the fill
+  request, AXI IDs, history reads and error responses
+* anchors after the seventh of a run
+
+The pipeline model also lets a replay skip its read, which the RTL never
+does, so the RTL is a subset of what it checks. It leaves the waiting time of
+an operation free, where the RTL bounds it at 8 cycles.
+
+Each failing case found by the models, or by simulation of the cache RTL on
+its own, became a rule and has a bench run with that kind of input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 32 18
+
+   * - Found by
+     - Failing case
+     - Rule
+     - Covered by
+   * - Message model
+     - A B response came in the cycle after the write-back was handed over,
+       before it was recorded as outstanding.
+     - The write is recorded as awaiting B at the hand-off edge.
+     - ``+test=misses``
+   * - Message model
+     - Fill, insert, flush of the dirty line, then a second fill of the
+       bucket served before the write, which returned stale data.
+     - No fill while a write-back of the bucket has no B response.
+     - ``+test=misses``
+   * - Pipeline model
+     - A lookup one cycle behind an update of its bucket saw stale data.
+     - The anchor one cycle behind takes the update register.
+     - ``+test=latency``
+   * - Pipeline model
+     - Two anchors on a cold bucket one beat apart sent two fills.
+     - The entry added at edge 4 is counted in the next anchor's miss-table
+       search.
+     - ``+test=misses``
+   * - Pipeline model
+     - A replay found its bucket evicted by another install of its set.
+     - An install waits for the pending replays of its set.
+     - ``+test=misses``
+   * - Pipeline model
+     - A lookup had neither a read nor a forwarded row.
+     - Entries of the set of an entering or following operation stay in the
+       forwarding set.
+     - ``+test=dense``
+   * - Pipeline model
+     - An anchor queued behind an entry that retired at the same edge.
+     - The miss-table search excludes the entry that a replay retires at
+       that edge.
+     - ``+test=misses``
+   * - Pipeline model
+     - An entry retired with a follower still linked, and the follower never
+       replayed.
+     - A follower is added unlinked when the entry ahead has already been
+       replayed.
+     - ``+test=misses``, ``+test=dense``
+   * - Cache RTL
+     - The write buffer filled with entries held for an operation that could
+       not enter for lack of a credit, and nothing moved.
+     - Entries are held only for operations that actually enter.
+     - ``+test=misses``
+   * - Cache RTL
+     - A drain was written to the anchor's set when the anchor skipped its
+       read.
+     - The macro address follows the read decision.
+     - ``+test=tables``
+
+Clocking and reset
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Clock
+     - Period
+     - Pin
+     - Logic
+   * - ``clk``
+     - 1.25 ns
+     - South edge
+     - Everything except the register-port half of ``lmf_regs``
+   * - ``clk_reg``
+     - 10 ns
+     - North edge
+     - Register-port half of ``lmf_regs``
+
+``clk`` is the 1:4 DFI clock of the card's DDR5-6400 controllers, so the
+AXI port is synchronous to it. ``clk_reg`` is asynchronous to ``clk``. In
+mode ``func`` both clocks run as above with ``scan_en`` low. In mode
+``shift`` ``scan_en`` is high and both clocks run at 10 ns.
+
+The ``clk`` tree is built from the south pin. The macro clock pins hang on
+the register tree and are balanced against their read registers. ``clk_reg``
+has a small tree in the north-west corner. Wide registers that load
+conditionally (miss entries, write buffer, write-back buffer, fetch entries,
+record queue and register staging) are clocked through ``lmf_clock_gate``,
+whose test enable is ``scan_en``.
+
+Each reset pin passes a two-flop synchronizer (``lmf_reset_sync``) in its
+own domain, and every other flip-flop uses the synchronized reset as a
+synchronous reset. No flip-flop has an asynchronous reset, so scan needs no
+reset bypass. The only crossings are the register request and acknowledge
+levels, each through ``lmf_sync``, with the address, write data, read data
+and error held in registers of the sending side while the level is up.
+
+Every flip-flop becomes a scan flip-flop (SDFH, whose QN output inverts along
+the chain). The chains are stitched by placement and described in the LMF
+slice integration, section Scan.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.6:1 rectangle whose area gives 52% utilization of cells,
+taps and macros over the core. The macro areas come from the LEF sizes. The
+cell area below is the plan's estimate and is replaced by the figure of the
+first synthesis, after which the outline is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - 17 x ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 11,938
+   * - 1 x ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556
+   * - 4 x ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1,124
+   * - Macros
+     -
+     - 14,618
+   * - Cells and taps (estimate)
+     -
+     - 9,000
+   * - Total
+     -
+     - 23,618
+   * - Core at 52%
+     - 269.6 x 168.5
+     - 45,420
+
+The keep-out and the monitor corridor (below) lie inside the core and take
+about 2% of it, so the utilization of the placeable area is about 53%.
+
+Keep-out and corridor
+---------------------
+
+The 24 x 24 um keep-out is centred at one third of the core width from the
+west core edge (x = 90 um with the estimated outline) and at mid-height
+(y = 84 um). It holds the card's process and thermal monitor. It contains no
+cells and no slice wiring on M1 to M7, and the abstract shows it as a hole.
+
+A corridor 4 um wide runs from the keep-out's west side to the west edge.
+It contains no cells and no slice signal wiring on M1 to M7 and is left open
+in the abstract, so the card can route the monitor's wires through it. The
+card needs at most 16 wires, under 1 um of the width at the 48 nm pitch of
+M4 and M5. The M8 and M9 power straps pass over it.
+
+The corridor runs along the keep-out's south edge (y = 72 to 76 um) rather
+than at mid-height. Slot 0 west of the keep-out is two macros deep, so its
+lower row reaches down to about 83 um, and a corridor centred at mid-height
+(82 to 86 um) would cut it. Along the south edge the corridor clears slot 0
+by about 7 um. The ``in_*`` pins are placed on the west edge below the
+corridor.
+
+Edges and layers
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - South
+     - ``axi_*`` (670 pins), ``clk``, ``rst_n``
+   * - West
+     - ``in_valid``, ``in_ready``, ``in_data``
+   * - East
+     - ``match_valid``, ``match_ready``, ``match_data``
+   * - North
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are
+the M9 straps.
+
+Macro placement
+---------------
+
+The 17 cache macros form a band along the north edge, two macros deep
+(84 um, half the core height). Over the keep-out's column the band is one
+macro deep, and the tag macro sits there. With the band two deep it would
+reach 12 um into the keep-out, and with one macro it leaves about 30 um
+between the keep-out and the tag macro for the wiring from slot 0.
+
+Each slot's four way macros form a 2 x 2 cluster, mirrored so that their
+pins (all on the left edge of a ``fakeram`` macro, on M4) face one vertical
+channel that opens south. The slot's read registers, way select, forwarding
+and checksum compare are placed in that channel. Slot 0 is west of the
+keep-out and slots 1 to 3 are east of it. The return buffer and the
+lookahead sit at the east end beside the scorer, between the AXI R pins and
+the match pins. The AXI interface registers line the south edge.
+
+::
+
+   north: reg_*, clk_reg, rst_reg_n, scan_*
+   +------------------------------------------------------------+
+   | [slot 0]      [tag]  [slot 1] [slot 2] [slot 3]  lookahead |
+   |               +----+                                       |
+   |               | KO |  cache control, miss table    return  |
+   |===============+----+  write-back buffer           scorer   | match
+   | input                 fetch table                          |
+   | fingerprint, anchor   AXI interface registers              |
+   +------------------------------------------------------------+
+   south: axi_*, clk, rst_n           (KO keep-out, === corridor)
+
+Port budgets
+============
+
+The budgets are the input and output delays outside the slice, counted from
+the mean clock arrival at the port registers. Every input goes straight into
+a flip-flop and every output comes from one, so the part left inside is a
+wire and one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 12 25 28
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside (input and output delay)
+     - Left inside after 40 ps setup uncertainty
+   * - AXI4 manager
+     - ``axi_*``
+     - ``clk``
+     - 560 ps
+     - 650 ps
+   * - Input stream
+     - ``in_*``
+     - ``clk``
+     - 500 ps
+     - 710 ps
+   * - Match stream
+     - ``match_*``
+     - ``clk``
+     - 440 ps
+     - 770 ps
+   * - Register port
+     - ``reg_*``
+     - ``clk_reg``
+     - 5 ns
+     - 4.96 ns
+
+The minimum input and output delay is 0, and hold is checked with 8 ps of
+uncertainty at the fast corner. Scan ports are budgeted in mode ``shift``
+only. The reset inputs are asynchronous and carry a maximum delay. The
+constraints assume a drive-4 buffer of the ASAP7 library
+(``BUFx4_ASAP7_75t_R``) at every input and a load of 10 fF at every output.
+
+Power and IR drop
+=================
+
+The SRAM figures are those of the specification. The logic figure is the
+plan's estimate until the power check gives the figure of the workload run
+on the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Source
+     - Power (mW)
+   * - 17 x ``fakeram_256x64`` at 3.0 mW
+     - 51.0
+   * - 1 x ``fakeram7_64x256`` at 3.5 mW
+     - 3.5
+   * - 4 x ``fakeregfile_128x64`` at 2.5 mW
+     - 10.0
+   * - Logic (estimate)
+     - 80
+   * - Total, rounded up
+     - 150
+
+At 0.63 V that is about 240 mA on each rail. The static drop limit is 3% of
+the SS supply, 18.9 mV, judged at SS, so the grid from the M9 pins to the
+farthest cell must stay under about 80 mOhm. The slice is one level and takes
+the whole 3%. The drop of the card's grid above the slice's M9 pins is the
+card's own budget.
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 across every macro's M4
+supply pins), sparse M7 straps, and an M8 and M9 mesh whose M9 straps are the
+supply pins. Cells use RVT and LVT, and SLVT is held to at most 35% of
+cells.
