@@ -104,3 +104,56 @@ eqcheck-place: $(SYNTH_DIR)/lmf.v
 	sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck_place.yaml > $$work/job.yaml && \
 	cd $$work && timeout 2100 $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -h "Verdict" $$work/eqcheck.out || tail -5 $$work/*.log; exit $$status
+
+# Short checks in the simulator
+POPPY := poppy
+POPPY_SIM := $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4
+CHECK_DIR ?= build/checks
+SIM_MODELS := $(wildcard tb/models/*.v)
+
+.PHONY: xcheck scan-shift slvt-share
+
+# Control outputs known from both resets on, RTL in four states
+XCHECK_RTL ?= $(RTL_FILES)
+
+xcheck:
+	@echo "xcheck: RTL with FETCH_ENTRIES=$(FETCH_ENTRIES) in four states, in $(CHECK_DIR)/xcheck"
+	@rm -rf $(CHECK_DIR)/xcheck && mkdir -p $(CHECK_DIR)/xcheck
+	@printf '%s\n' $(XCHECK_RTL) $(SIM_MODELS) '-v tests/scan/cells.v' tests/xcheck_tb.sv > $(CHECK_DIR)/xcheck/files.f
+	@timeout 300 $(POPPY_SIM) --cache $(CHECK_DIR)/xcheck/cache -f $(CHECK_DIR)/xcheck/files.f \
+	    --top lmf_xcheck_tb -G FETCH_ENTRIES=$(FETCH_ENTRIES) 2>&1 | tee $(CHECK_DIR)/xcheck/run.log; \
+	status=$${PIPESTATUS[0]}; \
+	test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/run.log || { echo "xcheck: failed (exit $$status)"; exit 1; }
+
+# Scan shift through all 17 chains of the final netlist, else of the placed DEF
+FINAL_NETLIST := build/flow/results/6_final.v
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SCAN_DIR)/placed.v)
+
+$(SCAN_DIR)/placed.v: $(PLACED_DEF)
+	@echo "scan-shift: netlist of $<"
+	@mkdir -p $(@D)
+	@LMF_PLACED_DEF=$(abspath $<) LMF_PLACED_VERILOG=$(abspath $@) \
+	    $(OPENROAD_EXE) -threads 4 -no_init -exit tools/def_to_verilog.tcl > $(@D)/netlist.log 2>&1 || \
+	    { tail -5 $(@D)/netlist.log; rm -f $@; exit 1; }
+
+scan-shift: $(SCAN_NETLIST)
+	@echo "scan-shift: chains of $(SCAN_NETLIST), in $(SCAN_DIR)"
+	@mkdir -p $(SCAN_DIR) && rm -rf $(SCAN_DIR)/cache $(SCAN_DIR)/run.log
+	@python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)
+	@printf '%s\n' $(SCAN_DIR)/cells.v tests/scan/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+	    > $(SCAN_DIR)/files.f
+	@cycles=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cycles"])' $(SCAN_DIR)/chains.json); \
+	timeout 1200 $(POPPY_SIM) -nospecify --cache $(SCAN_DIR)/cache -f $(SCAN_DIR)/files.f \
+	    --top lmf_scan_shift_tb +cycles=$$cycles 2>&1 | tee $(SCAN_DIR)/run.log | grep --line-buffered -v '^shift '; \
+	status=$${PIPESTATUS[0]}; test $$status -eq 0 || { echo "scan-shift: simulation failed (exit $$status)"; exit 1; }
+	@python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.json --log $(SCAN_DIR)/run.log
+
+# SLVT share of a layout netlist, without tap, fill and decap cells
+SLVT_NETLIST ?= $(SCAN_NETLIST)
+
+slvt-share: $(SLVT_NETLIST)
+	@mkdir -p $(CHECK_DIR)/slvt
+	@grep -Ev '^ *(TAPCELL|FILLER|DECAP)' $(SLVT_NETLIST) > $(CHECK_DIR)/slvt/cells.v
+	@echo "slvt-share: $(SLVT_NETLIST)"
+	$(call check_flavors,$(CHECK_DIR)/slvt/cells.v)
