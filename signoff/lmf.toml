@@ -34,3 +34,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; scan_out is tied low in the RTL"
+
+# Port environment of the card: a BUFx4 drives every input, 10 fF loads every output
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports: budgeted in shift mode; in func mode they still need a bound once stitched
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["match_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Register port handshake between clk_reg and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level", "u_regs.ack_level", "u_regs.core_busy"]
+reason = "request, acknowledge and core-busy levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "rst_reg_n"]
+reason = "asynchronous reset pins, each through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_write", "u_regs.command_address", "u_regs.command_wdata"]
+reason = "held while the request level is up; the core reads them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold", "u_regs.err_hold"]
+reason = "held while the acknowledge level is up; clk_reg loads them only behind the synchronized acknowledge"
