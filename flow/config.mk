@@ -1,0 +1,73 @@
+# LMF flow settings
+
+LMF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LMF_FLOW := $(LMF_ROOT)/flow
+
+export DESIGN_NAME = lmf
+export PLATFORM = asap7
+export PLATFORM_DIR = $(LMF_ROOT)/build/platform/asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(LMF_ROOT)/build/synth/lmf.v
+export SDC_FILE = $(LMF_ROOT)/constraints/lmf_func.sdc
+export CORNER = WC
+
+# Cells
+# The first Vt gives the flops, taps and ties. SLVT stays in the libraries for
+# the cells that synthesis chose, and the layout adds none.
+export ASAP7_USE_VT = RVT LVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL \
+	DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG*
+
+# SRAMs
+LMF_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(LMF_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(LMF_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline is derived by floorplan.py until RTL freeze, then taken from outline.mk.
+export FLOORPLAN_DIR ?= $(LMF_ROOT)/build/floorplan
+ifneq ($(wildcard $(LMF_FLOW)/outline.mk),)
+include $(LMF_FLOW)/outline.mk
+else
+-include $(FLOORPLAN_DIR)/outline.mk
+endif
+export LMF_FLOORPLAN = $(FLOORPLAN_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(LMF_FLOW)/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(LMF_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LMF_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LMF_FLOW)/macros.tcl
+export TAPCELL_TCL = $(LMF_FLOW)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
+export TAP_ROW_MIN_WIDTH = 2
+
+# Power grid
+export PDN_TCL = $(LMF_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LMF_FLOW)/post_pdn.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LMF_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LMF_FLOW)/post_detail_place.tcl
+export SCAN_CHAINS = 16
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Runs
+export NUM_CORES = 4
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(LMF_FLOW)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,5 @@
+# After global placement
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.005
+SLVT_SHARE = 0.35
+CORE_CHAINS = 16
+CHAIN_SPREAD = 2
+BLOCKED_LAYERS = [f"M{n}" for n in range(1, 8)]
+SIGNAL_LAYERS = set(BLOCKED_LAYERS)
+SUPPLY_LAYERS = {"M8", "M9"}
+ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+
+SIDES = [
+    (re.compile(r"^(axi_|clk$|rst_n$)"), "south"),
+    (re.compile(r"^in_"), "west"),
+    (re.compile(r"^match_"), "east"),
+    (re.compile(r"^(reg_|clk_reg$|rst_reg_n$|scan_)"), "north"),
+]
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failures += 1
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# Views
+
+def read_lefs(folder):
+    sizes, classes = {}, {}
+    for path in sorted(Path(folder).glob("*.lef")):
+        macro = None
+        for line in path.read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "CLASS":
+                classes[macro] = " ".join(words[1:]).rstrip(" ;")
+    return sizes, classes
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*[?:]?=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+# DEF
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1",
+                             text, re.S | re.M):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def statements(body):
+    for statement in re.split(r";\s*\n", body):
+        words = statement.split()
+        if words and words[0] == "-":
+            yield words[1:]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"scale": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = [int(v) for v in die.groups()]
+    parts = sections(text)
+
+    components = {}
+    for words in statements(parts.get("COMPONENTS", "")):
+        name, master = unescape(words[0]), words[1]
+        entry = {"master": master, "status": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                entry["status"] = word
+                entry["x"], entry["y"] = int(words[index + 2]), int(words[index + 3])
+                entry["orient"] = words[index + 5]
+        components[name] = entry
+    design["components"] = components
+
+    pins = {}
+    for words in statements(parts.get("PINS", "")):
+        name = unescape(words[0])
+        entry = {"layers": set(), "use": None}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                entry["layers"].add(words[index + 1])
+            elif word == "USE":
+                entry["use"] = words[index + 1]
+            elif word in ("PLACED", "FIXED"):
+                entry["x"], entry["y"] = int(words[index + 2]), int(words[index + 3])
+        pins[name] = entry
+    design["pins"] = pins
+
+    blockages = []
+    for words in statements(parts.get("BLOCKAGES", "")):
+        numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
+        kind = words[1] if words[0] == "LAYER" else "PLACEMENT"
+        blockages.append((kind, numbers[-4:]))
+    design["blockages"] = blockages
+
+    design["special"] = list(special_shapes(parts.get("SPECIALNETS", "")))
+    design["nets"], design["routed_layers"] = read_nets(parts.get("NETS", ""))
+    return design
+
+
+def special_shapes(body):
+    """Rectangles of supply wires and the points of their vias, by layer."""
+    for words in statements(body):
+        layer, width, points = None, 0, []
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                yield from segment_shapes(layer, width, points)
+                layer, width, points = words[index + 1], int(words[index + 2]), []
+                index += 3
+                continue
+            if word == "(":
+                close = words.index(")", index)
+                if layer is not None:
+                    x, y = words[index + 1], words[index + 2]
+                    previous = points[-1] if points else (0, 0)
+                    points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+                index = close + 1
+                continue
+            if layer and points and re.match(r"^[A-Za-z]", word) and word not in ("SHAPE", "STRIPE", "FOLLOWPIN",
+                                                                                   "RING", "COREWIRE", "BLOCKWIRE",
+                                                                                   "PADRING", "USE", "POWER",
+                                                                                   "GROUND", "+"):
+                yield ("via", layer, points[-1])
+            index += 1
+        yield from segment_shapes(layer, width, points)
+
+
+def segment_shapes(layer, width, points):
+    # Special wires end flush with their points, so only the width widens them
+    half = width // 2
+    for start, end in zip(points, points[1:]):
+        across_x = half if start[0] == end[0] else 0
+        across_y = half if start[1] == end[1] else 0
+        yield ("wire", layer, (min(start[0], end[0]) - across_x, min(start[1], end[1]) - across_y,
+                               max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y))
+
+
+def read_nets(body):
+    nets = {}
+    layers = set()
+    for words in statements(body):
+        name = unescape(words[0])
+        connections = []
+        index = 1
+        while index < len(words) and words[index] == "(":
+            connections.append((unescape(words[index + 1]), words[index + 2]))
+            index += 4
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW") and position + 1 < len(words):
+                layers.add(words[position + 1])
+        nets[name] = connections
+    return nets, layers
+
+
+# Scan chains
+
+class Netlist:
+    def __init__(self, design):
+        self.components = design["components"]
+        self.pin_net = {}
+        self.net_ports = defaultdict(list)
+        self.net_of = {}
+        self.loads = defaultdict(list)
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    self.pin_net[pin] = net
+                    self.net_ports[net].append(pin)
+                else:
+                    self.net_of[(inst, pin)] = net
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.components.get(inst, {}).get("master", "")
+
+    def driver(self, net):
+        for inst, pin in self.loads[net]:
+            if pin in ("Y", "QN", "Q", "GCLK", "H", "L"):
+                return inst, pin
+        return None
+
+    def clock_port(self, inst):
+        net = self.net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if self.net_ports[net]:
+                return self.net_ports[net][0]
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            master = self.master(driver[0])
+            if master.startswith("ICG"):
+                net = self.net_of.get((driver[0], "CLK"))
+            elif re.match(r"^(BUF|INV|CKINV|HB)", master):
+                net = self.net_of.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
+    def behind_buffers(self, net):
+        """Scan inputs and nets reached from a net, directly or through buffers and inverter pairs.
+
+        Timing repair may put buffers, hold cells or pairs of inverters between a flop
+        and the next scan input, so these are followed, and an odd count of inverters
+        is reported as a fault."""
+        scan_inputs, nets, queue = [], {net}, [(net, 0)]
+        while queue:
+            current, inverted = queue.pop()
+            for inst, pin in self.loads[current]:
+                if pin == "SI":
+                    scan_inputs.append((inst, inverted))
+                elif pin == "A" and re.match(r"^(BUF|HB|INV|CKINV)", self.master(inst)):
+                    following = self.net_of.get((inst, "Y"))
+                    if following and following not in nets:
+                        nets.add(following)
+                        queue.append((following, inverted ^ ("INV" in self.master(inst))))
+        return scan_inputs, nets
+
+    def chain(self, index):
+        net = self.pin_net.get(f"scan_in[{index}]")
+        end_net = self.pin_net.get(f"scan_out[{index}]")
+        if net is None or end_net is None:
+            return None, "scan ports not connected"
+        flops = []
+        seen = set()
+        while net is not None:
+            scan_inputs, nets = self.behind_buffers(net)
+            if len(scan_inputs) > 1:
+                return None, f"net {net} feeds {len(scan_inputs)} scan inputs"
+            if not scan_inputs:
+                if end_net in nets:
+                    return flops, None
+                return None, f"chain stops at net {net} after {len(flops)} flops"
+            flop, inverted = scan_inputs[0]
+            if inverted:
+                return None, f"an odd number of inverters lies ahead of {flop}/SI"
+            if flop in seen:
+                return None, "loop"
+            seen.add(flop)
+            flops.append(flop)
+            net = self.net_of.get((flop, "QN"))
+        return None, f"flop {flops[-1]} has no output net"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", type=Path, help="placed DEF")
+    parser.add_argument("--floorplan", type=Path, default=ROOT / "build" / "floorplan" / "floorplan.json")
+    parser.add_argument("--config", type=Path, default=ROOT / "flow" / "config.mk")
+    parser.add_argument("--lef", type=Path, default=ROOT / "build" / "platform" / "asap7" / "lef")
+    args = parser.parse_args()
+
+    for path in (args.def_file, args.floorplan, args.config, args.lef):
+        if not path.exists():
+            sys.exit(f"FAIL floorplan check: missing {path}")
+    plan = json.loads(args.floorplan.read_text())
+    settings = read_settings(args.config)
+    sizes, classes = read_lefs(args.lef)
+    print(f"Reading {args.def_file}")
+    design = read_def(args.def_file)
+    scale = design["scale"]
+    report = Report()
+
+    def um(box):
+        return [round(value / scale, 3) for value in box]
+
+    # Outline and utilization
+    die = um(design["die"])
+    report.check(all(abs(a - b) < 0.002 for a, b in zip(die, plan["die"])), "outline",
+                 f"die {die[2]:.3f} x {die[3]:.3f} um, planned {plan['die'][2]:.3f} x {plan['die'][3]:.3f}")
+    start = plan["utilization_start"]
+    report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization at start",
+                 f"{start:.1%} of the core from the synthesized netlist, target {UTILIZATION:.0%}")
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    placed_area = 0.0
+    unknown = set()
+    for entry in design["components"].values():
+        if entry["master"] not in sizes:
+            unknown.add(entry["master"])
+            continue
+        width, height = sizes[entry["master"]]
+        if not classes.get(entry["master"], "").startswith("CORE SPACER"):
+            placed_area += width * height
+    report.check(not unknown, "cell views", f"{len(unknown)} masters without a LEF {sorted(unknown)[:5]}")
+    print(f"INFO placed utilization {placed_area / core_area:.1%} ({placed_area:.0f} um2 on {core_area:.0f} um2)")
+
+    unplaced = [name for name, entry in design["components"].items() if entry["status"] is None]
+    report.check(not unplaced, "placement", f"{len(unplaced)} instances unplaced {unplaced[:3]}")
+
+    # Keep-out and corridor
+    for region_name in ("keepout", "corridor"):
+        region = [round(value * scale) for value in plan[region_name]]
+        inside = []
+        for name, entry in design["components"].items():
+            if entry["status"] is None or entry["master"] not in sizes:
+                continue
+            width, height = sizes[entry["master"]]
+            if entry["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = (entry["x"], entry["y"], entry["x"] + round(width * scale), entry["y"] + round(height * scale))
+            if overlaps(box, region):
+                inside.append(name)
+        report.check(not inside, f"{region_name} cells", f"{len(inside)} instances inside {inside[:3]}")
+
+        covered = {kind for kind, box in design["blockages"]
+                   if box[0] <= region[0] and box[1] <= region[1] and box[2] >= region[2] and box[3] >= region[3]}
+        missing = [kind for kind in ["PLACEMENT"] + BLOCKED_LAYERS if kind not in covered]
+        report.check(not missing, f"{region_name} blockages", f"missing {missing}" if missing else
+                     "placement and M1 to M7")
+
+        wires = [(shape[1], shape[2]) for shape in design["special"] if shape[1] in SIGNAL_LAYERS and (
+            overlaps(shape[2], region) if shape[0] == "wire" else
+            region[0] < shape[2][0] < region[2] and region[1] < shape[2][1] < region[3])]
+        report.check(not wires, f"{region_name} supply wiring",
+                     f"{len(wires)} M1 to M7 shapes inside, first {wires[:1]}" if wires else "only M8 and M9 above")
+
+    # Pins
+    wrong_side, wrong_layer, missing = [], [], []
+    corridor = plan["corridor"]
+    for name, entry in design["pins"].items():
+        if entry["use"] in ("POWER", "GROUND"):
+            continue
+        if "x" not in entry:
+            missing.append(name)
+            continue
+        x, y = entry["x"] / scale, entry["y"] / scale
+        side = min([("west", x - die[0]), ("east", die[2] - x), ("south", y - die[1]), ("north", die[3] - y)],
+                   key=lambda item: item[1])[0]
+        expected = next((wanted for pattern, wanted in SIDES if pattern.match(name)), None)
+        if side != expected:
+            wrong_side.append(f"{name} on {side}")
+        if side == "west" and corridor[1] <= y <= corridor[3]:
+            wrong_side.append(f"{name} in the corridor")
+        if not entry["layers"] <= SIGNAL_LAYERS:
+            wrong_layer.append(name)
+    report.check(not missing, "pins placed", f"{len(missing)} unplaced {missing[:3]}")
+    report.check(not wrong_side, "pin sides", f"{len(wrong_side)} wrong {wrong_side[:5]}" if wrong_side else
+                 "AXI south, input west, match east, register port and scan north")
+
+    # SRAMs
+    wrong = []
+    by_path = {name.replace(".", "/"): (name, entry) for name, entry in design["components"].items()
+               if classes.get(entry["master"]) == "BLOCK"}
+    for macro in plan["macros"]:
+        if macro["path"] not in by_path:
+            wrong.append(f"{macro['path']} missing")
+            continue
+        name, entry = by_path.pop(macro["path"])
+        if entry["orient"] != ORIENT[macro["orient"]]:
+            wrong.append(f"{name} is {entry['orient']}, planned {ORIENT[macro['orient']]}")
+        if (abs(entry["x"] - round(macro["x"] * scale)) > 1 or abs(entry["y"] - round(macro["y"] * scale)) > 1
+                or entry["status"] != "FIXED"):
+            wrong.append(f"{name} at ({entry['x']} {entry['y']}) {entry['status']}")
+    wrong += [f"{name} not planned" for name, _ in by_path.values()]
+    report.check(not wrong, "SRAM placement", f"{len(wrong)} wrong {wrong[:4]}" if wrong else
+                 f"{len(plan['macros'])} SRAMs fixed where planned, orientations as planned")
+
+    # Scan chains
+    netlist = Netlist(design)
+    lengths = {}
+    chained = set()
+    problems = []
+    for index in range(CORE_CHAINS + 1):
+        flops, problem = netlist.chain(index)
+        if problem:
+            problems.append(f"chain {index}: {problem}")
+            continue
+        lengths[index] = len(flops)
+        chained.update(flops)
+        domain = "clk_reg" if index == CORE_CHAINS else "clk"
+        foreign = [flop for flop in flops if netlist.clock_port(flop) != domain]
+        if foreign:
+            problems.append(f"chain {index}: {len(foreign)} flops not on {domain}, such as {foreign[0]}")
+        if flops and "first_stage" in flops[-1]:
+            problems.append(f"chain {index} ends on synchronizer stage {flops[-1]}")
+    scan_flops = {name for name, entry in design["components"].items() if entry["master"].startswith("SDF")}
+    plain_flops = [name for name, entry in design["components"].items() if re.match(r"^DFF", entry["master"])]
+    if scan_flops - chained:
+        problems.append(f"{len(scan_flops - chained)} scan flops in no chain")
+    if plain_flops:
+        problems.append(f"{len(plain_flops)} flops without scan, such as {plain_flops[0]}")
+    core_lengths = [lengths[i] for i in range(CORE_CHAINS) if i in lengths]
+    spread = max(core_lengths) - min(core_lengths) if core_lengths else 0
+    if spread > CHAIN_SPREAD:
+        problems.append(f"clk chains from {min(core_lengths)} to {max(core_lengths)} flops")
+    report.check(not problems and len(lengths) == CORE_CHAINS + 1, "scan chains",
+                 "; ".join(problems[:4]) if problems else
+                 f"{len(lengths)} chains, clk {min(core_lengths)} to {max(core_lengths)} flops, "
+                 f"clk_reg {lengths[CORE_CHAINS]}")
+
+    # Routing layers
+    top = settings.get("MAX_ROUTING_LAYER")
+    bottom = settings.get("MIN_ROUTING_LAYER")
+    report.check(top == "M7" and bottom in SIGNAL_LAYERS, "signal layers in the flow",
+                 f"MIN_ROUTING_LAYER {bottom}, MAX_ROUTING_LAYER {top}")
+    report.check(not (design["routed_layers"] - SIGNAL_LAYERS - {"VIA", None}) and not wrong_layer,
+                 "signal layers in the layout",
+                 f"routed on {sorted(design['routed_layers']) or 'nothing yet'}, pins above M7 {wrong_layer[:3]}")
+    supply_pins = {layer for entry in design["pins"].values() if entry["use"] in ("POWER", "GROUND")
+                   for layer in entry["layers"]}
+    supply_layers = {shape[1] for shape in design["special"] if shape[0] == "wire"}
+    report.check(supply_pins == {"M9"} and SUPPLY_LAYERS <= supply_layers, "supply layers",
+                 f"supply pins on {sorted(supply_pins)}, straps on {sorted(supply_layers)}")
+
+    # Threshold mix
+    cells = [entry["master"] for entry in design["components"].values()
+             if classes.get(entry["master"], "") == "CORE"]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = slvt / max(len(cells), 1)
+    report.check(share <= SLVT_SHARE, "SLVT share", f"{share:.1%} of {len(cells)} cells, limit {SLVT_SHARE:.0%}")
+
+    if report.failures:
+        sys.exit(f"floorplan check: {report.failures} failed")
+    print("floorplan check: all passed")
+
+
+if __name__ == "__main__":
+    main()
