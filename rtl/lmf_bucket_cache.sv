@@ -50,7 +50,8 @@ module lmf_bucket_cache #(
 );
 
     localparam int ENTRY_BITS = $clog2(MISS_ENTRIES);
-    localparam int WRITE_ENTRIES = 4;
+    localparam int WRITE_ENTRIES = 8;
+    localparam int CREDIT_BITS = $clog2(WRITE_ENTRIES + 1);
     localparam int WRITEBACK_ENTRIES = 2;
     localparam int PENDING_WRITES = 16;
     localparam int REPLAY_WAIT = 8;
@@ -133,6 +134,10 @@ module lmf_bucket_cache #(
     logic [23:0]                  a_check;
     logic [ENTRY_BITS-1:0]        a_entry;
     logic [1:0]                   a_way;
+    logic                         a_queue_valid;
+    logic [7:0]                   a_queue_set;
+    logic [11:0]                  a_queue_tag;
+    logic [39:0]                  a_queue_start;
 
     logic                         b_valid;
     logic [1:0]                   b_kind;
@@ -149,6 +154,10 @@ module lmf_bucket_cache #(
     logic                         b_copy_data_valid;
     logic [1:0]                   b_copy_way;
     logic [3:0][63:0]             b_copy_data;
+    logic                         b_queue_valid;
+    logic [7:0]                   b_queue_set;
+    logic [11:0]                  b_queue_tag;
+    logic [39:0]                  b_queue_start;
 
     logic                         update_valid;
     logic [7:0]                   update_set;
@@ -165,7 +174,7 @@ module lmf_bucket_cache #(
     logic [WRITE_ENTRIES-1:0][3:0]        write_mask;
     logic [WRITE_ENTRIES-1:0][63:0]       write_row;
     logic [WRITE_ENTRIES-1:0]             write_row_write;
-    logic [2:0]                           credit_count;
+    logic [CREDIT_BITS-1:0]               credit_count;
 
     logic [MISS_ENTRIES-1:0]                  miss_valid;
     logic [MISS_ENTRIES-1:0]                  miss_head;
@@ -180,6 +189,8 @@ module lmf_bucket_cache #(
     logic [MISS_ENTRIES-1:0][11:0]            miss_tag;
     logic [MISS_ENTRIES-1:0][39:0]            miss_start;
     logic [MISS_ENTRIES-1:0][23:0]            miss_check;
+    logic [MISS_ENTRIES-1:0][1:0]             miss_way;
+    logic                                     install_blocked;
 
     logic                         added_valid;
     logic [7:0]                   added_set;
@@ -226,7 +237,10 @@ module lmf_bucket_cache #(
     logic [1:0]            maintenance_way;
     logic [2:0]            replay_wait;
     logic                  replay_starved;
+    logic                  select_queued;
+    logic                  compare_wanted;
     logic                  anchor_take;
+    logic                  queue_take;
     logic                  maintenance_take;
     logic                  anchor_skip;
     logic                  operation_read;
@@ -244,7 +258,7 @@ module lmf_bucket_cache #(
 
     assign update_coalesces = update_valid && merge_match != '0;
 
-    assign credit_ok = (credit_count != 3'd0) || update_coalesces;
+    assign credit_ok = (credit_count != '0) || update_coalesces;
 
     // Pick the oldest-numbered entry ready to replay
     always_comb begin
@@ -260,8 +274,8 @@ module lmf_bucket_cache #(
         end
     end
 
-    // An install waits while replays of its set are pending, so that it
-    // never evicts a bucket that still has anchors to replay.
+    // An install whose victim still has anchors to replay is held back at
+    // edge 4; it then waits until no replay of its set is pending.
     always_comb begin
         set_has_replays = 1'b0;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
@@ -273,7 +287,7 @@ module lmf_bucket_cache #(
 
     assign push_in_flight = (a_valid && a_kind[1]) || (b_valid && b_kind[1]);
     assign writeback_room = !writeback_valid[writeback_tail];
-    assign install_ready = fill_full && !set_has_replays && !push_in_flight && writeback_room;
+    assign install_ready = fill_full && !install_blocked && !push_in_flight && writeback_room;
     assign flush_ready = flushing && !flush_issued_all && !push_in_flight && writeback_room;
     assign maintenance_wanted = install_ready || replay_any || flush_ready;
 
@@ -296,18 +310,34 @@ module lmf_bucket_cache #(
         end
     end
 
-    // Maintenance takes a free slot; after REPLAY_WAIT busy cycles it takes
-    // the slot from the anchor, which is dropped as having no credit.
+    // An anchor behind an unissued miss entry of its bucket is queued without
+    // a compare or a credit. Such an entry cannot retire before the anchor
+    // reaches edge 4, so the anchor always finds a tail to follow there.
+    always_comb begin
+        select_queued = 1'b0;
+        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+            if (miss_valid[entry] && !miss_issued[entry]
+                && miss_set[entry] == select_set && miss_tag[entry] == select_tag) begin
+                select_queued = 1'b1;
+            end
+        end
+    end
+
+    assign compare_wanted = select_valid && !select_queued;
+    assign queue_take = select_valid && select_queued && !init_active;
+
+    // Maintenance takes every slot that no anchor compare needs; after
+    // REPLAY_WAIT such compares it takes the slot and the anchor is dropped.
     assign replay_starved = replay_wait == 3'(REPLAY_WAIT - 1);
-    assign anchor_take = select_valid && !init_active && credit_ok
+    assign anchor_take = compare_wanted && !init_active && credit_ok
         && !(maintenance_wanted && replay_starved);
     assign maintenance_take = maintenance_wanted && credit_ok && !init_active
-        && (!select_valid || replay_starved);
+        && (!compare_wanted || replay_starved);
 
     always_ff @(posedge clk) begin
         if (reset || maintenance_take || !maintenance_wanted) begin
             replay_wait <= 3'd0;
-        end else if (select_valid && credit_ok) begin
+        end else if (compare_wanted && credit_ok) begin
             replay_wait <= replay_wait + 3'd1;
         end
     end
@@ -355,9 +385,17 @@ module lmf_bucket_cache #(
     always_ff @(posedge clk) begin
         if (reset) begin
             a_valid <= 1'b0;
+            a_queue_valid <= 1'b0;
         end else begin
             a_valid <= anchor_take || maintenance_take;
+            a_queue_valid <= queue_take;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        a_queue_set <= select_set;
+        a_queue_tag <= select_tag;
+        a_queue_start <= select_start;
     end
 
     always_ff @(posedge clk) begin
@@ -438,12 +476,19 @@ module lmf_bucket_cache #(
         end
     end
 
-    // The entry that a replay in stage B retires at this edge is left out
+    // Search for a queued anchor when there is one, else for the operation.
+    // The entry that a replay in stage B retires at this edge is left out.
+    logic [7:0]  search_set;
+    logic [11:0] search_tag;
+
+    assign search_set = a_queue_valid ? a_queue_set : a_set;
+    assign search_tag = a_queue_valid ? a_queue_tag : a_tag;
+
     always_comb begin
         waiting_found = 1'b0;
         waiting_tail = '0;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-            if (miss_valid[entry] && miss_set[entry] == a_set && miss_tag[entry] == a_tag
+            if (miss_valid[entry] && miss_set[entry] == search_set && miss_tag[entry] == search_tag
                 && !(b_valid && b_kind == KIND_REPLAY && b_entry == ENTRY_BITS'(entry))) begin
                 waiting_found = 1'b1;
                 if (miss_tail[entry]) begin
@@ -468,9 +513,17 @@ module lmf_bucket_cache #(
     always_ff @(posedge clk) begin
         if (reset) begin
             b_valid <= 1'b0;
+            b_queue_valid <= 1'b0;
         end else begin
             b_valid <= a_valid;
+            b_queue_valid <= a_queue_valid;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        b_queue_set <= a_queue_set;
+        b_queue_tag <= a_queue_tag;
+        b_queue_start <= a_queue_start;
     end
 
     always_ff @(posedge clk) begin
@@ -481,7 +534,7 @@ module lmf_bucket_cache #(
         b_check <= a_check;
         b_entry <= a_entry;
         b_way <= a_way;
-        b_waiting <= a_kind == KIND_ANCHOR && waiting_found;
+        b_waiting <= (a_queue_valid || a_kind == KIND_ANCHOR) && waiting_found;
         b_tail <= waiting_tail;
         b_copy_row_valid <= forward_row_valid;
         b_copy_data_valid <= forward_data_valid;
@@ -770,7 +823,13 @@ module lmf_bucket_cache #(
     logic                  anchor_op;
     logic                  replay_op;
     logic                  install_op;
+    logic                  install_held;
+    logic                  victim_busy;
     logic                  flush_op;
+    logic [7:0]            entry_set;
+    logic [11:0]           entry_tag;
+    logic [39:0]           entry_start;
+    logic                  entry_wanted;
     logic                  anchor_waiting;
     logic [ENTRY_BITS-1:0] anchor_tail;
     logic                  anchor_misses;
@@ -792,14 +851,31 @@ module lmf_bucket_cache #(
 
     assign anchor_op = b_valid && b_kind == KIND_ANCHOR;
     assign replay_op = b_valid && b_kind == KIND_REPLAY;
-    assign install_op = b_valid && b_kind == KIND_INSTALL;
+    // Find replays still pending on the victim way
+    always_comb begin
+        victim_busy = 1'b0;
+        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+            if (miss_valid[entry] && miss_installed[entry] && miss_set[entry] == b_set
+                && miss_way[entry] == compare_way_index) begin
+                victim_busy = 1'b1;
+            end
+        end
+    end
+
+    assign install_op = b_valid && b_kind == KIND_INSTALL && !victim_busy;
+    assign install_held = b_valid && b_kind == KIND_INSTALL && victim_busy;
     assign flush_op = b_valid && b_kind == KIND_FLUSH;
+
+    // Take the miss-table fields from the queued anchor when there is one
+    assign entry_set = b_queue_valid ? b_queue_set : b_set;
+    assign entry_tag = b_queue_valid ? b_queue_tag : b_tag;
+    assign entry_start = b_queue_valid ? b_queue_start : b_start;
 
     // An anchor one cycle behind a miss on its bucket finds the new entry here
     always_comb begin
         anchor_waiting = b_waiting;
         anchor_tail = b_tail;
-        if (added_valid && added_set == b_set && added_tag == b_tag) begin
+        if (added_valid && added_set == entry_set && added_tag == entry_tag) begin
             anchor_waiting = 1'b1;
             anchor_tail = added_entry;
         end
@@ -827,8 +903,9 @@ module lmf_bucket_cache #(
         end
     end
 
-    assign miss_allocate = anchor_misses && free_found;
-    assign drop_miss_full = anchor_misses && !free_found;
+    assign entry_wanted = anchor_misses || b_queue_valid;
+    assign miss_allocate = entry_wanted && free_found;
+    assign drop_miss_full = entry_wanted && !free_found;
 
     always_comb begin
         result_data = inserted;
@@ -889,7 +966,7 @@ module lmf_bucket_cache #(
     logic [WRITE_ENTRIES-1:0] write_free;
     logic [WRITE_ENTRIES-1:0] write_load;
     logic [WRITE_ENTRIES-1:0] write_allocate;
-    logic [2:0]               freed_count;
+    logic [CREDIT_BITS-1:0]   freed_count;
 
     // Keep an entry while an operation of its set is entering or in stage A,
     // because that operation takes its forwarded copy at the next edge.
@@ -918,9 +995,9 @@ module lmf_bucket_cache #(
     end
 
     always_comb begin
-        freed_count = 3'd0;
+        freed_count = '0;
         for (int index = 0; index < WRITE_ENTRIES; index++) begin
-            freed_count = freed_count + 3'(write_free[index]);
+            freed_count = freed_count + CREDIT_BITS'(write_free[index]);
         end
     end
 
@@ -991,12 +1068,12 @@ module lmf_bucket_cache #(
     // Credits: free entries not promised to an operation in flight
     always_ff @(posedge clk) begin
         if (reset) begin
-            credit_count <= 3'(WRITE_ENTRIES);
+            credit_count <= CREDIT_BITS'(WRITE_ENTRIES);
         end else begin
             credit_count <= credit_count
-                - 3'(anchor_take || maintenance_take)
-                + 3'(return_credit)
-                + 3'(update_coalesces)
+                - CREDIT_BITS'(anchor_take || maintenance_take)
+                + CREDIT_BITS'(return_credit)
+                + CREDIT_BITS'(update_coalesces)
                 + freed_count;
         end
     end
@@ -1016,13 +1093,13 @@ module lmf_bucket_cache #(
     always_comb begin
         writeback_match = 1'b0;
         for (int index = 0; index < WRITEBACK_ENTRIES; index++) begin
-            if (writeback_valid[index] && writeback_set[index] == b_set
-                && writeback_tag[index] == b_tag) begin
+            if (writeback_valid[index] && writeback_set[index] == entry_set
+                && writeback_tag[index] == entry_tag) begin
                 writeback_match = 1'b1;
             end
         end
         for (int index = 0; index < PENDING_WRITES; index++) begin
-            if (pending_valid[index] && pending_bucket[index] == {b_tag, b_set}
+            if (pending_valid[index] && pending_bucket[index] == {entry_tag, entry_set}
                 && !(wb_done && pending_head == 4'(index))) begin
                 writeback_match = 1'b1;
             end
@@ -1047,12 +1124,14 @@ module lmf_bucket_cache #(
         logic [39:0]           start_register;
         logic [23:0]           check_register;
         logic [ENTRY_BITS-1:0] pred_register;
+        logic                  installing;
+        logic [1:0]            way_register;
 
         always_ff @(posedge entry_clock) begin
-            set_register <= b_set;
-            tag_register <= b_tag;
-            start_register <= b_start;
-            check_register <= compare_check;
+            set_register <= entry_set;
+            tag_register <= entry_tag;
+            start_register <= entry_start;
+            check_register <= b_queue_valid ? check_value : compare_check;
             pred_register <= anchor_tail;
         end
 
@@ -1061,6 +1140,23 @@ module lmf_bucket_cache #(
         assign miss_start[entry] = start_register;
         assign miss_check[entry] = check_register;
         assign miss_pred[entry] = pred_register;
+        assign miss_way[entry] = way_register;
+
+        // Record the way the bucket was installed into
+        assign installing = install_op && miss_valid[entry] && miss_set[entry] == b_set
+            && miss_tag[entry] == b_tag;
+
+        always_ff @(posedge clk) begin
+            if (allocate) begin
+                if (install_op && b_set == entry_set && b_tag == entry_tag) begin
+                    way_register <= compare_way_index;
+                end else begin
+                    way_register <= miss_way[anchor_tail];
+                end
+            end else if (installing) begin
+                way_register <= compare_way_index;
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -1077,7 +1173,8 @@ module lmf_bucket_cache #(
                 miss_head[entry] <= !anchor_waiting;
                 miss_fill_issued[entry] <= 1'b0;
                 miss_wait_writeback[entry] <= !anchor_waiting && writeback_match;
-                miss_installed[entry] <= anchor_waiting && miss_installed[anchor_tail];
+                miss_installed[entry] <= anchor_waiting && (miss_installed[anchor_tail]
+                    || (install_op && b_set == entry_set && b_tag == entry_tag));
                 miss_issued[entry] <= 1'b0;
                 miss_pred_valid[entry] <= anchor_waiting && !miss_issued[anchor_tail]
                     && !(maintenance_take && maintenance_kind == KIND_REPLAY
@@ -1090,8 +1187,7 @@ module lmf_bucket_cache #(
                 if (miss_allocate && anchor_waiting && anchor_tail == ENTRY_BITS'(entry)) begin
                     miss_tail[entry] <= 1'b0;
                 end
-                if (install_op && miss_valid[entry] && miss_set[entry] == b_set
-                    && miss_tag[entry] == b_tag) begin
+                if (installing) begin
                     miss_installed[entry] <= 1'b1;
                 end
                 if (maintenance_take && maintenance_kind == KIND_REPLAY) begin
@@ -1115,6 +1211,16 @@ module lmf_bucket_cache #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            install_blocked <= 1'b0;
+        end else if (install_held) begin
+            install_blocked <= 1'b1;
+        end else if (!set_has_replays) begin
+            install_blocked <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
             added_valid <= 1'b0;
         end else begin
             added_valid <= miss_allocate;
@@ -1122,8 +1228,8 @@ module lmf_bucket_cache #(
     end
 
     always_ff @(posedge clk) begin
-        added_set <= b_set;
-        added_tag <= b_tag;
+        added_set <= entry_set;
+        added_tag <= entry_tag;
         added_entry <= free_index;
     end
 
@@ -1348,6 +1454,7 @@ module lmf_bucket_cache #(
     end
 
     assign idle = !init_active && !flushing && !a_valid && !b_valid && !update_valid
+        && !a_queue_valid && !b_queue_valid
         && write_valid == '0 && miss_valid == '0 && !fill_valid && fill_order_count == '0
         && !fill_full && writeback_valid == '0 && pending_valid == '0;
 
@@ -1365,7 +1472,7 @@ module lmf_bucket_cache #(
             cand_valid <= (anchor_hits || replay_op) && candidate_count != 3'd0;
             count_hit <= anchor_hits;
             count_miss <= miss_allocate;
-            count_drop_credit <= select_valid && !init_active && !anchor_take;
+            count_drop_credit <= select_valid && !init_active && !anchor_take && !queue_take;
             count_drop_miss_full <= drop_miss_full;
         end
     end
@@ -1382,9 +1489,13 @@ module lmf_bucket_cache #(
 
     always_ff @(posedge clk) begin
         if (!reset) begin
-            if (anchor_op) begin
+            if (anchor_op || b_queue_valid) begin
                 assert (check_valid)
                     else $error("anchor reached edge 4 without its checksum tag");
+            end
+            if (b_queue_valid) begin
+                assert (anchor_waiting)
+                    else $error("queued anchor found no miss entry to follow");
             end
             if (replay_op) begin
                 assert (bucket_hit)
@@ -1402,7 +1513,7 @@ module lmf_bucket_cache #(
                 assert (write_valid != '1)
                     else $error("write buffer overflow");
             end
-            assert (credit_count <= 3'(WRITE_ENTRIES))
+            assert (credit_count <= CREDIT_BITS'(WRITE_ENTRIES))
                 else $error("write-buffer credits out of range");
         end
     end
