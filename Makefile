@@ -1,0 +1,112 @@
+# LMF slice build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+all: place
+
+include tools/tools.mk
+-include model/murphi/model.mk
+
+# Layout run folders
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lmf/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/lmf/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/lmf/base
+FLOORPLAN_WORK := $(abspath build/floorplan)
+PLATFORM_COPY := build/platform/asap7/config.mk
+FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+FLOW_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# The flow is given the synthesized netlist and SDC as its own synthesis
+# results. Both are marked old with -o, because the flow would otherwise
+# redo synthesis, and every stage after it, on each call.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
+	-o $(FLOW_NETLIST) -o $(FLOW_SDC) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOORPLAN_WORK) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/lmf.v)
+
+.PHONY: all ci test-model bench-check platform floorplan-plan place route final timing picture \
+	check-floorplan check-withdrawn early signoff signoff-only clean
+
+# Technology set-up without the withdrawn SRAM shape
+platform: $(PLATFORM_COPY)
+
+$(PLATFORM_COPY): flow/platform.py
+	$(PYTHON) flow/platform.py
+	touch $@
+
+# Outline and macro placement from the synthesized netlist
+floorplan-plan: $(FLOORPLAN_WORK)/floorplan.tcl
+
+$(FLOORPLAN_WORK)/floorplan.tcl: $(SYNTH_DIR)/lmf.v flow/floorplan.py $(PLATFORM_COPY)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/lmf.v --out $(FLOORPLAN_WORK)
+
+# Hand the netlist and constraints to the flow, and restart it from its first step when either changes
+$(FLOW_NETLIST): $(SYNTH_DIR)/lmf.v
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_SDC): constraints/lmf_func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+# Floorplan, power grid, scan and placement. The flow decides which stages
+# to redo, and flow/stages.mk tells it about the hook scripts.
+place: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOORPLAN_WORK)/floorplan.tcl $(PLATFORM_COPY)
+	$(ORFS) place
+
+$(FLOW_RESULTS)/3_place.def: place
+
+# Clock tree, routing and the final views
+route: place
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/results/
+
+# Slack by unit at a saved stage
+TIMING_STAGE ?= 3_place
+timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl LMF_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
+
+# Picture of the placed slice
+PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
+PICTURE_PNG ?= runs/placed.png
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(abspath build/platform/asap7) \
+	    PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	    openroad -no_init -exit flow/picture.tcl
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $<
+
+# No netlist, DEF or LEF names the withdrawn SRAM shape
+check-withdrawn:
+	$(PYTHON) scripts/check_withdrawn.py build
+
+# Reference model tests
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# Sign-off groups that need only the sources
+bench-check:
+	signoff run signoff/lmf.toml --only lock,design,bench --out build/signoff/bench
+
+# Constraints and taps on the placed database
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/lmf.toml --early $<
+
+# The whole sign-off run
+signoff:
+	signoff run signoff/lmf.toml
+
+# Checks of every landing
+ci: test-model bench-check synth eqcheck-synth place check-floorplan eqcheck-place early check-withdrawn
+
+clean:
+	rm -rf build/*
