@@ -53,7 +53,7 @@ module lmf_tb;
     localparam int EXPECT_MISS_FULL = 3;
     localparam int EXPECT_FETCH_FULL = 5;
 
-    localparam logic [31:0] PARAMS_VALUE = {18'd0, 6'd32, 2'd0, 6'd16};
+    localparam int MISS_ENTRIES = 32;
 
     // Ports
     logic clk;
@@ -110,6 +110,8 @@ module lmf_tb;
 
     // Bench state
     string test_name = "";
+    logic [31:0] params_value = '0;
+    int fetch_entries = 0;
     int errors = 0;
     longint cycle = 0;
     bit checks_on = 0;
@@ -181,7 +183,7 @@ module lmf_tb;
     int open_fills [logic [34:0]];
     read_burst_t read_queue_fill [$];
     read_burst_t read_queue_history [$];
-    int read_beat [0:1];
+    int read_beat [0:1] = '{0, 0};
     int read_current = -1;
     bit r_presented = 0;
     logic [39:0] write_address_queue [$];
@@ -311,14 +313,35 @@ module lmf_tb;
         return case_table_base[39:5] + 35'(bucket);
     endfunction
 
+    // Read a line of the bucket table, zero where never written
+    // Test with if rather than ?:, because Verilator evaluates both arms and its read of a missing key
+    // inserts the array's default value, which is random from a random start.
+    function automatic logic [255:0] table_line(input logic [34:0] line);
+        if (table_memory.exists(line)) begin
+            return table_memory[line];
+        end
+        return '0;
+    endfunction
+
     // Edge counter
     always @(posedge clk) begin
         cycle <= cycle + 1;
     end
 
+    // Track the core reset with its two synchronizer cycles
+    logic [1:0] reset_tail = 2'b11;
+
+    always @(posedge clk) begin
+        reset_tail <= rst_n === 1'b1 ? {reset_tail[0], 1'b0} : 2'b11;
+    end
+
+    function automatic bit core_held();
+        return rst_n !== 1'b1 || reset_tail != 2'b00;
+    endfunction
+
     // Input beats
     always @(posedge clk) begin
-        if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        if (!core_held() && in_valid === 1'b1 && in_ready === 1'b1) begin
             longint beat;
             beat = total_beats - case_beat_base;
             if (!input_allowed) begin
@@ -339,11 +362,11 @@ module lmf_tb;
 
     // Match sink
     always @(posedge clk) begin
-        if (match_valid === 1'b1 && match_ready === 1'b1) begin
+        if (!core_held() && match_valid === 1'b1 && match_ready === 1'b1) begin
             received.push_back(match_data);
             check_record(match_data);
         end
-        match_ready <= !match_hold && ($urandom_range(99) < match_ready_percent);
+        match_ready <= !core_held() && !match_hold && ($urandom_range(99) < match_ready_percent);
     end
 
     // Check a record against the stream
@@ -395,11 +418,11 @@ module lmf_tb;
         end
     endfunction
 
-    // Memory model ready signals
+    // Memory model ready signals, low while the core is held in reset
     always @(posedge clk) begin
-        axi_arready <= $urandom_range(99) < ar_ready_percent;
-        axi_awready <= $urandom_range(99) < aw_ready_percent;
-        axi_wready <= $urandom_range(99) < w_ready_percent;
+        axi_arready <= !core_held() && $urandom_range(99) < ar_ready_percent;
+        axi_awready <= !core_held() && $urandom_range(99) < aw_ready_percent;
+        axi_wready <= !core_held() && $urandom_range(99) < w_ready_percent;
     end
 
     // Memory model read channel
@@ -411,7 +434,7 @@ module lmf_tb;
     endfunction
 
     always @(posedge clk) begin
-        if (rst_n !== 1'b1) begin
+        if (core_held()) begin
             read_queue_fill.delete();
             read_queue_history.delete();
             open_fills.delete();
@@ -429,7 +452,11 @@ module lmf_tb;
                 burst.due = cycle + read_latency + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
                 if (axi_arid == 1'b0) begin
                     read_queue_fill.push_back(burst);
-                    open_fills[axi_araddr[39:5]] = open_fills.exists(axi_araddr[39:5]) ? open_fills[axi_araddr[39:5]] + 1 : 1;
+                    if (open_fills.exists(axi_araddr[39:5])) begin
+                        open_fills[axi_araddr[39:5]]++;
+                    end else begin
+                        open_fills[axi_araddr[39:5]] = 1;
+                    end
                 end else begin
                     read_queue_history.push_back(burst);
                 end
@@ -486,7 +513,7 @@ module lmf_tb;
                     end
                     axi_rlast <= read_beat[chosen] == int'(burst.length);
                     if (chosen == 0) begin
-                        axi_rdata <= table_memory.exists(line_address[39:5]) ? table_memory[line_address[39:5]] : '0;
+                        axi_rdata <= table_line(line_address[39:5]);
                     end else begin
                         axi_rdata <= history_line(line_address);
                     end
@@ -501,7 +528,7 @@ module lmf_tb;
 
     // Memory model write channels
     always @(posedge clk) begin
-        if (rst_n !== 1'b1) begin
+        if (core_held()) begin
             write_address_queue.delete();
             write_data_queue.delete();
             write_due_queue.delete();
@@ -583,6 +610,59 @@ module lmf_tb;
         end
     end
 
+    // Fields that the interface fixes in every cycle
+    always @(posedge clk) begin
+        if (checks_on && !core_held()) begin
+            if (axi_arsize !== 3'd5 || axi_arburst !== 2'd1) begin
+                fail($sformatf("AR size %b burst %b while idle or valid", axi_arsize, axi_arburst));
+            end
+            if (axi_awid !== 1'b0 || axi_awlen !== 8'd0 || axi_awsize !== 3'd5 || axi_awburst !== 2'd1) begin
+                fail($sformatf("AW id %b length %h size %b burst %b while idle or valid",
+                               axi_awid, axi_awlen, axi_awsize, axi_awburst));
+            end
+            if (axi_wstrb !== '1 || axi_wlast !== 1'b1) begin
+                fail($sformatf("W strobe %h last %b while idle or valid", axi_wstrb, axi_wlast));
+            end
+        end
+    end
+
+    // Check that each history window takes one burst of 64 bytes, or two where a 4 KB page ends
+    bit split_open = 0;
+    logic [39:0] split_address = '0;
+    logic [7:0] split_length = '0;
+
+    always @(posedge clk) begin
+        if (core_held()) begin
+            split_open = 0;
+        end else if (checks_on && axi_arvalid === 1'b1 && axi_arready === 1'b1 && axi_arid === 1'b1) begin
+            if (split_open) begin
+                if (axi_araddr !== split_address || axi_arlen !== split_length) begin
+                    fail($sformatf("second burst at %h length %0d, expected %h length %0d",
+                                   axi_araddr, axi_arlen, split_address, split_length));
+                end
+                split_open = 0;
+            end else begin
+                int page_bytes;
+                int beats;
+                page_bytes = 4096 - int'(axi_araddr[11:0]);
+                if (page_bytes >= 64) begin
+                    beats = (int'(axi_araddr[4:0]) + 64 + 31) / 32;
+                end else begin
+                    beats = (int'(axi_araddr[4:0]) + page_bytes + 31) / 32;
+                    split_open = 1;
+                    split_address = axi_araddr + 40'(page_bytes);
+                    split_length = 8'((64 - page_bytes + 31) / 32 - 1);
+                end
+                if (int'(axi_arlen) != beats - 1) begin
+                    fail($sformatf("history AR at %h length %0d, expected %0d", axi_araddr, axi_arlen, beats - 1));
+                end
+                if (longint'(axi_araddr - case_history_base) >= case_bytes) begin
+                    fail($sformatf("history AR at %h is outside the stream", axi_araddr));
+                end
+            end
+        end
+    end
+
     // AXI write rules
     always @(posedge clk) begin
         if (checks_on && axi_awvalid === 1'b1) begin
@@ -633,17 +713,17 @@ module lmf_tb;
     end
 
     // Check valid and payload held until ready
-    logic [50:0] held_ar;
-    logic [52:0] held_aw;
-    logic [288:0] held_w;
-    logic [127:0] held_match;
+    logic [50:0] held_ar = '0;
+    logic [52:0] held_aw = '0;
+    logic [288:0] held_w = '0;
+    logic [127:0] held_match = '0;
     bit pending_ar = 0;
     bit pending_aw = 0;
     bit pending_w = 0;
     bit pending_match = 0;
 
     always @(posedge clk) begin
-        if (checks_on) begin
+        if (checks_on && !core_held()) begin
             if (pending_ar && (axi_arvalid !== 1'b1
                 || {axi_arid, axi_araddr, axi_arlen, axi_arsize[0], axi_arburst[0]} !== held_ar)) begin
                 fail("AR valid or payload changed before ready");
@@ -659,10 +739,10 @@ module lmf_tb;
                 fail("match valid or data changed before ready");
             end
         end
-        pending_ar = axi_arvalid === 1'b1 && axi_arready !== 1'b1;
-        pending_aw = axi_awvalid === 1'b1 && axi_awready !== 1'b1;
-        pending_w = axi_wvalid === 1'b1 && axi_wready !== 1'b1;
-        pending_match = match_valid === 1'b1 && match_ready !== 1'b1;
+        pending_ar = !core_held() && axi_arvalid === 1'b1 && axi_arready !== 1'b1;
+        pending_aw = !core_held() && axi_awvalid === 1'b1 && axi_awready !== 1'b1;
+        pending_w = !core_held() && axi_wvalid === 1'b1 && axi_wready !== 1'b1;
+        pending_match = !core_held() && match_valid === 1'b1 && match_ready !== 1'b1;
         held_ar = {axi_arid, axi_araddr, axi_arlen, axi_arsize[0], axi_arburst[0]};
         held_aw = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst[0]};
         held_w = {axi_wdata, axi_wstrb, axi_wlast};
@@ -715,7 +795,7 @@ module lmf_tb;
     // Register port handshake
     bit previous_req = 0;
     bit previous_ack = 0;
-    logic [32:0] held_response;
+    logic [32:0] held_response = '0;
     int register_reset_cycles = 0;
 
     always @(posedge clk_reg) begin
@@ -764,6 +844,9 @@ module lmf_tb;
         end
         read_data = reg_rdata;
         error = reg_err === 1'b1;
+        if (reg_ack === 1'b1 && $isunknown({reg_err, reg_rdata})) begin
+            fail($sformatf("unknown response %b %h from register %0d", reg_err, reg_rdata, address));
+        end
         reg_req = 1'b0;
         waited = 0;
         do begin
@@ -846,7 +929,7 @@ module lmf_tb;
                     end
                 end
                 default: begin
-                    if (error || (value & current.data) !== current.expected) begin
+                    if (error || (value & current.data) !== current.expected || value[31:4] != '0) begin
                         fail($sformatf("STATUS %h, expected %h under mask %h", value, current.expected, current.data));
                     end
                 end
@@ -1013,7 +1096,7 @@ module lmf_tb;
         mismatches = 0;
         foreach (expected[line]) begin
             logic [255:0] actual;
-            actual = table_memory.exists(line) ? table_memory[line] : '0;
+            actual = table_line(line);
             if (actual !== expected[line]) begin
                 mismatches++;
                 if (mismatches <= 4) begin
@@ -1296,6 +1379,7 @@ module lmf_tb;
         end
         input_expected = 0;
         write(CTRL, 32'd0);
+        step(STEP_STATUS, STATUS, 32'hF, 32'h0);
         refused(TABLE_SIZE, 32'd11);
         refused(TABLE_BASE_LO, 32'h0);
         refused(CTRL, 32'd2);
@@ -1368,7 +1452,7 @@ module lmf_tb;
         expect_read(TABLE_SIZE, 32'd10);
         expect_read(HISTORY_BASE_LO, 32'd0);
         expect_read(HISTORY_BASE_HI, 32'd0);
-        expect_read(PARAMS, PARAMS_VALUE);
+        expect_read(PARAMS, params_value);
         for (int index = 0; index < COUNTERS; index++) begin
             expect_read(COUNTER_FIRST + 6'(index), 32'd0);
         end
@@ -1386,8 +1470,10 @@ module lmf_tb;
             refused(COUNTER_FIRST + 6'(index), 32'd5);
         end
         expect_read(STATUS, 32'h9);
-        expect_read(PARAMS, PARAMS_VALUE);
-        expect_read(COUNTER_FIRST, 32'd0);
+        expect_read(PARAMS, params_value);
+        for (int index = 0; index < COUNTERS; index++) begin
+            expect_read(COUNTER_FIRST + 6'(index), 32'd0);
+        end
 
         // Field widths and 40-bit staging
         write(MASK, 32'hFFFF_FFFF);
@@ -1451,6 +1537,14 @@ module lmf_tb;
         wait_status(32'hD, 32'h9);
         write(TABLE_SIZE, 32'd12);
         expect_read(TABLE_SIZE, 32'd12);
+
+        // Check that the refused LO writes left nothing staged
+        write(TABLE_BASE_HI, 32'h0000_0056);
+        expect_read(TABLE_BASE_LO, 32'hDEAD_BEE0);
+        expect_read(TABLE_BASE_HI, 32'h0000_0056);
+        write(HISTORY_BASE_HI, 32'h0000_0078);
+        expect_read(HISTORY_BASE_LO, 32'h1234_5660);
+        expect_read(HISTORY_BASE_HI, 32'h0000_0078);
         run_steps();
     endtask
 
@@ -1483,7 +1577,13 @@ module lmf_tb;
                 expect_read(TABLE_SIZE, 32'd10);
                 expect_read(STATUS, 32'h9);
                 expect_read(CTRL, 32'd0);
-                expect_read(COUNTER_FIRST, 32'd0);
+                expect_read(TABLE_BASE_LO, 32'd0);
+                expect_read(TABLE_BASE_HI, 32'd0);
+                expect_read(HISTORY_BASE_LO, 32'd0);
+                expect_read(HISTORY_BASE_HI, 32'd0);
+                for (int index = 0; index < COUNTERS; index++) begin
+                    expect_read(COUNTER_FIRST + 6'(index), 32'd0);
+                end
                 run_steps();
             end
         join
@@ -1508,10 +1608,10 @@ module lmf_tb;
             wait_acknowledge(value, error);
             if (error) begin
                 cut++;
-            end else if (value !== PARAMS_VALUE) begin
+            end else if (value !== params_value) begin
                 fail($sformatf("PARAMS %h from a request that met a core reset", value));
             end
-            expect_read(PARAMS, PARAMS_VALUE);
+            expect_read(PARAMS, params_value);
             run_steps();
         end
         $display("  %0d of 16 requests completed with reg_err by the core reset", cut);
@@ -1558,6 +1658,12 @@ module lmf_tb;
 
     // Start with quiet inputs and both resets
     task automatic start_bench();
+        foreach (case_config[index]) case_config[index] = '0;
+        foreach (case_stream[index]) case_stream[index] = '0;
+        foreach (case_records[index]) case_records[index] = '0;
+        foreach (case_table[index]) case_table[index] = '0;
+        foreach (case_hits[index]) case_hits[index] = '0;
+        foreach (beat_edge[index]) beat_edge[index] = 0;
         scan_en = 1'b0;
         scan_in = '0;
         in_valid = 1'b0;
@@ -1572,6 +1678,12 @@ module lmf_tb;
         axi_rlast = 1'b0;
         axi_bid = 1'b0;
         axi_bresp = '0;
+        axi_rvalid = 1'b0;
+        axi_bvalid = 1'b0;
+        axi_arready = 1'b0;
+        axi_awready = 1'b0;
+        axi_wready = 1'b0;
+        match_ready = 1'b0;
         rst_n = 1'b0;
         rst_reg_n = 1'b0;
         repeat (8) @(negedge clk);
@@ -1585,6 +1697,23 @@ module lmf_tb;
         rst_n = 1'b1;
     endtask
 
+    // Read the ring sizes that the design was built with
+    task automatic read_params();
+        bit error;
+        register_access(0, PARAMS, 32'd0, params_value, error);
+        fetch_entries = int'(params_value[5:0]);
+        $display("PARAMS %h: %0d fetch entries, %0d miss entries", params_value, fetch_entries, params_value[13:8]);
+        if (error || params_value[31:14] != '0 || params_value[7:6] != '0) begin
+            fail($sformatf("PARAMS reads %h, reg_err %0d", params_value, error));
+        end
+        if (int'(params_value[13:8]) != MISS_ENTRIES) begin
+            fail($sformatf("PARAMS gives %0d miss entries", params_value[13:8]));
+        end
+        if (fetch_entries < 16 || fetch_entries > 32 || fetch_entries % 4 != 0) begin
+            fail($sformatf("PARAMS gives %0d fetch entries", fetch_entries));
+        end
+    endtask
+
     // Main sequence
     initial begin
         string cases [$];
@@ -1593,6 +1722,7 @@ module lmf_tb;
         end
         $display("run %s", test_name);
         start_bench();
+        read_params();
         case (test_name)
             "workload": begin
                 read_latency = 172;

@@ -25,6 +25,12 @@ EXPECT_FETCH_FULL = 1 << 5
 RESIDENT_BEATS = 300
 ATTRIBUTION_BEATS = 400
 
+# A case without drops keeps at most FETCH_BUDGET candidates within any FETCH_LIFE beats.
+# The budget is the least legal fetch ring (16 entries) less two for split windows and read jitter.
+FETCH_LIFE = 200
+FETCH_BUDGET = 14
+OFFSET_SPACING = 200
+
 
 class Retry(Exception):
     pass
@@ -164,6 +170,15 @@ def deadline_feasible(config, result):
     return True
 
 
+def fetch_peak(result):
+    """Most candidates fetched by the anchors of any FETCH_LIFE consecutive beats."""
+    counts = [(anchor.beat, sum(length is not None for length in anchor.lengths)) for anchor in result.anchors]
+    peak = 0
+    for beat, _ in counts:
+        peak = max(peak, sum(count for other, count in counts if beat - FETCH_LIFE < other <= beat))
+    return peak
+
+
 def hex_lines(path, width, values):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -178,6 +193,8 @@ def write_case(name, stream, config, flags=0, table=None, pauses=(), hits=None):
     check_planted(stream, result)
     if flags & EXACT and not deadline_feasible(config, result):
         raise Retry(f"{name}: hit candidates cannot all meet edge 8")
+    if flags & EXACT and fetch_peak(result) > FETCH_BUDGET:
+        raise Retry(f"{name}: {fetch_peak(result)} candidates in flight exceed the fetch budget")
     if hits is None:
         hits = []
 
@@ -420,14 +437,10 @@ def offsets():
         stream = Stream(seed, 13600)
         history_base = 0x03_0000_0FA0
         distance = 4400
+        taken = []
 
-        # A window at every offset from the 32-byte grid
-        for offset in range(32):
-            start = 300 + 100 * offset
-            start += (offset - (history_base + start)) % 32
-            stream.plant(start + 31, fingerprint_for(stream.random.getrandbits(20)))
-            stream.copy(start, start + distance, 64)
-            stream.planted.append(start + 31 + distance)
+        def free(low, high):
+            return all(high <= first or low >= last for first, last in taken)
 
         # Windows whose 64 bytes cross a 4 KB boundary, one group at the least distance
         groups = ((0, (64, 47, 30, 13, 1), distance), (1, (63, 46, 32, 15), distance), (2, (60, 43, 26, 9), 4096))
@@ -438,6 +451,8 @@ def offsets():
             low = boundary - max(gaps)
             stream.copy(low, low + shift, max(gaps) + 64)
             stream.planted.extend(boundary - gap + 31 + shift for gap in gaps)
+            taken.append((low - 32, low + max(gaps) + 96))
+            taken.append((low + shift - 32, low + shift + max(gaps) + 96))
 
         # A match cut short by the end of the stream
         start = len(stream.data) - 41
@@ -445,6 +460,21 @@ def offsets():
         stream.plant(source + 31, fingerprint_for(stream.random.getrandbits(20)))
         stream.copy(source, start, 41)
         stream.planted.append(start + 31)
+        taken.append((source - 32, source + 96))
+        taken.append((start - 32, len(stream.data)))
+
+        # A window at every offset from the 32-byte grid, copied sparsely to stay within the least fetch ring
+        target = 4700
+        for offset in range(32):
+            start = 300 + 100 * offset
+            start += (offset - (history_base + start)) % 32
+            stream.plant(start + 31, fingerprint_for(stream.random.getrandbits(20)))
+            while not free(target - 32, target + 96):
+                target += 8
+            stream.copy(start, target, 64)
+            stream.planted.append(target + 31)
+            taken.append((target - 32, target + 96))
+            target += OFFSET_SPACING
 
         config = model.Config(mask=0x3FF, table_size=10, table_base=0x04_0000_0000, history_base=history_base)
         return write_case("offsets", stream, config, flags=EXACT)
