@@ -50,11 +50,12 @@ module lmf_bucket_cache #(
 );
 
     localparam int ENTRY_BITS = $clog2(MISS_ENTRIES);
-    localparam int WRITE_ENTRIES = 8;
+    localparam int WRITE_ENTRIES = 7;
     localparam int CREDIT_BITS = $clog2(WRITE_ENTRIES + 1);
     localparam int WRITEBACK_ENTRIES = 2;
     localparam int PENDING_WRITES = 16;
     localparam int REPLAY_WAIT = 8;
+    localparam int FILL_SLOTS = 2;
 
     localparam logic [1:0] KIND_ANCHOR = 2'd0;
     localparam logic [1:0] KIND_REPLAY = 2'd1;
@@ -134,6 +135,7 @@ module lmf_bucket_cache #(
     logic [23:0]                  a_check;
     logic [ENTRY_BITS-1:0]        a_entry;
     logic [1:0]                   a_way;
+    logic                         a_fill_slot;
     logic                         a_queue_valid;
     logic [7:0]                   a_queue_set;
     logic [11:0]                  a_queue_tag;
@@ -147,6 +149,7 @@ module lmf_bucket_cache #(
     logic [23:0]                  b_check;
     logic [ENTRY_BITS-1:0]        b_entry;
     logic [1:0]                   b_way;
+    logic                         b_fill_slot;
     logic                         b_waiting;
     logic [ENTRY_BITS-1:0]        b_tail;
     logic                         b_copy_row_valid;
@@ -158,6 +161,8 @@ module lmf_bucket_cache #(
     logic [7:0]                   b_queue_set;
     logic [11:0]                  b_queue_tag;
     logic [39:0]                  b_queue_start;
+    logic [1:0]                   b_queue_way;
+    logic                         b_queue_way_valid;
 
     logic                         update_valid;
     logic [7:0]                   update_set;
@@ -166,6 +171,7 @@ module lmf_bucket_cache #(
     logic [3:0]                   update_mask;
     logic [63:0]                  update_row;
     logic                         update_row_write;
+    logic                         update_credit_returned;
 
     logic [WRITE_ENTRIES-1:0]             write_valid;
     logic [WRITE_ENTRIES-1:0][7:0]        write_set;
@@ -191,17 +197,19 @@ module lmf_bucket_cache #(
     logic [MISS_ENTRIES-1:0][23:0]            miss_check;
     logic [MISS_ENTRIES-1:0][1:0]             miss_way;
     logic                                     install_blocked;
+    logic [7:0]                               blocked_set;
 
     logic                         added_valid;
     logic [7:0]                   added_set;
     logic [11:0]                  added_tag;
     logic [ENTRY_BITS-1:0]        added_entry;
 
-    logic                         fill_full;
-    logic [255:0]                 fill_register;
-    logic [ENTRY_BITS-1:0]        fill_entry;
-    logic [7:0]                   fill_set;
-    logic [11:0]                  fill_tag;
+    logic [FILL_SLOTS-1:0]                        fill_held;
+    logic [FILL_SLOTS-1:0]                        fill_started;
+    logic [FILL_SLOTS-1:0][255:0]                 fill_register;
+    logic [FILL_SLOTS-1:0][ENTRY_BITS-1:0]        fill_entry;
+    logic [FILL_SLOTS-1:0][7:0]                   fill_set;
+    logic [FILL_SLOTS-1:0][11:0]                  fill_tag;
 
     logic [WRITEBACK_ENTRIES-1:0]          writeback_valid;
     logic [WRITEBACK_ENTRIES-1:0][7:0]     writeback_set;
@@ -219,12 +227,16 @@ module lmf_bucket_cache #(
 
     logic                  update_coalesces;
     logic                  credit_ok;
+    logic                  spare_credit;
     logic [MISS_ENTRIES-1:0] replay_ready;
     logic                  replay_any;
     logic [ENTRY_BITS-1:0] replay_index;
     logic                  set_has_replays;
-    logic                  push_in_flight;
+    logic [1:0]            pushes_in_flight;
+    logic [1:0]            writeback_free;
     logic                  writeback_room;
+    logic                  install_slot;
+    logic                  install_slot_found;
     logic                  install_ready;
     logic                  flush_ready;
     logic                  maintenance_wanted;
@@ -260,6 +272,11 @@ module lmf_bucket_cache #(
 
     assign credit_ok = (credit_count != '0) || update_coalesces;
 
+    // Maintenance leaves the last credit to anchors, which are dropped
+    // without one, while maintenance only waits.
+    assign spare_credit = (credit_count > CREDIT_BITS'(1))
+        || (credit_count == CREDIT_BITS'(1) && update_coalesces);
+
     // Pick the oldest-numbered entry ready to replay
     always_comb begin
         replay_any = 1'b0;
@@ -275,20 +292,27 @@ module lmf_bucket_cache #(
     end
 
     // An install whose victim still has anchors to replay is held back at
-    // edge 4; it then waits until no replay of its set is pending.
+    // edge 4; installs then wait until no replay of that set is pending.
     always_comb begin
         set_has_replays = 1'b0;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-            if (miss_valid[entry] && miss_installed[entry] && miss_set[entry] == fill_set) begin
+            if (miss_valid[entry] && miss_installed[entry] && miss_set[entry] == blocked_set) begin
                 set_has_replays = 1'b1;
             end
         end
     end
 
-    assign push_in_flight = (a_valid && a_kind[1]) || (b_valid && b_kind[1]);
-    assign writeback_room = !writeback_valid[writeback_tail];
-    assign install_ready = fill_full && !install_blocked && !push_in_flight && writeback_room;
-    assign flush_ready = flushing && !flush_issued_all && !push_in_flight && writeback_room;
+    // Keep a write-back entry for every install or flush in flight
+    assign pushes_in_flight = 2'(a_valid && a_kind[1]) + 2'(b_valid && b_kind[1]);
+    assign writeback_free = 2'(!writeback_valid[0]) + 2'(!writeback_valid[1]);
+    assign writeback_room = writeback_free > pushes_in_flight;
+
+    // Pick a held fill that has no install in flight
+    assign install_slot_found = |(fill_held & ~fill_started);
+    assign install_slot = !(fill_held[0] && !fill_started[0]);
+
+    assign install_ready = install_slot_found && !install_blocked && writeback_room;
+    assign flush_ready = flushing && !flush_issued_all && writeback_room;
     assign maintenance_wanted = install_ready || replay_any || flush_ready;
 
     always_comb begin
@@ -301,22 +325,30 @@ module lmf_bucket_cache #(
         maintenance_way = flush_index[1:0];
         if (install_ready) begin
             maintenance_kind = KIND_INSTALL;
-            maintenance_set = fill_set;
-            maintenance_tag = fill_tag;
-            maintenance_entry = fill_entry;
+            maintenance_set = fill_set[install_slot];
+            maintenance_tag = fill_tag[install_slot];
+            maintenance_entry = fill_entry[install_slot];
         end else if (replay_any) begin
             maintenance_kind = KIND_REPLAY;
             maintenance_set = miss_set[replay_index];
         end
     end
 
-    // An anchor behind an unissued miss entry of its bucket is queued without
-    // a compare or a credit. Such an entry cannot retire before the anchor
-    // reaches edge 4, so the anchor always finds a tail to follow there.
+    // An anchor behind a live miss entry of its bucket is queued without a
+    // compare or a credit. The entry that retires at this edge is left out,
+    // because the queued anchor takes the bucket's way from the table at edge 3.
+    logic [MISS_ENTRIES-1:0] retiring;
+
+    always_comb begin
+        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+            retiring[entry] = b_valid && b_kind == KIND_REPLAY && b_entry == ENTRY_BITS'(entry);
+        end
+    end
+
     always_comb begin
         select_queued = 1'b0;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-            if (miss_valid[entry] && !miss_issued[entry]
+            if (miss_valid[entry] && !retiring[entry]
                 && miss_set[entry] == select_set && miss_tag[entry] == select_tag) begin
                 select_queued = 1'b1;
             end
@@ -330,14 +362,14 @@ module lmf_bucket_cache #(
     // REPLAY_WAIT such compares it takes the slot and the anchor is dropped.
     assign replay_starved = replay_wait == 3'(REPLAY_WAIT - 1);
     assign anchor_take = compare_wanted && !init_active && credit_ok
-        && !(maintenance_wanted && replay_starved);
-    assign maintenance_take = maintenance_wanted && credit_ok && !init_active
+        && !(maintenance_wanted && spare_credit && replay_starved);
+    assign maintenance_take = maintenance_wanted && spare_credit && !init_active
         && (!compare_wanted || replay_starved);
 
     always_ff @(posedge clk) begin
         if (reset || maintenance_take || !maintenance_wanted) begin
             replay_wait <= 3'd0;
-        end else if (compare_wanted && credit_ok) begin
+        end else if (compare_wanted && credit_ok && !replay_starved) begin
             replay_wait <= replay_wait + 3'd1;
         end
     end
@@ -413,6 +445,7 @@ module lmf_bucket_cache #(
         a_check <= maintenance_check;
         a_entry <= maintenance_entry;
         a_way <= maintenance_way;
+        a_fill_slot <= install_slot;
     end
 
     // ------------------------------------------------------------------
@@ -426,6 +459,8 @@ module lmf_bucket_cache #(
     logic [3:0][63:0]      forward_data;
     logic                  waiting_found;
     logic [ENTRY_BITS-1:0] waiting_tail;
+    logic                  waiting_way_valid;
+    logic [1:0]            waiting_way;
 
     always_comb begin
         forward_row_valid = 1'b0;
@@ -484,15 +519,24 @@ module lmf_bucket_cache #(
     assign search_set = a_queue_valid ? a_queue_set : a_set;
     assign search_tag = a_queue_valid ? a_queue_tag : a_tag;
 
+    // The retiring entry still gives the way, for a queued anchor that finds
+    // no tail at edge 4.
     always_comb begin
         waiting_found = 1'b0;
         waiting_tail = '0;
+        waiting_way_valid = 1'b0;
+        waiting_way = '0;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-            if (miss_valid[entry] && miss_set[entry] == search_set && miss_tag[entry] == search_tag
-                && !(b_valid && b_kind == KIND_REPLAY && b_entry == ENTRY_BITS'(entry))) begin
-                waiting_found = 1'b1;
-                if (miss_tail[entry]) begin
-                    waiting_tail = ENTRY_BITS'(entry);
+            if (miss_valid[entry] && miss_set[entry] == search_set && miss_tag[entry] == search_tag) begin
+                if (!retiring[entry]) begin
+                    waiting_found = 1'b1;
+                    if (miss_tail[entry]) begin
+                        waiting_tail = ENTRY_BITS'(entry);
+                    end
+                end
+                if (miss_installed[entry]) begin
+                    waiting_way_valid = 1'b1;
+                    waiting_way = miss_way[entry];
                 end
             end
         end
@@ -524,6 +568,8 @@ module lmf_bucket_cache #(
         b_queue_set <= a_queue_set;
         b_queue_tag <= a_queue_tag;
         b_queue_start <= a_queue_start;
+        b_queue_way <= waiting_way;
+        b_queue_way_valid <= waiting_way_valid;
     end
 
     always_ff @(posedge clk) begin
@@ -534,6 +580,7 @@ module lmf_bucket_cache #(
         b_check <= a_check;
         b_entry <= a_entry;
         b_way <= a_way;
+        b_fill_slot <= a_fill_slot;
         b_waiting <= (a_queue_valid || a_kind == KIND_ANCHOR) && waiting_found;
         b_tail <= waiting_tail;
         b_copy_row_valid <= forward_row_valid;
@@ -830,6 +877,7 @@ module lmf_bucket_cache #(
     logic [11:0]           entry_tag;
     logic [39:0]           entry_start;
     logic                  entry_wanted;
+    logic                  queue_alone;
     logic                  anchor_waiting;
     logic [ENTRY_BITS-1:0] anchor_tail;
     logic                  anchor_misses;
@@ -838,7 +886,9 @@ module lmf_bucket_cache #(
     logic                  victim_dirty;
     logic [11:0]           victim_tag;
     logic                  result_write;
+    logic                  result_coalesces;
     logic                  return_credit;
+    logic                  early_credit;
     logic                  writeback_push;
     logic                  free_found;
     logic [ENTRY_BITS-1:0] free_index;
@@ -851,9 +901,11 @@ module lmf_bucket_cache #(
 
     assign anchor_op = b_valid && b_kind == KIND_ANCHOR;
     assign replay_op = b_valid && b_kind == KIND_REPLAY;
-    // Find replays still pending on the victim way
+    // Find replays still pending on the victim way. A queued anchor taking
+    // its entry at this edge counts, because the table does not show it yet.
     always_comb begin
-        victim_busy = 1'b0;
+        victim_busy = b_queue_valid && b_queue_way_valid && b_queue_set == b_set
+            && b_queue_way == compare_way_index;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
             if (miss_valid[entry] && miss_installed[entry] && miss_set[entry] == b_set
                 && miss_way[entry] == compare_way_index) begin
@@ -881,6 +933,10 @@ module lmf_bucket_cache #(
         end
     end
 
+    // A queued anchor whose bucket's entries all retired on the way here
+    // becomes a replay of its own, on the way those entries had.
+    assign queue_alone = b_queue_valid && !anchor_waiting;
+
     assign anchor_misses = anchor_op && (anchor_waiting || !bucket_hit);
     assign anchor_hits = anchor_op && !anchor_misses;
 
@@ -890,6 +946,21 @@ module lmf_bucket_cache #(
 
     assign result_write = anchor_hits || replay_op || install_op || (flush_op && victim_valid);
     assign return_credit = b_valid && !result_write;
+
+    // An update that will merge into a live entry of its (set, way) gives its
+    // credit back here. Entries of the stage-B set are pinned, so the target
+    // cannot be freed before the merge.
+    always_comb begin
+        result_coalesces = update_valid && update_set == b_set && update_way == compare_way_index;
+        for (int index = 0; index < WRITE_ENTRIES; index++) begin
+            if (write_valid[index] && write_set[index] == b_set
+                && write_way[index] == compare_way_index) begin
+                result_coalesces = 1'b1;
+            end
+        end
+    end
+
+    assign early_credit = result_write && result_coalesces;
     assign writeback_push = (install_op || flush_op) && victim_valid && victim_dirty;
 
     always_comb begin
@@ -913,7 +984,7 @@ module lmf_bucket_cache #(
         result_row = compare_row;
         result_row_write = 1'b0;
         if (install_op) begin
-            result_data = fill_register;
+            result_data = fill_register[b_fill_slot];
             result_mask = 4'b1111;
             result_row[14 * compare_way_index +: 14] = {2'b01, b_tag};
             result_row[57:56] = compare_row[57:56] + 2'd1;
@@ -945,8 +1016,10 @@ module lmf_bucket_cache #(
     always_ff @(posedge clk) begin
         if (reset) begin
             update_valid <= 1'b0;
+            update_credit_returned <= 1'b0;
         end else begin
             update_valid <= result_write;
+            update_credit_returned <= early_credit;
         end
     end
 
@@ -969,15 +1042,19 @@ module lmf_bucket_cache #(
     logic [CREDIT_BITS-1:0]   freed_count;
 
     // Keep an entry while an operation of its set is entering or in stage A,
-    // because that operation takes its forwarded copy at the next edge.
+    // because that operation takes its forwarded copy at the next edge, and
+    // while one is in stage B, whose update may merge into it. An entry can
+    // be freed at its drain edge.
     always_comb begin
         for (int index = 0; index < WRITE_ENTRIES; index++) begin
             pinned[index] = (a_valid && a_set == write_set[index])
+                || (b_valid && b_set == write_set[index])
                 || (anchor_take && select_set == write_set[index])
                 || (maintenance_take && maintenance_set == write_set[index]);
-            write_free[index] = write_valid[index] && write_mask[index] == 4'd0
-                && !write_row_write[index] && !pinned[index]
-                && !(update_valid && merge_match[index]);
+            write_free[index] = write_valid[index] && !pinned[index]
+                && !(update_valid && merge_match[index])
+                && ((write_mask[index] == 4'd0 && !write_row_write[index])
+                    || (drain_go && drain_index == $clog2(WRITE_ENTRIES)'(index)));
         end
     end
 
@@ -1072,8 +1149,8 @@ module lmf_bucket_cache #(
         end else begin
             credit_count <= credit_count
                 - CREDIT_BITS'(anchor_take || maintenance_take)
-                + CREDIT_BITS'(return_credit)
-                + CREDIT_BITS'(update_coalesces)
+                + CREDIT_BITS'(return_credit || early_credit)
+                + CREDIT_BITS'(update_coalesces && !update_credit_returned)
                 + freed_count;
         end
     end
@@ -1150,6 +1227,8 @@ module lmf_bucket_cache #(
             if (allocate) begin
                 if (install_op && b_set == entry_set && b_tag == entry_tag) begin
                     way_register <= compare_way_index;
+                end else if (queue_alone) begin
+                    way_register <= b_queue_way;
                 end else begin
                     way_register <= miss_way[anchor_tail];
                 end
@@ -1170,11 +1249,11 @@ module lmf_bucket_cache #(
                 miss_tail[entry] <= 1'b0;
             end else if (allocate) begin
                 miss_valid[entry] <= 1'b1;
-                miss_head[entry] <= !anchor_waiting;
+                miss_head[entry] <= !anchor_waiting && !queue_alone;
                 miss_fill_issued[entry] <= 1'b0;
-                miss_wait_writeback[entry] <= !anchor_waiting && writeback_match;
-                miss_installed[entry] <= anchor_waiting && (miss_installed[anchor_tail]
-                    || (install_op && b_set == entry_set && b_tag == entry_tag));
+                miss_wait_writeback[entry] <= !anchor_waiting && !queue_alone && writeback_match;
+                miss_installed[entry] <= queue_alone || (anchor_waiting && (miss_installed[anchor_tail]
+                    || (install_op && b_set == entry_set && b_tag == entry_tag)));
                 miss_issued[entry] <= 1'b0;
                 miss_pred_valid[entry] <= anchor_waiting && !miss_issued[anchor_tail]
                     && !(maintenance_take && maintenance_kind == KIND_REPLAY
@@ -1221,6 +1300,14 @@ module lmf_bucket_cache #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            blocked_set <= 8'd0;
+        end else if (install_held) begin
+            blocked_set <= b_set;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
             added_valid <= 1'b0;
         end else begin
             added_valid <= miss_allocate;
@@ -1241,9 +1328,14 @@ module lmf_bucket_cache #(
     logic [ENTRY_BITS-1:0]                   fill_order_tail;
     logic [ENTRY_BITS:0]                     fill_order_count;
     logic [ENTRY_BITS-1:0]                   fill_request_entry;
+    logic                                    fill_staged;
+    logic [ENTRY_BITS-1:0]                   fill_staged_entry;
+    logic [7:0]                              fill_staged_set;
+    logic [11:0]                             fill_staged_tag;
+    logic                                    fill_advance;
     logic                                    fill_accept;
     logic                                    fill_capture;
-    logic                                    fill_clock;
+    logic                                    capture_slot;
 
     always_comb begin
         fill_candidate_found = 1'b0;
@@ -1257,13 +1349,33 @@ module lmf_bucket_cache #(
         end
     end
 
+    // Register the pick, then the address sum, to keep the two apart
     assign fill_accept = fill_valid && fill_ready;
-    assign fill_choose = fill_candidate_found && (!fill_valid || fill_ready);
+    assign fill_advance = fill_staged && (!fill_valid || fill_ready);
+    assign fill_choose = fill_candidate_found && (!fill_staged || fill_advance);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fill_staged <= 1'b0;
+        end else if (fill_choose) begin
+            fill_staged <= 1'b1;
+        end else if (fill_advance) begin
+            fill_staged <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fill_choose) begin
+            fill_staged_entry <= fill_choice;
+            fill_staged_set <= miss_set[fill_choice];
+            fill_staged_tag <= miss_tag[fill_choice];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             fill_valid <= 1'b0;
-        end else if (fill_choose) begin
+        end else if (fill_advance) begin
             fill_valid <= 1'b1;
         end else if (fill_accept) begin
             fill_valid <= 1'b0;
@@ -1271,10 +1383,9 @@ module lmf_bucket_cache #(
     end
 
     always_ff @(posedge clk) begin
-        if (fill_choose) begin
-            fill_addr <= bucket_address(table_base, bucket_mask, miss_tag[fill_choice],
-                                        miss_set[fill_choice]);
-            fill_request_entry <= fill_choice;
+        if (fill_advance) begin
+            fill_addr <= bucket_address(table_base, bucket_mask, fill_staged_tag, fill_staged_set);
+            fill_request_entry <= fill_staged_entry;
         end
     end
 
@@ -1301,43 +1412,88 @@ module lmf_bucket_cache #(
         end
     end
 
-    // Fill data waits in one register until its install is compared
-    assign fill_data_ready = !fill_full && !init_active;
+    // Fill data waits in a slot until its install is compared. Two slots let
+    // the installs of fills returning close together follow each other.
+    assign fill_data_ready = !(&fill_held) && !init_active;
     assign fill_capture = fill_data_valid && fill_data_ready;
+    assign capture_slot = fill_held[0];
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            fill_full <= 1'b0;
-        end else if (fill_capture) begin
-            fill_full <= 1'b1;
-        end else if (install_op) begin
-            fill_full <= 1'b0;
+    for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : gen_fill
+        logic load;
+        logic data_clock;
+
+        assign load = fill_capture && capture_slot == 1'(slot);
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                fill_held[slot] <= 1'b0;
+                fill_started[slot] <= 1'b0;
+            end else if (load) begin
+                fill_held[slot] <= 1'b1;
+                fill_started[slot] <= 1'b0;
+            end else begin
+                if (install_op && b_fill_slot == 1'(slot)) begin
+                    fill_held[slot] <= 1'b0;
+                end
+                if (maintenance_take && maintenance_kind == KIND_INSTALL && install_slot == 1'(slot)) begin
+                    fill_started[slot] <= 1'b1;
+                end else if ((install_op || install_held) && b_fill_slot == 1'(slot)) begin
+                    fill_started[slot] <= 1'b0;
+                end
+            end
         end
-    end
 
-    lmf_clock_gate u_fill_gate (
-        .clk       (clk),
-        .enable    (fill_capture),
-        .scan_en   (scan_en),
-        .gated_clk (fill_clock)
-    );
+        lmf_clock_gate u_data_gate (
+            .clk       (clk),
+            .enable    (load),
+            .scan_en   (scan_en),
+            .gated_clk (data_clock)
+        );
 
-    always_ff @(posedge fill_clock) begin
-        fill_register <= fill_data;
-        fill_entry <= fill_order[fill_order_head];
-        fill_set <= miss_set[fill_order[fill_order_head]];
-        fill_tag <= miss_tag[fill_order[fill_order_head]];
+        logic [255:0]          data_register;
+        logic [ENTRY_BITS-1:0] entry_register;
+        logic [7:0]            set_register;
+        logic [11:0]           tag_register;
+
+        always_ff @(posedge data_clock) begin
+            data_register <= fill_data;
+            entry_register <= fill_order[fill_order_head];
+            set_register <= miss_set[fill_order[fill_order_head]];
+            tag_register <= miss_tag[fill_order[fill_order_head]];
+        end
+
+        assign fill_register[slot] = data_register;
+        assign fill_entry[slot] = entry_register;
+        assign fill_set[slot] = set_register;
+        assign fill_tag[slot] = tag_register;
     end
 
     // ------------------------------------------------------------------
     // Write-back buffer and the writes awaiting B
 
     logic writeback_send;
+    logic writeback_next;
+    logic wb_addr_ready;
 
-    assign wb_valid = writeback_valid[writeback_head] && !pending_valid[pending_tail];
+    // Register the address of the entry that is head after this edge. It is
+    // ready one cycle after the entry loads.
+    assign writeback_next = writeback_send ? !writeback_head : writeback_head;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            wb_addr_ready <= 1'b0;
+        end else begin
+            wb_addr_ready <= writeback_valid[writeback_next];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        wb_addr <= bucket_address(table_base, bucket_mask, writeback_tag[writeback_next],
+                                  writeback_set[writeback_next]);
+    end
+
+    assign wb_valid = wb_addr_ready && writeback_valid[writeback_head] && !pending_valid[pending_tail];
     assign wb_data = writeback_data[writeback_head];
-    assign wb_addr = bucket_address(table_base, bucket_mask, writeback_tag[writeback_head],
-                                    writeback_set[writeback_head]);
     assign writeback_send = wb_valid && wb_ready;
 
     for (genvar index = 0; index < WRITEBACK_ENTRIES; index++) begin : gen_writeback
@@ -1455,8 +1611,8 @@ module lmf_bucket_cache #(
 
     assign idle = !init_active && !flushing && !a_valid && !b_valid && !update_valid
         && !a_queue_valid && !b_queue_valid
-        && write_valid == '0 && miss_valid == '0 && !fill_valid && fill_order_count == '0
-        && !fill_full && writeback_valid == '0 && pending_valid == '0;
+        && write_valid == '0 && miss_valid == '0 && !fill_staged && !fill_valid
+        && fill_order_count == '0 && fill_held == '0 && writeback_valid == '0 && pending_valid == '0;
 
     // ------------------------------------------------------------------
     // Candidates and counters, registered at edge 4
@@ -1493,9 +1649,13 @@ module lmf_bucket_cache #(
                 assert (check_valid)
                     else $error("anchor reached edge 4 without its checksum tag");
             end
-            if (b_queue_valid) begin
-                assert (anchor_waiting)
-                    else $error("queued anchor found no miss entry to follow");
+            if (queue_alone) begin
+                assert (b_queue_way_valid)
+                    else $error("queued anchor found neither a miss entry to follow nor its way");
+            end
+            if (update_credit_returned) begin
+                assert (update_coalesces)
+                    else $error("update returned its credit early but did not coalesce");
             end
             if (replay_op) begin
                 assert (bucket_hit)
@@ -1513,7 +1673,7 @@ module lmf_bucket_cache #(
                 assert (write_valid != '1)
                     else $error("write buffer overflow");
             end
-            assert (credit_count <= CREDIT_BITS'(WRITE_ENTRIES))
+            assert ({1'b0, credit_count} <= (CREDIT_BITS + 1)'(WRITE_ENTRIES))
                 else $error("write-buffer credits out of range");
         end
     end

@@ -6,6 +6,7 @@ const
   SLOTS: 2;
   MISS_ENTRIES: 2;
   WRITE_ENTRIES: 3;
+  FILL_SLOTS: 2;
   QUEUE_DEPTH: 1;
   VERSIONS: 4;
   ANCHORS: 7;
@@ -19,6 +20,7 @@ type
   entry_t: 0 .. MISS_ENTRIES - 1;
   entry_count_t: 0 .. MISS_ENTRIES;
   write_t: 0 .. WRITE_ENTRIES - 1;
+  fill_slot_t: 0 .. FILL_SLOTS - 1;
   credit_t: 0 .. WRITE_ENTRIES;
   queue_slot_t: 0 .. QUEUE_DEPTH - 1;
   queue_count_t: 0 .. QUEUE_DEPTH;
@@ -47,6 +49,7 @@ type
     bucket: bucket_t;
     way: way_t;
     entry: entry_t;
+    fill_slot: fill_slot_t;
     read: boolean;
     row: row_t;
     data: array [way_t] of data_t;
@@ -78,6 +81,16 @@ type
     pred_valid: boolean;
     pred: entry_t;
     tail: boolean;
+    way: way_t;
+  end;
+
+  queued_t: record
+    valid: boolean;
+    bucket: bucket_t;
+    waiting_bucket: boolean;
+    tail: entry_t;
+    way_known: boolean;
+    way: way_t;
   end;
 
   order_t: record
@@ -93,6 +106,7 @@ type
 
   fill_data_t: record
     valid: boolean;
+    started: boolean;
     entry: entry_t;
     data: data_t;
   end;
@@ -116,13 +130,17 @@ var
   stage_a: operation_t;
   stage_b: operation_t;
   update: write_entry_t;
+  update_credit_returned: boolean;
+  queue_a: queued_t;
+  queue_b: queued_t;
+  install_blocked: boolean;
   write_buffer: array [write_t] of write_entry_t;
   credits: credit_t;
   miss: array [entry_t] of miss_entry_t;
   added: added_t;
   fill_order_count: entry_count_t;
   fill_order: array [entry_t] of entry_t;
-  fill_data: fill_data_t;
+  fill_data: array [fill_slot_t] of fill_data_t;
   writeback: buffer_t;
   awaiting_response: buffer_t;
   ar_count: queue_count_t;
@@ -288,6 +306,40 @@ begin
   return exists e: entry_t do miss[e].valid & miss[e].installed endexists;
 end;
 
+function way_has_replays(way: way_t): boolean;
+begin
+  return exists e: entry_t do miss[e].valid & miss[e].installed & miss[e].way = way endexists;
+end;
+
+function retiring(entry: entry_t): boolean;
+begin
+  return stage_b.valid & stage_b.kind = REPLAY & stage_b.entry = entry;
+end;
+
+function pushes_in_flight(): tally_t;
+var count: tally_t;
+begin
+  count := 0;
+  if pushes_writeback(stage_a) then count := count + 1; end;
+  if pushes_writeback(stage_b) then count := count + 1; end;
+  return count;
+end;
+
+function writeback_room(): boolean;
+begin
+  return !writeback.valid & pushes_in_flight() = 0;
+end;
+
+function install_slot(): fill_slot_t;
+begin
+  for s: fill_slot_t do
+    if fill_data[s].valid & !fill_data[s].started then
+      return s;
+    end;
+  end;
+  return 0;
+end;
+
 function coalesce_target(way: way_t): write_t;
 begin
   for i: write_t do
@@ -310,7 +362,7 @@ begin
   count := 0;
   if stage_a.valid then count := count + 1; end;
   if stage_b.valid then count := count + 1; end;
-  if update.valid then count := count + 1; end;
+  if update.valid & !update_credit_returned then count := count + 1; end;
   return count;
 end;
 
@@ -358,41 +410,66 @@ var push_bucket: bucket_t;
 var push_data: data_t;
 var fill_entry: entry_t;
 var requested: boolean;
+var spare_credit: boolean;
+var queued: boolean;
+var compare_wanted: boolean;
+var slot_index: fill_slot_t;
+var next_queue_b: queued_t;
+var miss_before: array [entry_t] of miss_entry_t;
+var replays_before: boolean;
+var early_credit: boolean;
+var install_way: way_t;
+var installed_bucket: boolean;
+var free_found: boolean;
+var held_now: boolean;
 begin
+  held_now := false;
   -- choose the operation that enters at this edge
   clear_operation(inject);
   credit_ok := credits > 0 | coalesces();
+  spare_credit := credits > 1 | (credits = 1 & coalesces());
+  replays_before := set_has_replays();
   replay_entry := MISS_ENTRIES;
   for e: entry_t do
     if replay_entry = MISS_ENTRIES & replay_ready(e) then
       replay_entry := e;
     end;
   end;
+
+  -- an anchor behind a live miss entry of its bucket rides the side lane
+  queued := anchor_wanted
+          & exists e: entry_t do miss[e].valid & miss[e].bucket = anchor & !retiring(e) endexists;
+  compare_wanted := anchor_wanted & !queued;
+
   maintenance := false;
-  if credit_ok & fill_data.valid & !set_has_replays()
-     & !writeback.valid & !pushes_writeback(stage_a) & !pushes_writeback(stage_b) then
+  slot_index := install_slot();
+  if spare_credit & fill_data[slot_index].valid & !fill_data[slot_index].started
+     & !install_blocked & writeback_room() then
     maintenance := true;
     inject.kind := INSTALL;
-    inject.bucket := miss[fill_data.entry].bucket;
-    inject.entry := fill_data.entry;
-  elsif credit_ok & replay_entry < MISS_ENTRIES then
+    inject.bucket := miss[fill_data[slot_index].entry].bucket;
+    inject.entry := fill_data[slot_index].entry;
+    inject.fill_slot := slot_index;
+  elsif spare_credit & replay_entry < MISS_ENTRIES then
     maintenance := true;
     inject.kind := REPLAY;
     inject.bucket := miss[replay_entry].bucket;
     inject.entry := replay_entry;
-  elsif credit_ok & flushing & flush_next < WAYS
-     & !writeback.valid & !pushes_writeback(stage_a) & !pushes_writeback(stage_b) then
+  elsif spare_credit & flushing & flush_next < WAYS & writeback_room() then
     maintenance := true;
     inject.kind := FLUSH;
     inject.way := flush_next;
   end;
-  if anchor_wanted & credit_ok & !(maintenance & displace) then
+  if compare_wanted & credit_ok & !(maintenance & displace) then
     clear_operation(inject);
     inject.kind := ANCHOR;
     inject.bucket := anchor;
     inject.valid := true;
-  elsif maintenance & (displace | !anchor_wanted) then
+  elsif maintenance & (displace | !compare_wanted) then
     inject.valid := true;
+    if inject.kind = INSTALL then
+      fill_data[inject.fill_slot].started := true;
+    end;
   else
     clear_operation(inject);
   end;
@@ -455,7 +532,35 @@ begin
     end;
   end;
 
+  -- side lane: search the miss table for the queued anchor; an entry
+  -- retiring at this edge gives the way but is not followed
+  undefine next_queue_b;
+  next_queue_b.valid := false;
+  if queue_a.valid then
+    next_queue_b.valid := true;
+    next_queue_b.bucket := queue_a.bucket;
+    next_queue_b.waiting_bucket := false;
+    next_queue_b.way_known := false;
+    for e: entry_t do
+      if miss[e].valid & miss[e].bucket = queue_a.bucket then
+        if !retiring(e) then
+          next_queue_b.waiting_bucket := true;
+          if miss[e].tail then
+            next_queue_b.tail := e;
+          end;
+        end;
+        if miss[e].installed then
+          next_queue_b.way_known := true;
+          next_queue_b.way := miss[e].way;
+        end;
+      end;
+    end;
+  end;
+
   -- compare stage
+  miss_before := miss;
+  early_credit := false;
+  installed_bucket := false;
   clear_write(result);
   return_credit := false;
   undefine added_next;
@@ -520,6 +625,9 @@ begin
           assert miss[tail].valid & miss[tail].tail "waiting anchor behind a stale tail";
           miss[free_entry].head := false;
           miss[free_entry].installed := miss[tail].installed;
+          if miss[tail].installed then
+            miss[free_entry].way := miss[tail].way;
+          end;
           miss[free_entry].pred_valid := !(miss[tail].issued
                                           | (inject.valid & inject.kind = REPLAY & inject.entry = tail));
           miss[free_entry].pred := tail;
@@ -571,10 +679,20 @@ begin
       result.row.way[way].dirty := true;
       result.row_write := !row.way[way].dirty;
 
+    elsif stage_b.kind = INSTALL
+          & (way_has_replays(way) | (queue_b.valid & queue_b.way_known & queue_b.way = way)) then
+      -- victim way still has anchors to replay, or one taking its entry now: hold the install
+      return_credit := true;
+      held_now := true;
+      fill_data[stage_b.fill_slot].started := false;
+
     elsif stage_b.kind = INSTALL then
       assert way_of(row, stage_b.bucket) = WAYS "install of a bucket already cached";
-      assert fill_data.valid & fill_data.entry = stage_b.entry "install without its fill data";
-      assert fill_data.data = expected(reference[stage_b.bucket]) "fill returned stale data";
+      assert fill_data[stage_b.fill_slot].valid & fill_data[stage_b.fill_slot].entry = stage_b.entry
+           "install without its fill data";
+      assert fill_data[stage_b.fill_slot].data = expected(reference[stage_b.bucket]) "fill returned stale data";
+      installed_bucket := true;
+      install_way := way;
       if row.way[way].valid & row.way[way].dirty then
         pushed := true;
         push_bucket := row.way[way].tag;
@@ -582,7 +700,7 @@ begin
       end;
       result.valid := true;
       result.way := way;
-      result.data := fill_data.data;
+      result.data := fill_data[stage_b.fill_slot].data;
       result.mask := all_mask();
       result.row := row;
       result.row.way[way].valid := true;
@@ -593,10 +711,11 @@ begin
       for e: entry_t do
         if miss[e].valid & miss[e].bucket = stage_b.bucket then
           miss[e].installed := true;
+          miss[e].way := way;
         end;
       end;
-      undefine fill_data;
-      fill_data.valid := false;
+      undefine fill_data[stage_b.fill_slot];
+      fill_data[stage_b.fill_slot].valid := false;
 
     else
       -- flush: write back a dirty way and invalidate it
@@ -618,6 +737,66 @@ begin
       else
         return_credit := true;
       end;
+    end;
+  end;
+
+  -- an update that will merge into a live entry of its way returns its credit now
+  if result.valid then
+    early_credit := (update.valid & update.way = result.way)
+                  | exists i: write_t do write_buffer[i].valid & write_buffer[i].way = result.way endexists;
+  end;
+
+  -- side lane: the queued anchor takes a miss entry
+  if queue_b.valid then
+    waiting_bucket := queue_b.waiting_bucket;
+    if waiting_bucket then
+      tail := queue_b.tail;
+    end;
+    if added.valid & added.bucket = queue_b.bucket then
+      waiting_bucket := true;
+      tail := added.entry;
+    end;
+    free_found := false;
+    for e: entry_t do
+      if !free_found & !miss_before[e].valid then
+        free_found := true;
+        free_entry := e;
+      end;
+    end;
+    if free_found then
+      miss[free_entry].valid := true;
+      miss[free_entry].bucket := queue_b.bucket;
+      miss[free_entry].issued := false;
+      miss[free_entry].tail := true;
+      miss[free_entry].head := false;
+      if waiting_bucket then
+        assert miss_before[tail].valid & miss_before[tail].tail "queued anchor behind a stale tail";
+        miss[free_entry].installed := miss_before[tail].installed
+                                    | (installed_bucket & stage_b.bucket = queue_b.bucket);
+        if miss_before[tail].installed then
+          miss[free_entry].way := miss_before[tail].way;
+        elsif installed_bucket & stage_b.bucket = queue_b.bucket then
+          miss[free_entry].way := install_way;
+        end;
+        miss[free_entry].pred_valid := !(miss_before[tail].issued
+                                        | (inject.valid & inject.kind = REPLAY & inject.entry = tail));
+        miss[free_entry].pred := tail;
+        if miss[tail].valid then
+          miss[tail].tail := false;
+        end;
+      else
+        -- every entry of the bucket retired on the way: replay on its own
+        assert queue_b.way_known "queued anchor with neither a tail nor a way";
+        miss[free_entry].installed := true;
+        miss[free_entry].way := queue_b.way;
+        miss[free_entry].pred_valid := false;
+      end;
+      assert reference_order[queue_b.bucket].count < MISS_ENTRIES "order list overflow";
+      reference_order[queue_b.bucket].item[reference_order[queue_b.bucket].count] := free_entry;
+      reference_order[queue_b.bucket].count := reference_order[queue_b.bucket].count + 1;
+      added_next.valid := true;
+      added_next.bucket := queue_b.bucket;
+      added_next.entry := free_entry;
     end;
   end;
 
@@ -647,11 +826,13 @@ begin
     end;
   end;
 
-  -- free clean entries that no operation in stage A or entering can still need
+  -- free clean entries, or the one draining now, that no operation entering
+  -- or in stage A or B can still need
   freed := 0;
   for i: write_t do
-    if write_buffer[i].valid & !write_pending(write_buffer[i])
-       & !stage_a.valid & !inject.valid
+    if write_buffer[i].valid
+       & (!write_pending(write_buffer[i]) | (drain_found & drain_index = i))
+       & !stage_a.valid & !stage_b.valid & !inject.valid
        & !(update.valid & update.way = write_buffer[i].way) then
       clear_write(write_buffer[i]);
       freed := freed + 1;
@@ -699,16 +880,32 @@ begin
   if inject.valid then
     assert credit_ok "operation entered without a credit";
   end;
+  if update_credit_returned then
+    assert coalesced "update returned its credit early but did not coalesce";
+  end;
   credits := credits + freed
-           + (return_credit ? 1 : 0)
-           + (coalesced ? 1 : 0)
+           + ((return_credit | early_credit) ? 1 : 0)
+           + ((coalesced & !update_credit_returned) ? 1 : 0)
            - (inject.valid ? 1 : 0);
 
   -- registers of the pipeline
   update := result;
+  update_credit_returned := early_credit;
   added := added_next;
   stage_b := next_b;
   stage_a := inject;
+  queue_b := next_queue_b;
+  undefine queue_a;
+  queue_a.valid := false;
+  if queued then
+    queue_a.valid := true;
+    queue_a.bucket := anchor;
+  end;
+  if held_now then
+    install_blocked := true;
+  elsif !replays_before then
+    install_blocked := false;
+  end;
   if inject.valid & inject.kind = REPLAY then
     miss[inject.entry].issued := true;
     for e: entry_t do
@@ -749,9 +946,15 @@ begin
     fill_entry := fill_order[0];
     assert miss[fill_entry].valid & miss[fill_entry].head & miss[fill_entry].fill_issued
          "fill data for an entry that is not filling";
-    fill_data.valid := true;
-    fill_data.entry := fill_entry;
-    fill_data.data := r_queue[0];
+    slot_index := 0;
+    if fill_data[0].valid then
+      slot_index := 1;
+    end;
+    assert !fill_data[slot_index].valid "fill data with both slots full";
+    fill_data[slot_index].valid := true;
+    fill_data[slot_index].started := false;
+    fill_data[slot_index].entry := fill_entry;
+    fill_data[slot_index].data := r_queue[0];
     for i: queue_slot_t do
       if i + 1 < r_count then
         r_queue[i] := r_queue[i + 1];
@@ -797,7 +1000,7 @@ end;
 ruleset anchor: bucket_t; displace: boolean; take_fill: boolean; take_b: boolean do
   rule "clock edge with an anchor"
     !flushing & anchors_left > 0
-    & (take_fill -> (r_count > 0 & !fill_data.valid))
+    & (take_fill -> (r_count > 0 & exists s: fill_slot_t do !fill_data[s].valid endexists))
     & (take_b -> (dram_write.valid & dram_write.applied))
   ==>
   begin
@@ -808,7 +1011,7 @@ end;
 
 ruleset take_fill: boolean; take_b: boolean do
   rule "clock edge without an anchor"
-    (take_fill -> (r_count > 0 & !fill_data.valid))
+    (take_fill -> (r_count > 0 & exists s: fill_slot_t do !fill_data[s].valid endexists))
     & (take_b -> (dram_write.valid & dram_write.applied))
   ==>
   var none: bucket_t;
@@ -846,7 +1049,8 @@ end;
 rule "start a flush"
   !flushing & !stage_a.valid & !stage_b.valid
   & !exists e: entry_t do miss[e].valid endexists
-  & !fill_data.valid & fill_order_count = 0
+  & !queue_a.valid & !queue_b.valid
+  & forall s: fill_slot_t do !fill_data[s].valid endforall & fill_order_count = 0
 ==>
 begin
   flushing := true;
@@ -876,8 +1080,16 @@ begin
   added.valid := false;
   fill_order_count := 0;
   undefine fill_order;
-  undefine fill_data;
-  fill_data.valid := false;
+  for s: fill_slot_t do
+    undefine fill_data[s];
+    fill_data[s].valid := false;
+  end;
+  update_credit_returned := false;
+  undefine queue_a;
+  queue_a.valid := false;
+  undefine queue_b;
+  queue_b.valid := false;
+  install_blocked := false;
   clear_buffer(writeback);
   clear_buffer(awaiting_response);
   ar_count := 0;
@@ -957,5 +1169,6 @@ invariant "cache plus DRAM equals the reference"
 -- deadlock
 
 liveness "every miss retires"
-  !flushing & fill_order_count = 0 & !fill_data.valid
+  !flushing & fill_order_count = 0 & !queue_a.valid & !queue_b.valid
+  & forall s: fill_slot_t do !fill_data[s].valid endforall
   & forall e: entry_t do !miss[e].valid endforall;
