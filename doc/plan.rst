@@ -242,7 +242,9 @@ Sizes
    * - Miss table
      - MISS_ENTRIES = 32, with a fill-order queue of 32
    * - Write buffer
-     - 4 whole-bucket entries besides the update register
+     - 7 whole-bucket entries besides the update register
+   * - Fill slots
+     - 2 filled buckets waiting for their install
    * - Write-back buffer
      - 2 buckets of data, then 16 writes awaiting their B response
    * - Record queue
@@ -359,9 +361,15 @@ interface, section Colliding requests.
   tag row of its set and that way's bucket is in the update register or the
   write buffer. Replays and installs always read. Updates of one set and way
   coalesce.
-* An anchor takes a write-buffer credit at edge 2 and is dropped without one
-  (DROP_CREDIT). The write buffer has four entries besides the update
-  register, and so four credits.
+* An anchor that needs the compare stage takes a write-buffer credit at
+  edge 2 and is dropped without one (DROP_CREDIT). The write buffer has
+  seven entries besides the update register, and so seven credits. An update
+  that will merge into an existing entry returns its credit at edge 4, an
+  entry is freed at the edge that drains it, and installs, replays and flush
+  operations never take the last credit, because they can wait and an anchor
+  cannot. An anchor that queues behind a live miss entry takes no credit.
+  With four entries, credits ran out at one anchor in eight beats, and six
+  entries still dropped an anchor in the bench's history run.
 * The first miss on a bucket takes a miss entry and sends its fill once any
   write-back of that bucket has had its B response. Every later anchor on a
   bucket that still has a live miss entry (fill outstanding or replays
@@ -369,10 +377,11 @@ interface, section Colliding requests.
   install.
 * Fills of several buckets of one set may be outstanding together. When the
   fill data is in hand, one install operation reads the victim, passes a
-  dirty victim to the write-back buffer and writes the new bucket. Installs
-  are serialized, and an install waits while its set has an installed bucket
-  with replays pending, so a bucket is never evicted with anchors still to
-  replay.
+  dirty victim to the write-back buffer and writes the new bucket. Two fill
+  slots hold returned buckets, so installs follow each other without a gap.
+  An install waits while its victim way has replays pending, counting an
+  anchor that is joining that way's queue at the same edge, so a bucket is
+  never evicted with anchors still to replay.
 * The victim is the way given by the set's round-robin pointer in the tag
   row, with no preference for invalid ways. The install writes the tag as
   valid and clean and advances the pointer.
