@@ -986,18 +986,29 @@ module lmf_bucket_cache #(
         if (install_op) begin
             result_data = fill_register[b_fill_slot];
             result_mask = 4'b1111;
-            result_row[14 * compare_way_index +: 14] = {2'b01, b_tag};
             result_row[57:56] = compare_row[57:56] + 2'd1;
             result_row_write = 1'b1;
         end else if (flush_op) begin
             result_data = slot_entry;
             result_mask = 4'b0000;
-            result_row[14 * compare_way_index + 12] = 1'b0;
-            result_row[14 * compare_way_index + 13] = 1'b0;
             result_row_write = 1'b1;
         end else begin
-            result_row[14 * compare_way_index + 13] = 1'b1;
             result_row_write = !victim_dirty;
+        end
+
+        // Write the way's field through constant selects. Yosys turns a
+        // variable part-select here into a read that starts below bit 0 of
+        // the new field, and Verilator returns such a read as zero.
+        for (int way = 0; way < 4; way++) begin
+            if (compare_way_index == 2'(way)) begin
+                if (install_op) begin
+                    result_row[14 * way +: 14] = {2'b01, b_tag};
+                end else if (flush_op) begin
+                    result_row[14 * way + 12 +: 2] = 2'b00;
+                end else begin
+                    result_row[14 * way + 13] = 1'b1;
+                end
+            end
         end
     end
 
@@ -1643,39 +1654,48 @@ module lmf_bucket_cache #(
     // ------------------------------------------------------------------
     // Protocol checks
 
+    // Judge nothing before the first reset has acted. From a random start
+    // the synchronized reset can itself be low for the first edges.
+    logic checks_armed;
+
+    initial checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!reset) begin
-            if (anchor_op || b_queue_valid) begin
-                assert (check_valid)
-                    else $error("anchor reached edge 4 without its checksum tag");
-            end
-            if (queue_alone) begin
-                assert (b_queue_way_valid)
-                    else $error("queued anchor found neither a miss entry to follow nor its way");
-            end
-            if (update_credit_returned) begin
-                assert (update_coalesces)
-                    else $error("update returned its credit early but did not coalesce");
-            end
-            if (replay_op) begin
-                assert (bucket_hit)
-                    else $error("replayed anchor found its bucket evicted");
-            end
-            if (fill_capture) begin
-                assert (fill_order_count != '0)
-                    else $error("fill data with no fill outstanding");
-            end
-            if (wb_done) begin
-                assert (pending_valid[pending_head])
-                    else $error("B response with no write-back outstanding");
-            end
-            if (update_valid && !update_coalesces) begin
-                assert (write_valid != '1)
-                    else $error("write buffer overflow");
-            end
-            assert ({1'b0, credit_count} <= (CREDIT_BITS + 1)'(WRITE_ENTRIES))
-                else $error("write-buffer credits out of range");
+        if (reset) begin
+            checks_armed <= 1'b1;
         end
     end
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed && (anchor_op || b_queue_valid) |-> check_valid)
+        else $error("anchor reached edge 4 without its checksum tag");
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed && queue_alone |-> b_queue_way_valid)
+        else $error("queued anchor found neither a miss entry to follow nor its way");
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed && update_credit_returned |-> update_coalesces)
+        else $error("update returned its credit early but did not coalesce");
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed && replay_op |-> bucket_hit)
+        else $error("replayed anchor found its bucket evicted");
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed && fill_capture |-> fill_order_count != '0)
+        else $error("fill data with no fill outstanding");
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed && wb_done |-> pending_valid[pending_head])
+        else $error("B response with no write-back outstanding");
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed && update_valid && !update_coalesces |-> write_valid != '1)
+        else $error("write buffer overflow");
+
+    assert property (@(posedge clk) disable iff (reset)
+        checks_armed |-> {1'b0, credit_count} <= (CREDIT_BITS + 1)'(WRITE_ENTRIES))
+        else $error("write-buffer credits out of range");
 
 endmodule
