@@ -57,13 +57,30 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LMF_FLOW)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(LMF_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LMF_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS = 16
+
+# Clock tree
+# Timing repair runs in the post hook, after the SRAMs are hung on the tree
+# and the constraints have been read again. Repair before routing aims 60 ps
+# past the period, because global routes read about that much slower than the
+# placement estimate.
+export PRE_CTS_TCL = $(LMF_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(LMF_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LMF_SDC = $(LMF_ROOT)/constraints/lmf_func.sdc
+export LMF_SETUP_MARGIN = 60
+export SETUP_SLACK_MARGIN = $(LMF_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(LMF_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LMF_FLOW)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LMF_FLOW)/post_detail_route.tcl
 
 # Runs
 export NUM_CORES = 4

@@ -22,6 +22,7 @@ CORE_MARGIN = 2.16
 
 # Keep-out and monitor corridor
 KEEPOUT_SIZE = 24.0
+KEEPOUT_HALO = 2.7
 CORRIDOR_WIDTH = 4.0
 
 # Macro arrangement
@@ -37,6 +38,7 @@ TAP_AREA = 0.108 * ROW_HEIGHT
 PIN_LAYERS = {"south": "M5", "north": "M5", "west": "M4", "east": "M4"}
 TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
 PIN_SPACING_MIN = 0.288
+OVER_MACRO_PIN_SPACING = 0.192
 
 MACRO_ROLES = [
     (re.compile(r"u_cache[./]u_slot(\d)[./]u_way(\d)[./]u_macro$"), "way"),
@@ -230,7 +232,7 @@ class Plan:
                 y = top_y if way < 2 else low_y
                 self.add(f"u_cache/u_slot{index}/u_way{way}/u_macro", "fakeram_256x64",
                          right if column else left, y, "R0" if column else "MY")
-            return {"slot": index, "channel": [r3(left + ram_w), r3(right)]}
+            return {"slot": index, "channel": [r3(left + ram_w), r3(right)], "west": [r3(left), r3(left + ram_w)]}
 
         # Slot 0 west of the keep-out, its channel opening south
         channels = [slot(0, self.keepout[0] - CLUSTER_GAP - cluster)]
@@ -276,6 +278,15 @@ class Plan:
         self.openings.append(look_channel)
         self.channels = channels
 
+        # The corridor and the keep-out wall off the rows west of slot 0, which
+        # reach the rest of the die only north of the keep-out. Only slot 0's
+        # cells may be placed there, so that no other unit, and no branch of
+        # the clock tree, has to cross the wall.
+        self.fences = [{"name": "slot0_pocket", "type": "EXCLUSIVE",
+                        "box": [r3(self.x0), self.corridor[3], self.keepout[0], r3(self.top)],
+                        "members": ["u_cache.u_slot0.*"]}]
+
+
     def fits(self):
         problems = []
         if self.slot0_clearance < 0:
@@ -291,13 +302,13 @@ class Plan:
 
 # Pins
 
-def spread(names, start, end, layer, origin=0.0):
+def spread(names, start, end, layer, spacing=PIN_SPACING_MIN):
     """Even positions on the layer's tracks from start to end."""
     if len(names) == 0:
         return []
     offset, pitch = TRACK[layer]
     step = (end - start) / max(len(names) - 1, 1)
-    if abs(step) < PIN_SPACING_MIN:
+    if abs(step) < spacing:
         sys.exit(f"floorplan: {len(names)} pins do not fit between {start:.2f} and {end:.2f} um on {layer}")
     positions = []
     for index, name in enumerate(names):
@@ -347,11 +358,13 @@ def place_pins(plan, die_width, die_height):
     east = ["match_ready", "match_valid"] + bits("match_data", 128)
     add("east", spread(east, plan.band_bottom - 3.0, plan.y0 + 0.06 * plan.height, "M4"))
 
-    # North: register port and the clk_reg scan chain in the north-west corner
-    north_west = (["rst_reg_n", "clk_reg", "reg_req", "reg_we"] + bits("reg_addr", 6) + bits("reg_wdata", 32)
-                  + ["reg_ack", "reg_err"] + bits("reg_rdata", 32) + ["scan_in[16]", "scan_out[16]"])
-    opening = plan.openings[0]
-    add("north", spread(north_west, opening[0] + 1.0, opening[1] - 1.0, "M5"))
+    # North: register port and the clk_reg scan chain over slot 2's west
+    # column, on M5 above the SRAMs, because the rows west of slot 0 are kept
+    # for slot 0 and the keep-out's neighbourhood is crowded
+    register_port = (["rst_reg_n", "clk_reg", "reg_req", "reg_we"] + bits("reg_addr", 6) + bits("reg_wdata", 32)
+                     + ["reg_ack", "reg_err"] + bits("reg_rdata", 32) + ["scan_in[16]", "scan_out[16]"])
+    column = plan.channels[2]["west"]
+    add("north", spread(register_port, column[0] + 0.3, column[1] - 0.3, "M5", spacing=OVER_MACRO_PIN_SPACING))
 
     # North: scan_en and chains 0 to 15 in the channel openings nearest their strips
     openings = plan.openings[1:]
@@ -378,10 +391,17 @@ def write_tcl(path, data):
     lines.append(f"set floorplan_core {{{' '.join(str(v) for v in data['core'])}}}")
     lines.append(f"set floorplan_keepout {{{' '.join(str(v) for v in data['keepout'])}}}")
     lines.append(f"set floorplan_corridor {{{' '.join(str(v) for v in data['corridor'])}}}")
+    lines.append(f"set floorplan_keepout_halo {data['keepout_halo']}")
     lines.append("")
     lines.append("set floorplan_macros {")
     for macro in data["macros"]:
         lines.append(f"  {{{macro['path']} {macro['master']} {macro['x']} {macro['y']} {macro['orient']}}}")
+    lines.append("}")
+    lines.append("")
+    lines.append("set floorplan_fences {")
+    for fence in data["fences"]:
+        lines.append(f"  {{{fence['name']} {fence['type']} {' '.join(str(v) for v in fence['box'])} "
+                     f"{{{' '.join(fence['members'])}}}}}")
     lines.append("}")
     lines.append("")
     lines.append("set floorplan_pins {")
@@ -493,8 +513,10 @@ def main():
         "utilization_netlist": round(utilization, 4),
         "keepout": plan.keepout,
         "corridor": plan.corridor,
+        "keepout_halo": KEEPOUT_HALO,
         "band_bottom": r3(plan.band_bottom),
         "macros": plan.macros,
+        "fences": plan.fences,
         "pins": pins,
         "netlist": str(args.netlist),
     }

@@ -32,18 +32,25 @@ proc cut_rows_in_region { block x1 y1 x2 y2 } {
   }
 }
 
-foreach region [list $floorplan_keepout $floorplan_corridor] {
+# Keep the keep-out's halo free of cells too, because the wires that go round
+# the keep-out turn its corners there
+lassign $floorplan_keepout x1 y1 x2 y2
+set halo $floorplan_keepout_halo
+set keepout_halo [list [expr { $x1 - $halo }] [expr { $y1 - $halo }] [expr { $x2 + $halo }] [expr { $y2 + $halo }]]
+
+foreach region [list $floorplan_keepout $floorplan_corridor] cell_region [list $keepout_halo $floorplan_corridor] {
   lassign [lmap value $region { expr { round($value * $dbu) } }] x1 y1 x2 y2
+  lassign [lmap value $cell_region { expr { round($value * $dbu) } }] cx1 cy1 cx2 cy2
 
   # Keep cells out, and drop the row on either side, whose outer rail the grid can't reach
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  odb::dbBlockage_create $block $cx1 $cy1 $cx2 $cy2
   set row_height [[lindex [$block getRows] 0] getBBox]
   set row_height [expr { [$row_height yMax] - [$row_height yMin] }]
-  cut_rows_in_region $block $x1 [expr { $y1 - $row_height }] $x2 [expr { $y2 + $row_height }]
+  cut_rows_in_region $block $cx1 [expr { $cy1 - $row_height }] $cx2 [expr { $cy2 + $row_height }]
 
   # Keep slice wiring out of M1 to M7
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
   }
 }
-puts "Keep-out [join $floorplan_keepout] and corridor [join $floorplan_corridor] blocked on M1 to M7"
+puts "Keep-out [join $floorplan_keepout] with a halo of $halo um and corridor [join $floorplan_corridor] blocked on M1 to M7"

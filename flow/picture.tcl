@@ -11,10 +11,10 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # Show cells, SRAMs, pins and blockages, without the power grid
-save_image -width 720 \
+save_image -width 600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {{Misc/Detailed view} false} \
+  -display_option {{Misc/Detailed view} true} \
   -display_option {Misc/Instances/Names false} \
   $::env(PICTURE_PNG)
 puts "Wrote $::env(PICTURE_PNG)"

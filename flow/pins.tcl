@@ -1,11 +1,18 @@
 # Pin placement
 
 source $::env(LMF_FLOORPLAN)
+set tech [ord::get_db_tech]
 
-# Place every port at the position planned from the data flow
+# Place every port at the position planned from the data flow, its shape
+# long along the layer's routing direction
 foreach pin $floorplan_pins {
   lassign $pin name layer x y
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.192} \
+  if { [[$tech findLayer $layer] getDirection] eq "HORIZONTAL" } {
+    set size {0.192 0.024}
+  } else {
+    set size {0.024 0.192}
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
     -force_to_die_boundary
 }
 

@@ -2,7 +2,7 @@
 
 # Repair setup on the placement estimate, and legalize what repair moved or resized
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(LMF_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement
 estimate_parasitics -placement

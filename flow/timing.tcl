@@ -8,11 +8,20 @@ if { ![file exists $::env(RESULTS_DIR)/$sdc] } {
 }
 load_design $stage.odb $sdc
 
-# Estimate wires from placement, or from the global route once there is one
+# Estimate wires from placement or from the global route, and extract them once routed
 if { [string match 3_* $stage] || [string match 4_* $stage] } {
   estimate_parasitics -placement
-} else {
+} elseif { $stage eq "5_1_grt" } {
+  # The saved database holds no global routes, so route again
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 30
   estimate_parasitics -global_routing
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/${stage}_timing.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_timing.spef
+  }
 }
 
 # Totals at each corner

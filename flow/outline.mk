@@ -1,0 +1,4 @@
+# Outline fixed at RTL freeze
+export DIE_AREA = 0.0 0.0 284.688 177.93
+export CORE_AREA = 2.16 2.16 282.528 175.77
+START_UTILIZATION = 0.5195
