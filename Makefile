@@ -95,15 +95,20 @@ test-model:
 
 # Sign-off groups that need only the sources
 bench-check:
-	signoff run signoff/lmf.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/lmf.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 6
 
 # Constraints and taps on the placed database
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/lmf.toml --early $<
 
-# The whole sign-off run
-signoff:
-	signoff run signoff/lmf.toml
+# The final layout against the floorplan and scan targets, with its utilization
+check-final: final
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(FLOW_WORK)/results/6_final.def
+
+# The whole sign-off run from a clean checkout, then the project's own checks
+signoff: final
+	signoff run signoff/lmf.toml -j 8
+	$(MAKE) --no-print-directory xcheck scan-shift slvt-share check-final check-withdrawn
 
 # Checks of every landing
 ci: test-model bench-check synth eqcheck-synth place check-floorplan eqcheck-place early check-withdrawn

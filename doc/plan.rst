@@ -607,6 +607,29 @@ first synthesis, after which the outline is frozen at RTL freeze.
 The keep-out and the monitor corridor (below) lie inside the core and take
 about 2% of it, so the utilization of the placeable area is about 53%.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit b55bab6, whose synthesis gives 62,898 cells
+of 10,446 um2 with FETCH_ENTRIES = 16. With the 14,618 um2 of macros and
+about 224 um2 of taps, 52% utilization gives the outline below, which
+``flow/outline.mk`` now holds. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - Die
+     - 284.688 x 177.930
+     - 50,655
+   * - Core (2.16 um margin)
+     - 280.368 x 173.610
+     - 48,675
+
 Keep-out and corridor
 ---------------------
 
@@ -621,8 +644,9 @@ in the abstract, so the card can route the monitor's wires through it. The
 card needs at most 16 wires, under 1 um of the width at the 48 nm pitch of
 M4 and M5. The M8 and M9 power straps pass over it.
 
-The corridor runs along the keep-out's south edge (y = 72 to 76 um) rather
-than at mid-height. Slot 0 west of the keep-out is two macros deep, so its
+The corridor runs along the keep-out's south edge rather than at mid-height
+(y = 76.95 to 80.95 um in the frozen outline, where the keep-out spans
+76.95 to 100.95 um). Slot 0 west of the keep-out is two macros deep, so its
 lower row reaches down to about 83 um, and a corridor centred at mid-height
 (82 to 86 um) would cut it. Along the south edge the corridor clears slot 0
 by about 7 um. The ``in_*`` pins are placed on the west edge below the
