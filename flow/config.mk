@@ -14,7 +14,8 @@ export CORNER = WC
 
 # Cells
 # The first Vt gives the flops, taps and ties. SLVT stays in the libraries for
-# the cells that synthesis chose, and the layout adds none.
+# the cells that synthesis chose. The setup repair after detailed placement may
+# take more of it, and the later repairs, which bar it, swap most back.
 export ASAP7_USE_VT = RVT LVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL \
 	DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG*
@@ -57,7 +58,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LMF_FLOW)/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(LMF_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LMF_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS = 16
 

@@ -22,7 +22,7 @@ CORE_MARGIN = 2.16
 
 # Keep-out and monitor corridor
 KEEPOUT_SIZE = 24.0
-KEEPOUT_HALO = 2.7
+KEEPOUT_HALO = 4.32
 CORRIDOR_WIDTH = 4.0
 
 # Macro arrangement
@@ -38,7 +38,6 @@ TAP_AREA = 0.108 * ROW_HEIGHT
 PIN_LAYERS = {"south": "M5", "north": "M5", "west": "M4", "east": "M4"}
 TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
 PIN_SPACING_MIN = 0.288
-OVER_MACRO_PIN_SPACING = 0.192
 
 MACRO_ROLES = [
     (re.compile(r"u_cache[./]u_slot(\d)[./]u_way(\d)[./]u_macro$"), "way"),
@@ -159,7 +158,7 @@ def tap_estimate(plan):
     shortest = flow_setting("TAP_ROW_MIN_WIDTH")
     boxes = [(m["x"] - halo_x, m["y"] - halo_y, m["x"] + m["width"] + halo_x, m["y"] + m["height"] + halo_y)
              for m in plan.macros]
-    boxes += [tuple(plan.keepout), tuple(plan.corridor)]
+    boxes += [tuple(plan.keepout), tuple(plan.corridor)] + [tuple(box) for box in plan.empty]
     count = 0
     for row in range(round(plan.height / ROW_HEIGHT)):
         low = plan.y0 + row * ROW_HEIGHT
@@ -232,7 +231,7 @@ class Plan:
                 y = top_y if way < 2 else low_y
                 self.add(f"u_cache/u_slot{index}/u_way{way}/u_macro", "fakeram_256x64",
                          right if column else left, y, "R0" if column else "MY")
-            return {"slot": index, "channel": [r3(left + ram_w), r3(right)], "west": [r3(left), r3(left + ram_w)]}
+            return {"slot": index, "channel": [r3(left + ram_w), r3(right)]}
 
         # Slot 0 west of the keep-out, its channel opening south
         channels = [slot(0, self.keepout[0] - CLUSTER_GAP - cluster)]
@@ -250,15 +249,17 @@ class Plan:
             x += cluster + CLUSTER_GAP
         band_end = x - CLUSTER_GAP
 
-        # Lookahead banks as a 2x2 group in the north-east corner
+        # Lookahead banks as a 2x2 group in the north-east corner, none of them
+        # mirrored, because the router left spacing faults at the pins of
+        # mirrored register files. One column's pins face west, the other's
+        # face the channel between the columns.
         look_x = self.site_x(self.right - (2 * rf_w + SLOT_CHANNEL))
         look_right = self.site_x(look_x + rf_w + SLOT_CHANNEL)
         look_top = self.macro_y_below(self.top, rf_h)
         look_low = look_top - snap_up(rf_h, MACRO_GRID_Y)
         for bank in range(4):
             self.add(f"u_lookahead/u_bank{bank}/u_macro", "fakeregfile_128x64",
-                     look_right if bank % 2 else look_x, look_top if bank < 2 else look_low,
-                     "R0" if bank % 2 else "MY")
+                     look_right if bank % 2 else look_x, look_top if bank < 2 else look_low, "R0")
         self.east_gap = r3(look_x - band_end)
         look_channel = [r3(look_x + rf_w), r3(look_right)]
 
@@ -278,14 +279,12 @@ class Plan:
         self.openings.append(look_channel)
         self.channels = channels
 
-        # The corridor and the keep-out wall off the rows west of slot 0, which
-        # reach the rest of the die only north of the keep-out. Only slot 0's
-        # cells may be placed there, so that no other unit, and no branch of
-        # the clock tree, has to cross the wall.
-        self.fences = [{"name": "slot0_pocket", "type": "EXCLUSIVE",
-                        "box": [r3(self.x0), self.corridor[3], self.keepout[0], r3(self.top)],
-                        "members": ["u_cache.u_slot0.*"]}]
-
+        # Rows north of the corridor and west of the keep-out's east edge reach
+        # the rest of the die only round the keep-out, so they get no cells.
+        # Cells there split logic cones across the wall, and the wires that
+        # joined them went round it, several times on one path.
+        self.empty = [[r3(self.x0), self.corridor[3], self.keepout[0], r3(self.top)],
+                      [self.keepout[0], self.keepout[3], self.keepout[2], r3(self.top)]]
 
     def fits(self):
         problems = []
@@ -302,13 +301,13 @@ class Plan:
 
 # Pins
 
-def spread(names, start, end, layer, spacing=PIN_SPACING_MIN):
+def spread(names, start, end, layer):
     """Even positions on the layer's tracks from start to end."""
     if len(names) == 0:
         return []
     offset, pitch = TRACK[layer]
     step = (end - start) / max(len(names) - 1, 1)
-    if abs(step) < spacing:
+    if abs(step) < PIN_SPACING_MIN:
         sys.exit(f"floorplan: {len(names)} pins do not fit between {start:.2f} and {end:.2f} um on {layer}")
     positions = []
     for index, name in enumerate(names):
@@ -358,13 +357,11 @@ def place_pins(plan, die_width, die_height):
     east = ["match_ready", "match_valid"] + bits("match_data", 128)
     add("east", spread(east, plan.band_bottom - 3.0, plan.y0 + 0.06 * plan.height, "M4"))
 
-    # North: register port and the clk_reg scan chain over slot 2's west
-    # column, on M5 above the SRAMs, because the rows west of slot 0 are kept
-    # for slot 0 and the keep-out's neighbourhood is crowded
+    # North: register port and the clk_reg scan chain in the north-west corner
     register_port = (["rst_reg_n", "clk_reg", "reg_req", "reg_we"] + bits("reg_addr", 6) + bits("reg_wdata", 32)
                      + ["reg_ack", "reg_err"] + bits("reg_rdata", 32) + ["scan_in[16]", "scan_out[16]"])
-    column = plan.channels[2]["west"]
-    add("north", spread(register_port, column[0] + 0.3, column[1] - 0.3, "M5", spacing=OVER_MACRO_PIN_SPACING))
+    opening = plan.openings[0]
+    add("north", spread(register_port, opening[0] + 1.0, opening[1] - 1.0, "M5"))
 
     # North: scan_en and chains 0 to 15 in the channel openings nearest their strips
     openings = plan.openings[1:]
@@ -392,16 +389,11 @@ def write_tcl(path, data):
     lines.append(f"set floorplan_keepout {{{' '.join(str(v) for v in data['keepout'])}}}")
     lines.append(f"set floorplan_corridor {{{' '.join(str(v) for v in data['corridor'])}}}")
     lines.append(f"set floorplan_keepout_halo {data['keepout_halo']}")
+    lines.append(f"set floorplan_empty {{{' '.join('{' + ' '.join(str(v) for v in box) + '}' for box in data['empty'])}}}")
     lines.append("")
     lines.append("set floorplan_macros {")
     for macro in data["macros"]:
         lines.append(f"  {{{macro['path']} {macro['master']} {macro['x']} {macro['y']} {macro['orient']}}}")
-    lines.append("}")
-    lines.append("")
-    lines.append("set floorplan_fences {")
-    for fence in data["fences"]:
-        lines.append(f"  {{{fence['name']} {fence['type']} {' '.join(str(v) for v in fence['box'])} "
-                     f"{{{' '.join(fence['members'])}}}}}")
     lines.append("}")
     lines.append("")
     lines.append("set floorplan_pins {")
@@ -514,9 +506,9 @@ def main():
         "keepout": plan.keepout,
         "corridor": plan.corridor,
         "keepout_halo": KEEPOUT_HALO,
+        "empty": plan.empty,
         "band_bottom": r3(plan.band_bottom),
         "macros": plan.macros,
-        "fences": plan.fences,
         "pins": pins,
         "netlist": str(args.netlist),
     }

@@ -53,4 +53,12 @@ foreach region [list $floorplan_keepout $floorplan_corridor] cell_region [list $
     odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
   }
 }
+
+# Leave the rows north of the corridor wall without cells
+foreach region $floorplan_empty {
+  lassign [lmap value $region { expr { round($value * $dbu) } }] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  cut_rows_in_region $block $x1 $y1 $x2 $y2
+}
+
 puts "Keep-out [join $floorplan_keepout] with a halo of $halo um and corridor [join $floorplan_corridor] blocked on M1 to M7"

@@ -7,6 +7,3 @@ source $flow_dir/keepout.tcl
 
 # Swap every flop for its scan twin
 source $flow_dir/scan_swap.tcl
-
-# Fence units for global placement, once the swap has made the final flops
-source $flow_dir/fences.tcl

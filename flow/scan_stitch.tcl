@@ -267,11 +267,24 @@ while { $removed } {
 puts "Stitched $flop_count flops into [llength $chains] scan chains"
 
 # Buffer scan_en as a tree, leaves by location and a second level above them
+# Side of the corridor wall that a point lies on: 1 west of the keep-out's
+# east edge and north of the corridor, else 0
+source $::env(LMF_FLOORPLAN)
+set dbu [$block getDbUnitsPerMicron]
+set ::wall_east [expr { round([lindex $floorplan_keepout 2] * $dbu) }]
+set ::wall_middle [expr { round(([lindex $floorplan_corridor 1] + [lindex $floorplan_corridor 3]) / 2 * $dbu) }]
+
+proc wall_side { x y } {
+  expr { $x < $::wall_east && $y > $::wall_middle }
+}
+
+# Group items by square cells of the given size, never across the corridor
+# wall, whose M1 to M7 wires would have to go round the keep-out
 proc cluster { items size limit } {
   set cells [dict create]
   foreach item $items {
     lassign [lindex $item 1] x y
-    dict lappend cells "[expr { $x / $size }],[expr { $y / $size }]" $item
+    dict lappend cells "[expr { $x / $size }],[expr { $y / $size }],[wall_side $x $y]" $item
   }
   set groups {}
   dict for {key members} $cells {
@@ -336,11 +349,20 @@ foreach group [cluster $sinks 10800 32] {
   lappend leaves [list $input [centre_of [$input getInst]]]
   incr leaf_index
 }
+set branches {}
 set branch_index 0
 foreach group [cluster $leaves 43200 16] {
   set input [drive_group $block [$db findMaster BUFx8_ASAP7_75t_R] scan_en_branch_$branch_index $group]
-  $input connect $enable_net
+  lappend branches [list $input [centre_of [$input getInst]]]
   incr branch_index
+}
+
+# Drive the branches from a few trunk buffers, so that the port sees only those
+set trunk_index 0
+foreach group [cluster $branches 86400 12] {
+  set input [drive_group $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_en_trunk_$trunk_index $group]
+  $input connect $enable_net
+  incr trunk_index
 }
 
 # Keep repair from rebuilding the tree
@@ -351,4 +373,4 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "Buffered scan_en to [llength $sinks] pins through $leaf_index leaf and $branch_index branch buffers"
+puts "Buffered scan_en to [llength $sinks] pins through $leaf_index leaf, $branch_index branch and $trunk_index trunk buffers"

@@ -2,8 +2,8 @@
 
 # The tree builder gives SRAMs a tree of their own, which clocked them well
 # ahead of their read registers. Their clock pins are taken off the clock net
-# before the tree is built, and each SRAM is then hung on the register tree
-# beside the registers that take its read data.
+# before the tree is built, and each SRAM is then hung on the register tree at
+# the point whose arrival comes closest to that at its read registers.
 
 proc sram_clock_pins { block } {
   set pins {}

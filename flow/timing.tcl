@@ -2,11 +2,18 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr { [info exists ::env(LMF_STAGE)] ? $::env(LMF_STAGE) : "3_place" }]
-set sdc $stage.sdc
-if { ![file exists $::env(RESULTS_DIR)/$sdc] } {
-  set sdc 3_place.sdc
+# Take the stage's own constraints, else those of the latest stage before it
+set sdc ""
+foreach candidate [list $stage 5_route 5_1_grt 4_cts 3_place 2_floorplan] {
+  if { [file exists $::env(RESULTS_DIR)/$candidate.sdc] && [string compare $candidate $stage] <= 0 } {
+    set sdc $candidate.sdc
+    break
+  }
 }
 load_design $stage.odb $sdc
+if { ![string match 3_* $stage] } {
+  set_propagated_clock [all_clocks]
+}
 
 # Estimate wires from placement or from the global route, and extract them once routed
 if { [string match 3_* $stage] || [string match 4_* $stage] } {

@@ -24,9 +24,11 @@ Figures
 Timing is read at the slow corner (SS) in functional mode with scan flops and
 clock gates in place, 5% derates and 40 ps of setup uncertainty. Before the
 clock tree the clocks are ideal and the wires are estimated from placement.
-Hold is read at the fast corner. Area is the placed utilization of the core
-(cells, taps and SRAMs), and the netlist column gives the instance count of
-synthesis.
+Hold is read at the fast corner. From the clock tree on, clocks are
+propagated and the figures are those that the flow's own repair ends with.
+Overflow counts tracks of global routing beyond the reserve. Area is the
+placed utilization of the core (cells, taps and SRAMs), and the netlist column
+gives the instance count of synthesis.
 
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 Run           Netlist   Stage         WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Area
@@ -38,7 +40,34 @@ place-04      58,670    placement     -335.5     -90.8      -4.2      n/a       
 place-05      58,670    placement     +92.2      0          -3.4      n/a       n/a    55.0%
 place-06      58,632    placement     +46.9      0          -3.5      n/a       n/a    55.0%
 place-07      62,728    placement     +60.2      0          -5.2      n/a       n/a    55.4%
+cts-01        62,728    clock tree    +16.8      0          +10.0     n/a       n/a    57.4%
+route-01      62,728    global route  -173.9     -98.9      n/a       3,518     n/a    n/a
+route-02      62,728    global route  -194.1     -114.2     +2.4      318       n/a    n/a
+route-05      62,728    global route  -98.6      -34.9      +7.9      6         n/a    n/a
+route-06      62,728    global route  -11.7      -0.1       n/a       7         n/a    n/a
+route-07      62,728    global route  -81.9      -38.3      +1.5      405       n/a    n/a
+route-08      62,728    routed        n/a        n/a        n/a       7         1,416  n/a
+route-09      62,920    final         -906.5     -584.7     -26.6     35        0      60%
+route-11      62,920    routed        -371.2     -182.1     -84.8     14        0      n/a
+route-12      62,920    final         +51.7      0          +6.6      7         0      58%
+final-01      62,920    final         +51.7      0          +6.6      7         0      58%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
+
+The figures of final-01, a run of ``make final`` from an empty build folder
+on the netlist of RTL freeze, stage by stage:
+
+=====================  ====================================================
+Stage                  Result
+=====================  ====================================================
+Floorplan              die 284.688 x 177.930 um, 51.9% at the start
+Placement              +119.6 ps after repair (-289.0 ps before it)
+Clock tree             latency 315 to 347 ps, skew 32 ps; +64.5 ps setup,
+                       +10.0 ps hold, 7,025 hold buffers
+Global routing         +63.7 ps after repair, 7 tracks beyond the reserve
+Detailed routing       0 violations in one call, 890 mm of wire
+Final                  +51.7 ps setup (SS), +6.6 ps hold (FF), extracted;
+                       static drop 7.5 mV on VDD
+=====================  ====================================================
 
 Records:
 
@@ -46,3 +75,8 @@ Records:
   corridor as a wall for the west third.
 * ``place-02-04.rst``: placement regions tried against the wall, and dropped.
 * ``place-05.rst``: setup repair at placement, taken into the flow.
+* ``cts-01.rst``: SRAM clocks hung on the register tree.
+* ``route-01.rst``: pin shapes, congestion round the keep-out, and timing at
+  global routing.
+* ``route-08.rst``: detailed routing, and the rows north of the corridor wall
+  left without cells.

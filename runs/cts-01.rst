@@ -51,3 +51,9 @@ are repaired at both corners with a hold margin of 10 ps::
 Most hold buffers go on scan paths, where a flop's output runs straight to the
 next flop's scan input. The shift paths keep their hold check in functional
 mode as well, so they are repaired here.
+
+In final-01, with the rows north of the corridor left without cells, the
+SRAMs are clocked between 49 ps ahead of and 52 ps behind their read
+registers. The widest offsets are at the lookahead banks, whose read
+registers sit behind the scorer's capture gates. The repair after the tree ended at +64.5 ps setup
+and +10.0 ps hold, with 7,025 hold buffers.

@@ -132,7 +132,7 @@ def read_def(path):
     design["blockages"] = blockages
 
     design["special"] = list(special_shapes(parts.get("SPECIALNETS", "")))
-    design["nets"], design["routed_layers"] = read_nets(parts.get("NETS", ""))
+    design["nets"], design["routed_layers"], design["segments"] = read_nets(parts.get("NETS", ""))
     return design
 
 
@@ -176,8 +176,10 @@ def segment_shapes(layer, width, points):
 
 
 def read_nets(body):
+    """Connections of each net, the routed layers, and the signal wire segments by layer."""
     nets = {}
     layers = set()
+    segments = []
     for words in statements(body):
         name = unescape(words[0])
         connections = []
@@ -185,11 +187,33 @@ def read_nets(body):
         while index < len(words) and words[index] == "(":
             connections.append((unescape(words[index + 1]), words[index + 2]))
             index += 4
-        for position, word in enumerate(words):
-            if word in ("ROUTED", "NEW") and position + 1 < len(words):
-                layers.add(words[position + 1])
+        layer, previous = None, None
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                layer, previous = words[index + 1], None
+                layers.add(layer)
+                index += 2
+                continue
+            if word == "(" and layer is not None:
+                close = words.index(")", index)
+                if words[index - 1] == "RECT":
+                    index = close + 1
+                    continue
+                x, y = words[index + 1], words[index + 2]
+                point = (previous[0] if x == "*" and previous else int(x) if x != "*" else 0,
+                         previous[1] if y == "*" and previous else int(y) if y != "*" else 0)
+                if previous is not None:
+                    segments.append((layer, min(previous[0], point[0]), min(previous[1], point[1]),
+                                     max(previous[0], point[0]), max(previous[1], point[1])))
+                else:
+                    segments.append((layer, point[0], point[1], point[0], point[1]))
+                previous = point
+                index = close + 1
+                continue
+            index += 1
         nets[name] = connections
-    return nets, layers
+    return nets, layers, segments
 
 
 # Scan chains
@@ -344,17 +368,41 @@ def main():
                 inside.append(name)
         report.check(not inside, f"{region_name} cells", f"{len(inside)} instances inside {inside[:3]}")
 
+        # A routed layout may drop the routing blockages, as long as no signal wire enters
         covered = {kind for kind, box in design["blockages"]
                    if box[0] <= region[0] and box[1] <= region[1] and box[2] >= region[2] and box[3] >= region[3]}
+        if design["routed_layers"]:
+            covered |= set(BLOCKED_LAYERS)
         missing = [kind for kind in ["PLACEMENT"] + BLOCKED_LAYERS if kind not in covered]
+        if design["routed_layers"]:
+            missing = [kind for kind in missing if kind != "PLACEMENT"]
         report.check(not missing, f"{region_name} blockages", f"missing {missing}" if missing else
-                     "placement and M1 to M7")
+                     "placement and M1 to M7" if not design["routed_layers"] else "routed layout")
+
+        signal = [segment for segment in design["segments"] if segment[0] in SIGNAL_LAYERS
+                  and segment[1] < region[2] and region[0] < segment[3]
+                  and segment[2] < region[3] and region[1] < segment[4]]
+        report.check(not signal, f"{region_name} signal wiring",
+                     f"{len(signal)} M1 to M7 segments inside, first {signal[:1]}" if signal else "none")
 
         wires = [(shape[1], shape[2]) for shape in design["special"] if shape[1] in SIGNAL_LAYERS and (
             overlaps(shape[2], region) if shape[0] == "wire" else
             region[0] < shape[2][0] < region[2] and region[1] < shape[2][1] < region[3])]
         report.check(not wires, f"{region_name} supply wiring",
                      f"{len(wires)} M1 to M7 shapes inside, first {wires[:1]}" if wires else "only M8 and M9 above")
+
+    # Rows north of the corridor wall
+    for index, box in enumerate(plan.get("empty", [])):
+        region = [round(value * scale) for value in box]
+        inside = []
+        for name, entry in design["components"].items():
+            if entry["status"] is None or entry["master"] not in sizes or classes.get(entry["master"]) == "BLOCK":
+                continue
+            width, height = sizes[entry["master"]]
+            cell = (entry["x"], entry["y"], entry["x"] + round(width * scale), entry["y"] + round(height * scale))
+            if overlaps(cell, region):
+                inside.append(name)
+        report.check(not inside, f"empty rows {index}", f"{len(inside)} cells in {box} {inside[:3]}")
 
     # Pins
     wrong_side, wrong_layer, missing = [], [], []
