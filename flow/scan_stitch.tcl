@@ -298,7 +298,7 @@ proc cluster { items size limit } {
 
 proc drive_group { block master name group } {
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   set x 0
   set y 0
   foreach item $group {

@@ -3,10 +3,13 @@ include = "signoff/lmf.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+results = "build/flow/results"
+
 [files]
 synth = "build/synth/lmf.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
