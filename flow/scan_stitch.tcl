@@ -223,7 +223,14 @@ for { set index 0 } { $index < [llength $chains] } { incr index } {
   # Drive the output port from the last flop through a buffer of its own. The
   # ports were tied low together, so each one first gets a net of its own.
   set port [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$port getNet]
   $port disconnect
+
+  # Rename the shared tie net, which still drives the constant AXI fields, so
+  # that no net keeps the name of a port that it no longer reaches
+  if { $tie_net ne "NULL" && [$tie_net getName] eq [$port getName] } {
+    $tie_net rename "tie_low_$index"
+  }
   set port_net [odb::dbNet_create $block "scan_out_$index"]
   $port connect $port_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]

@@ -50,7 +50,7 @@ module lmf_bucket_cache #(
 );
 
     localparam int ENTRY_BITS = $clog2(MISS_ENTRIES);
-    localparam int WRITE_ENTRIES = 7;
+    localparam int WRITE_ENTRIES = 8;
     localparam int CREDIT_BITS = $clog2(WRITE_ENTRIES + 1);
     localparam int WRITEBACK_ENTRIES = 2;
     localparam int PENDING_WRITES = 16;

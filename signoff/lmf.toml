@@ -102,3 +102,15 @@ reason = "held while the request level is up; the core reads them only behind th
 scheme = "qualified"
 from = ["u_regs.rdata_hold", "u_regs.err_hold"]
 reason = "held while the acknowledge level is up; clk_reg loads them only behind the synchronized acknowledge"
+
+# Fixed AXI fields: every burst is INCR of 32-byte beats, writes are single full beats on ID 0
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast",
+         "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "AXI fields that the interface fixes: ARSIZE and AWSIZE 5, INCR bursts, AWID 0, single-beat writes with full strobes, ARLEN at most 2"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "every write uses ID 0, so B responses are taken in order and BID carries nothing"
