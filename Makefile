@@ -12,8 +12,6 @@ include tools/tools.mk
 # Layout run folders
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lmf/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/lmf/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/lmf/base
 FLOORPLAN_WORK := $(abspath build/floorplan)
 PLATFORM_COPY := build/platform/asap7/config.mk
 FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
@@ -39,7 +37,7 @@ $(PLATFORM_COPY): flow/platform.py
 # Outline and macro placement from the synthesized netlist
 floorplan-plan: $(FLOORPLAN_WORK)/floorplan.tcl
 
-$(FLOORPLAN_WORK)/floorplan.tcl: $(SYNTH_DIR)/lmf.v flow/floorplan.py $(PLATFORM_COPY)
+$(FLOORPLAN_WORK)/floorplan.tcl: $(SYNTH_DIR)/lmf.v flow/floorplan.py $(wildcard flow/outline.mk) $(PLATFORM_COPY)
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/lmf.v --out $(FLOORPLAN_WORK)
 
 # Hand the netlist and constraints to the flow, and restart it from its first step when either changes

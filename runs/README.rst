@@ -1,10 +1,10 @@
 Layout runs
 ===========
 
-This folder records the layout runs of the ``lmf`` slice that decided
-something, including the ones that failed. Each run that changed the flow or
-the floorplan has a short record beside this file, with report lines, the
-cause, the fix and the figures before and after.
+The ``lmf`` slice is laid out on ASAP7 by the flow in ``flow/``. Each layout
+run that decided something, failed ones included, has a short record beside
+this file, with report lines, the cause, the fix and the figures before and
+after.
 
 You build a run from the project root::
 
@@ -51,23 +51,30 @@ route-09      62,920    final         -906.5     -584.7     -26.6     35        
 route-11      62,920    routed        -371.2     -182.1     -84.8     14        0      n/a
 route-12      62,920    final         +51.7      0          +6.6      7         0      58%
 final-01      62,920    final         +51.7      0          +6.6      7         0      58%
+final-02      62,920    final         +87.5      0          +6.8      46        0      58%
+final-03      62,920    final         -30.1      -0.03      +3.1      30        0      n/a
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
-The figures of final-01, a run of ``make final`` from an empty build folder
-on the netlist of RTL freeze, stage by stage:
+The figures of final-02, the flow as it stands, run with ``make final`` on the
+netlist of RTL freeze, stage by stage:
 
 =====================  ====================================================
 Stage                  Result
 =====================  ====================================================
 Floorplan              die 284.688 x 177.930 um, 51.9% at the start
 Placement              +119.6 ps after repair (-289.0 ps before it)
-Clock tree             latency 315 to 347 ps, skew 32 ps; +64.5 ps setup,
-                       +10.0 ps hold, 7,025 hold buffers
-Global routing         +63.7 ps after repair, 7 tracks beyond the reserve
-Detailed routing       0 violations in one call, 890 mm of wire
-Final                  +51.7 ps setup (SS), +6.6 ps hold (FF), extracted;
-                       static drop 7.5 mV on VDD
+Clock tree             latency 315 to 347 ps and skew 32 ps, then
+                       +64.5 ps setup and +10.0 ps hold with 7,025 hold
+                       buffers
+Global routing         +63.7 ps after repair, 46 tracks beyond the reserve
+                       and none beyond the tracks
+Detailed routing       0 violations in one call, 889 mm of wire
+Final                  +87.5 ps setup (SS) and +6.8 ps hold (FF),
+                       extracted, with a static drop of 7.5 mV on VDD
 =====================  ====================================================
+
+The whole flow takes about 4.5 minutes on four threads, and 8 minutes from an
+empty build folder.
 
 Records:
 
@@ -80,3 +87,5 @@ Records:
   global routing.
 * ``route-08.rst``: detailed routing, and the rows north of the corridor wall
   left without cells.
+* ``final-01.rst``: sign-off timing of the final layout, and a second repair
+  of slew after global routing.

@@ -19,24 +19,24 @@ The tree itself, on the netlist of place-07::
 
 Three ways of choosing the SRAM's place on the tree were tried:
 
-========================================  ==========================  ============
-Choice                                    SRAM against read registers  Hold buffers
-========================================  ==========================  ============
-leaf of the read registers, else the      -245 to +150 ps              8,361
+========================================  ============================  ============
+Choice                                    SRAM against read registers   Hold buffers
+========================================  ============================  ============
+leaf of the read registers, else the      down to -248 ps               8,361
 nearest clock net
-parent of the nearest leaf, buffer at     +0 to +150 ps                8,808
+parent of the nearest leaf, buffer at     -4 to +151 ps                 8,808
 the clock pin
-tree net chosen by timing, buffer at      -67 to +27 ps                8,389
+tree net chosen by timing, buffer at      -67 to +23 ps                 8,389
 the clock pin
-========================================  ==========================  ============
+========================================  ============================  ============
 
 The read registers of every SRAM sit behind a clock gate (the slots' read
 gates and the scorer's capture gates), so an SRAM can't share their leaf
-without changing its function. The first try then fell back on any clock net,
-trunks included, and hung nine SRAMs on one trunk. In the second, the clock
-pins at the north end of the upper SRAMs lay 40 um or more from the nearest
-leaf, and several SRAMs shared one parent net, so they arrived up to 150 ps
-late. The third tries the eight nets of the SRAM's own branch nearest to its
+without changing its function. The first try then fell back on the nearest
+clock net of any kind, so some SRAMs hung on trunks of the tree and some on
+another SRAM's buffer. In the second, the clock pins at the north end of the
+upper SRAMs lay far from every leaf, and nine SRAMs shared one parent net,
+so they arrived up to 151 ps late. The third tries the eight nets of the SRAM's own branch nearest to its
 pin that arrive early enough, times each, and keeps the closest. This is the
 flow's choice. Per SRAM, ``reports/.../sram_clocks.rpt`` lists the net and
 both arrivals.

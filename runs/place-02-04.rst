@@ -43,3 +43,7 @@ No placement regions are used. The wall is left to the wire estimate, which
 routes around it, and to timing repair at placement (place-05). The regions
 would also have to be kept up to date for every buffer that repair, the clock
 tree and hold fixing add, which the flow does not do.
+
+The wall came back at detailed routing, where split cones cost several
+hundred picoseconds, and the rows north of it were then left without cells
+(route-12).

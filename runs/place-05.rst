@@ -13,8 +13,11 @@ Report lines of the repair::
     [INFO RSZ-0040] Inserted 774 buffers.
     [INFO RSZ-0051] Resized 34490 instances: 9003 up, 0 up match, 12171 down, 13316 VT
 
-Most of the resizing is between RVT and LVT. SLVT is barred for new cells, and
-its share stayed at 0.8% of the cells.
+Most of the resizing is between RVT and LVT, and the share of SLVT cells
+stayed at 0.8%. With the margin of 60 ps that the repair later aims at
+(route-05c), the placed design of final-02 holds 10.1% SLVT cells, because the
+placement stage does not repeat the bar on them. The later repairs, which
+bar them, bring the final layout to 3.7%, against a limit of 35%.
 
 ==================  ==========  =========  =========  ===========
 Netlist             Run         WNS (ps)   TNS (ns)   Run time

@@ -114,3 +114,16 @@ reason = "AXI fields that the interface fixes: ARSIZE and AWSIZE 5, INCR bursts,
 what = "unread_input"
 names = ["axi_bid"]
 reason = "every write uses ID 0, so B responses are taken in order and BID carries nothing"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "match_data[87]", "match_data[88]", "match_data[89]", "match_data[90]", "match_data[91]", "match_data[92]",
+    "match_data[93]", "match_data[94]", "match_data[95]", "match_data[96]", "match_data[97]", "match_data[98]",
+    "match_data[99]", "match_data[100]", "match_data[101]", "match_data[102]", "match_data[103]", "match_data[104]",
+    "match_data[105]", "match_data[106]", "match_data[107]", "match_data[108]", "match_data[109]", "match_data[110]",
+    "match_data[111]", "match_data[112]", "match_data[113]", "match_data[114]", "match_data[115]", "match_data[116]",
+    "match_data[117]", "match_data[118]", "match_data[119]", "match_data[120]", "match_data[121]", "match_data[122]",
+    "match_data[123]", "match_data[124]", "match_data[125]", "match_data[126]", "match_data[127]",
+]
+reason = "record bits 127 to 87 are reserved and always zero"
