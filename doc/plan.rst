@@ -242,7 +242,7 @@ Sizes
    * - Miss table
      - MISS_ENTRIES = 32, with a fill-order queue of 32
    * - Write buffer
-     - 7 whole-bucket entries besides the update register
+     - 8 whole-bucket entries besides the update register
    * - Fill slots
      - 2 filled buckets waiting for their install
    * - Write-back buffer
@@ -363,13 +363,14 @@ interface, section Colliding requests.
   coalesce.
 * An anchor that needs the compare stage takes a write-buffer credit at
   edge 2 and is dropped without one (DROP_CREDIT). The write buffer has
-  seven entries besides the update register, and so seven credits. An update
+  eight entries besides the update register, and so eight credits. An update
   that will merge into an existing entry returns its credit at edge 4, an
   entry is freed at the edge that drains it, and installs, replays and flush
   operations never take the last credit, because they can wait and an anchor
   cannot. An anchor that queues behind a live miss entry takes no credit.
-  With four entries, credits ran out at one anchor in eight beats, and six
-  entries still dropped an anchor in the bench's history run.
+  With four entries, credits ran out at one anchor in eight beats, six
+  entries still dropped an anchor in the bench's history run, and seven
+  dropped one there from some random starts.
 * The first miss on a bucket takes a miss entry and sends its fill once any
   write-back of that bucket has had its B response. Every later anchor on a
   bucket that still has a live miss entry (fill outstanding or replays
@@ -614,7 +615,11 @@ The RTL was frozen at commit b55bab6, whose synthesis gives 62,898 cells
 of 10,446 um2 with FETCH_ENTRIES = 16. With the 14,618 um2 of macros and
 about 224 um2 of taps, 52% utilization gives the outline below, which
 ``flow/outline.mk`` now holds. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One has been made since: the write
+buffer went from seven entries to eight (commit 8f0c52c), because the
+gate-level history run from a random start dropped an anchor for lack of a
+credit. The slice then synthesizes to 64,175 cells, and the outline stays
+as frozen.
 
 .. list-table::
    :header-rows: 1

@@ -53,6 +53,8 @@ route-12      62,920    final         +51.7      0          +6.6      7         
 final-01      62,920    final         +51.7      0          +6.6      7         0      58%
 final-02      62,920    final         +87.5      0          +6.8      46        0      58%
 final-03      62,920    final         -30.1      -0.03      +3.1      30        0      n/a
+signoff-01    62,898    sign-off      +97.6      0          +6.4      n/a       0      57.8%
+signoff-02    64,175    sign-off      +90.5      0          +5.8      n/a       0      58.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -89,3 +91,5 @@ Records:
   left without cells.
 * ``final-01.rst``: sign-off timing of the final layout, and a second repair
   of slew after global routing.
+* ``signoff-02.rst``: the two whole sign-off runs, the tie net that took
+  the constant AXI fields to a scan port, and the open port skew.
