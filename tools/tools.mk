@@ -31,7 +31,7 @@ space := $(empty) $(empty)
 comma := ,
 LIBERTY_LIST := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))]
 
-.PHONY: synth synth-flavors synth-units eqcheck-synth eqcheck-place
+.PHONY: synth synth-flavors synth-units equiv-synth equiv-place
 
 synth: $(SYNTH_DIR)/lmf.v
 
@@ -80,8 +80,8 @@ synth-units:
 	$(call count_units,$(NETLIST))
 
 # Synthesized netlist against the RTL
-eqcheck-synth: $(SYNTH_DIR)/lmf.v
-	@echo "eqcheck-synth: RTL against $< in $(SYNTH_DIR)/eqcheck"
+equiv-synth: $(SYNTH_DIR)/lmf.v
+	@echo "equiv-synth: RTL against $< in $(SYNTH_DIR)/eqcheck"
 	@work=$$(readlink -f $(SYNTH_DIR))/eqcheck && rm -rf $$work && mkdir -p $$work/in && \
 	$(GATESYN) ref --top lmf $(addprefix --lib ,$(SYNTH_LIBS)) -G FETCH_ENTRIES=$(FETCH_ENTRIES) \
 	    --findings $$work/in/ref.findings -o $$work/in/ref.v $(RTL_FILES) > $$work/ref.log 2>&1 && \
@@ -91,9 +91,9 @@ eqcheck-synth: $(SYNTH_DIR)/lmf.v
 	status=$$?; grep -h "Verdict" $$work/eqcheck.out || tail -5 $$work/*.log; exit $$status
 
 # Placed netlist, scan inserted, against the RTL
-eqcheck-place: $(SYNTH_DIR)/lmf.v
-	@echo "eqcheck-place: RTL against $(PLACED_DEF) with scan_en held at 0, in $(SYNTH_DIR)/eqcheck-place"
-	@test -s $(PLACED_DEF) || { echo "eqcheck-place: no placed DEF at $(PLACED_DEF)"; exit 1; }
+equiv-place: $(SYNTH_DIR)/lmf.v
+	@echo "equiv-place: RTL against $(PLACED_DEF) with scan_en held at 0, in $(SYNTH_DIR)/eqcheck-place"
+	@test -s $(PLACED_DEF) || { echo "equiv-place: no placed DEF at $(PLACED_DEF)"; exit 1; }
 	@work=$$(readlink -f $(SYNTH_DIR))/eqcheck-place && rm -rf $$work && mkdir -p $$work/in && \
 	LMF_PLACED_DEF=$(abspath $(PLACED_DEF)) LMF_PLACED_VERILOG=$$work/placed.v \
 	    $(OPENROAD_EXE) -no_init -exit tools/def_to_verilog.tcl > $$work/netlist.log 2>&1 && \
