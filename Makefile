@@ -109,7 +109,7 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck scan-shift slvt-share check-final check-withdrawn
 
 # Checks of every landing
-ci: test-model bench-check synth eqcheck-synth place check-floorplan eqcheck-place early check-withdrawn
+ci: test-model bench-check synth equiv-synth place check-floorplan equiv-place early check-withdrawn
 
 clean:
 	rm -rf build/*
