@@ -1,0 +1,168 @@
+# Clock ECO on the routed slice
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set ::clock_tree_built 1
+source $::env(LMF_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires for both corners
+proc extract_corners { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+extract_corners 6_0_eco_before
+
+# Clock arrival of a register clock pin at the slow corner, midway between
+# early and late, as the clocks check of sign-off counts it
+proc slow_arrival { pin clock } {
+  with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+  if { [regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late] } {
+    return [expr { ($early + $late) / 2 }]
+  }
+  return ""
+}
+
+# Find the registers of clk that ports reach or that reach ports
+set port_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if { [get_full_name $port] ni {clk clk_reg scan_en} } {
+    lappend port_inputs $port
+  }
+}
+set port_clock_pins {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only] {
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set clock_pin [get_pins -quiet -of_objects [get_property $pin instance] -filter "name == CLK"]
+  if { $clock_pin ne "" } {
+    lappend port_clock_pins [get_full_name $clock_pin]
+  }
+}
+foreach pin [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only] {
+  if { ![get_property $pin is_port] && [get_property $pin name] eq "CLK" } {
+    lappend port_clock_pins [get_full_name $pin]
+  }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+
+# Measure the spread of the port registers around the mean of all registers
+proc port_spread { port_clock_pins } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set time [slow_arrival $pin clk]
+    if { $time ne "" && [get_property $pin name] eq "CLK" } {
+      set sum [expr { $sum + $time }]
+      incr count
+    }
+  }
+  set mean [expr { $sum / $count }]
+  set spread {}
+  foreach name $port_clock_pins {
+    set time [slow_arrival [get_pins $name] clk]
+    if { $time ne "" } {
+      lappend spread [list $name [expr { $time - $mean }]]
+    }
+  }
+  puts [format "Mean clk arrival at the slow corner %.1f ps over %d registers, %d port registers" \
+    $mean $count [llength $spread]]
+  return [lsort -real -decreasing -index 1 $spread]
+}
+set spread [port_spread $port_clock_pins]
+foreach corner {slow fast} {
+  puts [format "Corner %s before the ECO: setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+foreach item [lrange $spread 0 9] {
+  puts [format "  %-50s %+6.1f ps" {*}$item]
+}
+
+# Strengthen the weak tree buffers ahead of late port registers. A buffer
+# whose output slew is over the aim gets the smallest stronger buffer of the
+# same family that brings it under the aim.
+set skew_aim $::env(LMF_PORT_SKEW_AIM)
+set slew_aim $::env(LMF_CLOCK_SLEW_AIM)
+set stronger {BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+  BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+follow_edits
+set resized {}
+foreach item $spread {
+  lassign $item name offset
+  if { $offset <= $skew_aim } {
+    break
+  }
+  set pin [get_pins $name]
+  while { 1 } {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if { $driver eq "" } {
+      break
+    }
+    set buffer [get_property $driver instance]
+    set master [get_property $buffer ref_name]
+    if { ![string match BUF* $master] } {
+      break
+    }
+    set slew [get_property $driver slew_max]
+    if { $slew > $slew_aim && [get_full_name $buffer] ni $resized } {
+      set position [lsearch $stronger $master]
+      foreach candidate [lrange $stronger [expr { $position + 1 }] end] {
+        replace_cell $buffer $candidate
+        if { [get_property $driver slew_max] <= $slew_aim } {
+          break
+        }
+      }
+      puts [format "Resized %s from %s to %s: output slew %.1f ps to %.1f ps" [get_full_name $buffer] \
+        $master [get_property $buffer ref_name] $slew [get_property $driver slew_max]]
+      lappend resized [get_full_name $buffer]
+    }
+    set pin [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+}
+if { [llength $resized] == 0 } {
+  puts "No tree buffer ahead of a late port register is over the slew aim"
+}
+
+# Place and route the changed cells, then fill the rows again
+set result [follow_edits -detailed -route_args [list -droute_end_iter 64] \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+puts "Edits placed and routed: $result"
+
+# Repair hold on the routed slice, because registers under the resized
+# buffers now launch earlier into scan and data paths
+repair_routed_timing -rounds 2 -hold_margin $::env(LMF_ECO_HOLD_MARGIN) -hold_args [list -hold_missed_only] -skip_layers \
+  -route_args [list -droute_end_iter 64] -extract_args [list -ext_model_file $::env(RCX_RULES)]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Extract again and judge the result
+extract_corners 6_0_eco_after
+set spread [port_spread $port_clock_pins]
+foreach item [lrange $spread 0 4] {
+  puts [format "  %-50s %+6.1f ps" {*}$item]
+}
+set late [lindex $spread 0 1]
+set worst 0.0
+foreach corner {slow fast} {
+  set setup [worst_slack -max -scene $corner]
+  set hold [worst_slack -min -scene $corner]
+  set worst [expr { min($worst, $setup, $hold) }]
+  puts [format "Corner %s after the ECO: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+}
+report_checks -path_delay min -scene fast -fields {slew cap} -digits 1
+if { [catch { detailed_route_num_drvs } violations] } {
+  set violations [dict get $result violations]
+}
+puts [format "Latest port register %+.1f ps from the mean (aim %s ps), %d routing violations" \
+  $late $skew_aim $violations]
+if { $late > $skew_aim || $violations > 0 || $worst < 0 } {
+  error "Clock ECO missed its aim"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
