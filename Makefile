@@ -64,7 +64,13 @@ route: place
 
 final: route
 	$(ORFS) finish
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/results/
+	$(MAKE) --no-print-directory eco
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FLOW_WORK)/results/
+
+# The clock ECO on the routed database is a flow variant of its own
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmf/eco
+FINAL_RESULTS := $(ECO_RESULTS)
+include tools/eco.mk
 
 # Slack by unit at a saved stage
 TIMING_STAGE ?= 3_place
