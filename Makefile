@@ -77,6 +77,8 @@ TIMING_STAGE ?= 3_place
 timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl LMF_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
 
+include flow/views.mk
+
 # Picture of the placed slice
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
 PICTURE_PNG ?= runs/placed.png

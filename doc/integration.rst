@@ -12,29 +12,53 @@ interface.
 Hand-off views
 ==============
 
+``make views`` writes the views of the final layout into ``build/flow/views``,
+and ``make check-views`` checks them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 30 52
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``lmf.gds``
      - The routed slice with its macros merged
    * - LEF abstract
+     - ``lmf.lef``
      - Outline, pins, obstructions on M1 to M7 with the keep-out as a hole
        and the monitor corridor open, supply pins on M9
    * - Liberty
-     - One timing view per corner, slow (SS, 0.63 V, 100 C) and fast (FF)
+     - ``lmf_slow.lib``, ``lmf_fast.lib``
+     - One timing view per corner, slow (SS, 0.63 V, 100 C) and fast
+       (FF, 0.77 V, 0 C)
    * - Netlist
+     - ``lmf.v``
      - Scan-inserted, with the chains stitched
    * - SPEF
-     - Parasitics of the routed slice
+     - ``lmf_slow.spef``, ``lmf_fast.spef``
+     - Parasitics of the routed slice, one file per corner
    * - SDC
+     - ``lmf_func.sdc``, ``lmf_shift.sdc``
      - Constraints of modes ``func`` and ``shift``
 
 The Makefile builds every view from the project's own checkout. The SRAM
 macros have only a typical timing view, which the constraints derate, so
 every timing figure that passes through a macro is an estimate.
+
+Each Liberty view is written with only its own corner's libraries and
+parasitics loaded, because with both corners loaded the fast view can take
+the slow clock-to-output and hide hold misses at your level. The views are
+written from the ``func`` constraints without the input driver and with a
+clock source latency of 0, so their arcs hold the slice's clock tree and
+nothing of your clock or driver. M8 and M9 are blocked over the whole
+abstract, and you connect the slice's supply through its M9 pins.
+
+The constraints source the sign-off command's port-budget helper
+(``/opt/signoff/sdc.tcl``), which counts every port budget from the mean
+clock arrival at the slice's registers once the tree is built. Your timing
+set-up needs that file to read them.
 
 Abstract
 ========
