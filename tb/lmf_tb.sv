@@ -1741,12 +1741,16 @@ module lmf_tb;
                 cases.push_back("install_pairs");
                 cases.push_back("two_fills");
                 cases.push_back("writeback");
+                cases.push_back("buffer_burst");
+                cases.push_back("victim_replays");
+                cases.push_back("pending_writebacks");
             end
             "history": begin
                 r_interleave = 1;
                 read_jitter = 8;
                 cases.push_back("offsets");
                 cases.push_back("address_top");
+                cases.push_back("page_ends");
             end
             "stalls": begin
                 cases.push_back("stall");
