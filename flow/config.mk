@@ -87,11 +87,12 @@ export POST_DETAIL_ROUTE_TCL = $(LMF_FLOW)/post_detail_route.tcl
 # Clock ECO
 # Port registers must lie within 62.5 ps of the mean clock arrival at the slow
 # corner. The ECO strengthens every tree buffer with an output slew over 60 ps
-# ahead of a port register more than 45 ps late, then pads hold back to the
-# 5 ps that the routed slice had before it.
+# ahead of a port register more than 45 ps late. It then pads only the ends
+# under the flow's hold margin, because sign-off read hold 2 ps below the
+# router's figure after the first ECO.
 export LMF_PORT_SKEW_AIM = 45
 export LMF_CLOCK_SLEW_AIM = 60
-export LMF_ECO_HOLD_MARGIN = 5
+export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Runs
 export NUM_CORES = 4
