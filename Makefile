@@ -112,9 +112,12 @@ check-final: final
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(FLOW_WORK)/results/6_final.def
 
 # The whole sign-off run from a clean checkout, then the project's own checks
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run signoff/lmf.toml -j 8
-	$(MAKE) --no-print-directory xcheck scan-shift slvt-share check-final check-withdrawn
+	status=0; \
+	signoff run signoff/lmf.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k xcheck scan-shift slvt-share check-final check-withdrawn check-views || status=1; \
+	exit $$status
 
 # Checks of every landing
 ci: test-model bench-check synth equiv-synth place check-floorplan equiv-place early check-withdrawn
