@@ -549,7 +549,11 @@ mode ``func`` both clocks run as above with ``scan_en`` low. In mode
 
 The ``clk`` tree is built from the south pin. The macro clock pins hang on
 the register tree and are balanced against their read registers. ``clk_reg``
-has a small tree in the north-west corner. Wide registers that load
+has a small tree in the north-west corner. Port registers must be clocked
+within 62.5 ps (5% of the period) of the mean arrival at SS, because the
+port budgets count from that mean. A clock ECO on the routed database
+strengthens any tree buffer with a slow edge ahead of a port register
+that is more than 45 ps late, and then repairs hold. Wide registers that load
 conditionally (miss entries, write buffer, write-back buffer, fetch entries,
 record queue and register staging) are clocked through ``lmf_clock_gate``,
 whose test enable is ``scan_en``.
