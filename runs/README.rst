@@ -11,7 +11,9 @@ You build a run from the project root::
     make place        # synthesis, floorplan, power grid, scan and placement
     make timing       # slack by unit at a saved stage (TIMING_STAGE=3_place)
     make route        # clock tree, global and detailed routing
-    make final        # fill, final DEF, netlist and GDS
+    make final        # fill, final DEF, netlist and GDS, then the clock ECO
+    make eco          # the clock ECO alone, on the routed database
+    make views        # the hand-off views (abstract, Liberty, SPEF, SDC)
     make picture      # runs/placed.png from the placed DEF
 
 Every stage writes a DEF beside its database in
@@ -55,6 +57,8 @@ final-02      62,920    final         +87.5      0          +6.8      46        
 final-03      62,920    final         -30.1      -0.03      +3.1      30        0      n/a
 signoff-01    62,898    sign-off      +97.6      0          +6.4      n/a       0      57.8%
 signoff-02    64,175    sign-off      +90.5      0          +5.8      n/a       0      58.6%
+eco-01        64,175    clock ECO     +80.3      0          +10.1     n/a       0      n/a
+signoff-03    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -75,8 +79,13 @@ Final                  +87.5 ps setup (SS) and +6.8 ps hold (FF),
                        extracted, with a static drop of 7.5 mV on VDD
 =====================  ====================================================
 
+Since eco-01, ``make final`` ends with the clock ECO on the routed database.
+On the layout of signoff-03 it resized one tree buffer and added 54 hold
+buffers: setup +80.3 ps (SS) and hold +10.1 ps (FF) by the router's
+extraction, and the latest port register 38.6 ps after the mean arrival.
+
 The whole flow takes about 4.5 minutes on four threads, and 8 minutes from an
-empty build folder.
+empty build folder; the ECO, its final report and GDS merge add about 1.5.
 
 Records:
 
@@ -93,3 +102,6 @@ Records:
   of slew after global routing.
 * ``signoff-02.rst``: the two whole sign-off runs, the tie net that took
   the constant AXI fields to a scan port, and the open port skew.
+* ``eco-01.rst``: the clock ECO on the routed database that fixed the port
+  skew.
+* ``signoff-03.rst``: ``make signoff`` from a clean checkout; SIGNOFF PASS.

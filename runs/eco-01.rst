@@ -40,8 +40,8 @@ Latest port register after the mean, SS    +80.0 ps    +38.6 ps    +38.6 ps
 Setup, SS                                  +80.3 ps    +80.3 ps    +80.3 ps
 Hold, FF                                   +6.0 ps     +5.7 ps     +10.1 ps
 Hold buffers added                                     1           54
-Port skew, sign-off clocks check           79.2 ps     38.9 ps     see signoff-03
-Hold, FF, sign-off slack check             +5.8 ps     +3.7 ps     see signoff-03
+Port skew, sign-off clocks check           79.2 ps     38.9 ps     38.9 ps
+Hold, FF, sign-off slack check             +5.8 ps     +3.7 ps     +8.2 ps
 =========================================  ==========  ==========  ==========
 
 The first version padded hold to 5 ps, the router's worst hold before the

@@ -12,49 +12,57 @@ SRAMs (16 + 1 `fakeram_256x64`, 1 `fakeram7_64x256`, 4 `fakeregfile_128x64`).
 
 ![Routed slice](doc/layout.png)
 
-The picture shows the routed slice without its signal wires: the cache SRAMs
+The picture shows the routed slice of run signoff-03 without its signal
+wires (`make picture PICTURE_DEF=build/flow/results/6_final.def
+PICTURE_PNG=doc/layout.png PICTURE_WIRES=0`): the cache SRAMs
 in a band along the north edge with the tag SRAM over the monitor keep-out,
 the return buffer and lookahead by the scorer in the east, and the rows north
 of the corridor wall in the north-west left empty (`runs/route-08.rst`).
 
-**Status: not signed off.** The whole sign-off run on the final layout passes
-26 checks and fails clocks (port skew) and structure (reserved record bits,
-since listed); see the open items below. The RTL is
-frozen at commit `b55bab6`, with one later change (eight write-buffer
-entries, commit `8f0c52c`) whose reason, a gate-level run that dropped an
-anchor, is in its commit.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+`11598a8` (run signoff-03, `runs/signoff-03.rst`) ended in SIGNOFF PASS: 27
+checks passed, and lock, frozen, antenna, rebuilt, levels, faults and record
+had nothing to judge there (the lock check passes in the project's checkout,
+where the specification's lock lies beside it). The project's own checks and
+the hand-off views check passed in the same run. The RTL is frozen at commit
+`b55bab6`, with one later change (eight write-buffer entries, commit
+`8f0c52c`) whose reason, a gate-level run that dropped an anchor, is in its
+commit. The outline, fixed at freeze for 52% utilization at 1.6:1: die
+284.688 x 177.930 um (50,655 um2), core 280.368 x 173.610 um (48,675 um2).
 
 ## Targets and results
 
-Figures come from the whole `signoff run signoff/lmf.toml` (run signoff-02,
-recorded in `runs/signoff.csv`, record `runs/signoff-02.rst`) on the layout
-that `make final` built from an empty build folder with the RTL and flow of
-commit `bb1a68c`, unless the row names another source.
+Figures come from run signoff-03: the whole `signoff run signoff/lmf.toml
+-j 8 --record` that `make signoff SIGNOFF_ARGS=--record` ran on the layout it
+built from an empty build folder at commit `11598a8`, recorded in
+`runs/signoff.csv`, unless the row names another source. The flow and RTL
+there are those of `3eb4354`; later commits change documents and CI only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup, func, SS, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | +90.5 ps (TT +275.1, FF +361.4) | slack |
-| Setup, shift, SS | slack >= 0 at 10 ns | +326.4 ps | slack |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +5.8 ps (func and shift) | slack |
-| TNS, every mode and corner | 0 | 0 | slack |
-| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held | sdc, constrained |
-| Port skew at port registers | at most 62.5 ps | **79.2 ps** (6 of 1,368 registers over) | clocks, open |
-| Clock skew, latency, slew | | 103.7 ps, 323.1 ps, 34.6 ps | clocks |
-| DRC | no class beyond a stock block's | 0 judged markers | drc |
-| LVS | clean | pass | lvs |
-| Static IR drop, SS | at most 3% per rail (18.9 mV) | 1.68% (10.6 mV), estimate | ir |
-| Power | | 132.3 mW, of which SRAMs 123.6 mW, estimate | power |
-| SLVT share | at most 35% of cells | 3.3% of the final netlist | `make slvt-share` |
-| Utilization | 52% at the start | 51.9% at the start, 58.6% final | `make check-final` |
-| Cells | about 50,000 | 64,175 synthesized (FETCH_ENTRIES 16), 88,190 placed with scan, tree, hold buffers and taps | size, placement |
-| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim |
-| Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim |
-| Equivalence | final netlist equals synthesis and RTL | proved | equiv, rtl |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.9% branches | coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | mutants |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts | `make scan-shift` |
-| Reset X check | no unknown control output after reset | none | `make xcheck` |
-| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn` |
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +84.2 ps, TT +273.6 ps, FF +361.8 ps | slack, signoff-03 |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +326.4 ps, TT +616.1 ps, FF +776.0 ps | slack, signoff-03 |
+| TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack, signoff-03 |
+| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +19.3 ps, TT +15.3 ps, FF +8.2 ps | slack, signoff-03 |
+| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; output setup >= +340.6 ps, output hold >= +53.5 ps | sdc, constrained, slack, signoff-03 |
+| Port skew at port registers | at most 62.5 ps | 38.9 ps at SS, 0 of 1,368 registers over | clocks, signoff-03 |
+| Clock skew, latency, slew | slew at most 60 ps | 78.4 ps, 323.0 ps (SS), 34.6 ps (TT) | clocks, signoff-03 |
+| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc, signoff-03 |
+| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins, no device deck for the kit) | lvs, signoff-03 |
+| Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir, signoff-03 |
+| Power | | 132.4 mW at SS on the workload, of which SRAMs 123.6 mW, estimate | power, signoff-03 |
+| SLVT share | at most 35% of cells | 3.3% of the final netlist (2,884 of 88,244) | `make slvt-share`, signoff-03 |
+| Utilization | 52% at the start | 51.9% at the start, 58.6% final | `make check-final`, signoff-03 |
+| Cells | about 50,000 | 64,175 synthesized (63,863 without buffers and ties; FETCH_ENTRIES 16), 88,244 placed with scan, tree, hold buffers and taps | size, placement, signoff-03 |
+| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim, signoff-03 |
+| Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim, signoff-03 |
+| Equivalence | final netlist equals synthesis and RTL | proved, but for 304 of 55,613 RTL compare points that rest on 20,000 random cycles | equiv, rtl, signoff-03 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | coverage, signoff-03 |
+| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 28 of 30, 18 of 20 | mutants, signoff-03 |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts | `make scan-shift`, signoff-03 |
+| Reset X check | no unknown control output after reset | none in 320 `clk` and 41 `clk_reg` cycles | `make xcheck`, signoff-03 |
+| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn`, signoff-03 |
+| Hand-off views | abstract with holes, Liberty per corner | pass | `make check-views`, signoff-03 |
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
 are typical only. The slice is one flat level, so there is no flat timing
@@ -87,11 +95,13 @@ equivalence tools, which `tools/README.rst` names and describes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proof; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 14 minutes. |
+| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proof; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 14 to 20 minutes. |
 | `make model` | the two Murphi models of the cache protocol and pipeline (outside CI) |
-| `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow` |
+| `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow`; `make final` ends with the clock ECO and copies its DEF, netlist and GDS to `build/flow/results` |
+| `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, pads hold to the flow's margin, and fails if a port register is still late |
+| `make views`, `make check-views` | the hand-off views in `build/flow/views` (abstract with the keep-out and corridor holes, Liberty and SPEF per corner, netlist, GDS, SDC per mode) and their check |
 | `make xcheck`, `make scan-shift`, `make slvt-share`, `make check-final` | the project's own checks that sign-off does not make |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml`, then the own checks |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml -j 8`, then the own checks and the views check; fails if any fails. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. About 45 to 66 minutes from an empty build folder. |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
 
@@ -105,21 +115,23 @@ equivalence tools, which `tools/README.rst` names and describes.
 
 ## Open items
 
-- Port skew (`signoff/pending`): 6 of the 1,368 port registers, input-stream
-  registers on the west edge, are clocked 79 ps from the mean arrival, over
-  the 62.5 ps that the clocks check allows at ports. The next step is an ECO
-  on the routed database that moves those registers' clock pins to earlier
-  leaves.
-- The structure check failed in signoff-02 on the reserved record bits
-  127 to 87, which are constant by the interface; they are now listed with
-  their reason, and the next whole run will show whether that clears it.
-- `make signoff` has not yet been run whole from a clean checkout; signoff-02
-  comes from `make final` and a separate whole run at the same commit.
+Nothing is on the pending list (`signoff/pending` is empty). Open or
+estimated, and not failing any check:
+
 - The cell count is 28% over the planned 50,000 at the smallest accepted
-  FETCH_ENTRIES (16). The flops have only a QN output, so storage takes an
-  inverter a bit, and the cache's queues and forwarding take 33,000 cells.
-- The hand-off views (LEF with the keep-out and corridor as holes, Liberty
-  per corner, the timing abstract) are not yet written. The flow's final
-  report drops the keep-out and corridor routing blockages from the DEF, so
-  the abstract must add them back.
-- Eight mutants survive (listed in the mutants report); the bars are met.
+  FETCH_ENTRIES (16): 64,175 synthesized. The flops have only a QN output,
+  so storage takes an inverter a bit, and the cache's queues and forwarding
+  take 33,000 cells. The size check's limit (150,000) is met.
+- The SRAM views are typical only, so SRAM power, IR drop and every timing
+  path through an SRAM are estimates.
+- The equivalence of RTL and final netlist rests on 20,000 random cycles
+  for 304 of 55,613 compare points (the anchor's check value); the rest is
+  proved.
+- The DRC deck ran on 105 of the die's 522 windows, the command's sample.
+- Four mutants survive (19, 27, 93 and 97), each changing only drain cycles
+  or values while they are not shown at the interface; the reasons are in
+  `runs/signoff-03.rst`. The bench's cache cases depend on its DRAM timing
+  (read latency 180 cycles, write delay 250).
+- The views' SDC sources the sign-off command's own `sdc.tcl` from
+  `/opt/signoff`, so the card's top needs that file or its own copy of the
+  port budgets (`doc/integration.rst`).
