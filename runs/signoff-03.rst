@@ -155,3 +155,15 @@ Sign-off                        setup +84.2 ps SS, hold +8.2 ps FF
 
 These equal the figures of ``eco-01.rst``, so the flow repeated exactly at
 four threads.
+
+Release bars
+------------
+
+On the same layout, ``signoff run signoff/lmf.toml --release -j 8`` (no
+item may be open) also ended in a pass, and its record check compared the
+figures with the ``runs/signoff.csv`` of this run::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lmf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every figure came out the same, so the sign-off run also repeats exactly.

@@ -24,7 +24,9 @@ of the corridor wall in the north-west left empty (`runs/route-08.rst`).
 checks passed, and lock, frozen, antenna, rebuilt, levels, faults and record
 had nothing to judge there (the lock check passes in the project's checkout,
 where the specification's lock lies beside it). The project's own checks and
-the hand-off views check passed in the same run. The RTL is frozen at commit
+the hand-off views check passed in the same run, and a second run on that
+layout with the release bars (`--release`) passed too, with every recorded
+figure the same. The RTL is frozen at commit
 `b55bab6`, with one later change (eight write-buffer entries, commit
 `8f0c52c`) whose reason, a gate-level run that dropped an anchor, is in its
 commit. The outline, fixed at freeze for 52% utilization at 1.6:1: die
