@@ -1734,6 +1734,8 @@ module lmf_tb;
             end
             "dense": begin
                 cases.push_back("every_beat_one");
+                cases.push_back("revisits");
+                cases.push_back("held_entry");
             end
             "misses": begin
                 write_delay = 250;

@@ -161,6 +161,62 @@ def pending_writebacks():
     common.attempt(build, 801)
 
 
+def revisits():
+    """Runs of anchors on every beat, each revisiting three warm buckets three beats apart, in each way."""
+    def build(seed):
+        stream = quiet_stream(seed, 840)
+        sets = [0x08 + 0x13 * index for index in range(12)]
+
+        # Fill the four ways of every set in tag order. No earlier case of the run uses these sets,
+        # so tag t lies in way t.
+        beat = 8
+        for tag in range(4):
+            for set_index in sets:
+                plant(stream, beat, bucket(tag, set_index))
+                beat += 8
+
+        # A revisit finds its bucket in the update register and skips its read, and the writes of the
+        # earlier runs drain in those cycles. With a read on every beat the twelve buckets of a run
+        # would need twelve credits.
+        for tag in range(4):
+            beat = 600 + 60 * tag
+            for group in range(4):
+                for _ in range(3):
+                    for set_index in sets[3 * group:3 * group + 3]:
+                        plant(stream, beat, bucket(tag, set_index))
+                        beat += 1
+        config = model.Config(mask=MASK, table_size=12, table_base=0x00_2900_0000, history_base=0x00_2A00_0000)
+        return write_case("revisits", stream, config)
+    common.attempt(build, 1001)
+
+
+def held_entry():
+    """An installed bucket in the seventh write-buffer entry, drained while a miss of its set passes."""
+    def build(seed):
+        stream = quiet_stream(seed, 560)
+        sets = [0x0C + 0x11 * index for index in range(14)]
+        for index, set_index in enumerate(sets):
+            plant(stream, 8 + 6 * index, bucket(1, set_index))
+
+        # At the dense run's read latency of 180 cycles the miss at beat 300 is installed at beat 490
+        # and replayed at beat 494. The six hits ahead of the install take six write-buffer entries,
+        # and the miss at beat 491 on the first hit's set keeps that entry through the free cycle
+        # before the install's write, so the installed bucket takes the seventh entry. The miss at
+        # beat 499 holds it across its last drain. It must leave the buffer as soon as that miss has
+        # passed, because the eight hits after it need all eight credits.
+        held_set = 0xE5
+        plant(stream, 300, bucket(1, held_set))
+        for index, set_index in enumerate(sets[:6]):
+            plant(stream, 484 + index, bucket(1, set_index))
+        plant(stream, 491, bucket(2, sets[0]))
+        plant(stream, 499, bucket(2, held_set))
+        for index, set_index in enumerate(sets[6:]):
+            plant(stream, 502 + index, bucket(1, set_index))
+        config = model.Config(mask=MASK, table_size=12, table_base=0x00_2B00_0000, history_base=0x00_2C00_0000)
+        return write_case("held_entry", stream, config)
+    common.attempt(build, 1101)
+
+
 # Fetch case
 
 def page_ends():
@@ -189,7 +245,7 @@ def page_ends():
 
 
 def main():
-    for build in (buffer_burst, victim_replays, pending_writebacks, page_ends):
+    for build in (buffer_burst, victim_replays, pending_writebacks, revisits, held_entry, page_ends):
         build()
     return 0
 

@@ -130,10 +130,12 @@ estimated, and not failing any check:
   for 304 of 55,613 compare points (the anchor's check value); the rest is
   proved.
 - The DRC deck ran on 105 of the die's 522 windows, the command's sample.
-- Four mutants survive (19, 27, 93 and 97), each changing only drain cycles
-  or values while they are not shown at the interface; the reasons are in
-  `runs/signoff-03.rst`. The bench's cache cases depend on its DRAM timing
-  (read latency 180 cycles, write delay 250).
+- Two mutants survive (93 and 97), each changing a value only while it is
+  not shown at the interface; the reasons are in `runs/signoff-03.rst`.
+  Mutants 19 and 27, which also survived there, now fail the dense run's
+  cases `revisits` and `held_entry` with a DROP_CREDIT count. The bench's
+  cache cases depend on its DRAM timing (read latency 180 cycles, write
+  delay 250).
 - The views' SDC sources the sign-off command's own `sdc.tcl` from
   `/opt/signoff`, so the card's top needs that file or its own copy of the
   port budgets (`doc/integration.rst`).
