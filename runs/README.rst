@@ -59,6 +59,7 @@ signoff-01    62,898    sign-off      +97.6      0          +6.4      n/a       
 signoff-02    64,175    sign-off      +90.5      0          +5.8      n/a       0      58.6%
 eco-01        64,175    clock ECO     +80.3      0          +10.1     n/a       0      n/a
 signoff-03    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
+signoff-04    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -105,3 +106,5 @@ Records:
 * ``eco-01.rst``: the clock ECO on the routed database that fixed the port
   skew.
 * ``signoff-03.rst``: ``make signoff`` from a clean checkout; SIGNOFF PASS.
+* ``signoff-04.rst``: the same from a clean checkout with two more bench
+  cases, which catch mutants 19 and 27; SIGNOFF PASS.

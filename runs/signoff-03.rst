@@ -132,7 +132,7 @@ The project's own checks
 
 ``make signoff`` ran them on the final netlist and DEF after the command::
 
-    xcheck: 320 clk and 41 clk_reg cycles checked, 0 unknowns
+    xcheck: 1381 clk and 173 clk_reg cycles checked, 0 unknowns
     scan-shift: 17 of 17 chains pass   (16 chains of 1,097 or 1,098 flops on clk, one of 81 on clk_reg)
     synth-flavors: 88244 cells, RVT 68514, LVT 16846, SLVT 2884 (3.3%, at most 35%)
     PASS utilization at start: 51.9% of the core from the synthesized netlist, target 52%

@@ -12,59 +12,63 @@ SRAMs (16 + 1 `fakeram_256x64`, 1 `fakeram7_64x256`, 4 `fakeregfile_128x64`).
 
 ![Routed slice](doc/layout.png)
 
-The picture shows the routed slice of run signoff-03 without its signal
-wires (`make picture PICTURE_DEF=build/flow/results/6_final.def
-PICTURE_PNG=doc/layout.png PICTURE_WIRES=0`): the cache SRAMs
-in a band along the north edge with the tag SRAM over the monitor keep-out,
-the return buffer and lookahead by the scorer in the east, and the rows north
-of the corridor wall in the north-west left empty (`runs/route-08.rst`).
+The picture shows the routed slice of runs signoff-03 and signoff-04
+without its signal wires (`make picture
+PICTURE_DEF=build/flow/results/6_final.def PICTURE_PNG=doc/layout.png
+PICTURE_WIRES=0`): the cache SRAMs in a band along the north edge with the
+tag SRAM over the monitor keep-out, the return buffer and lookahead by the
+scorer in the east, and the rows north of the corridor wall in the
+north-west left empty (`runs/route-08.rst`).
 
 **Status: signed off.** `make signoff` from a clean checkout of commit
-`11598a8` (run signoff-03, `runs/signoff-03.rst`) ended in SIGNOFF PASS: 27
+`b96b5ef` (run signoff-04, `runs/signoff-04.rst`) ended in SIGNOFF PASS: 27
 checks passed, and lock, frozen, antenna, rebuilt, levels, faults and record
 had nothing to judge there (the lock check passes in the project's checkout,
 where the specification's lock lies beside it). The project's own checks and
-the hand-off views check passed in the same run, and a second run on that
-layout with the release bars (`--release`) passed too, with every recorded
-figure the same. The RTL is frozen at commit
-`b55bab6`, with one later change (eight write-buffer entries, commit
-`8f0c52c`) whose reason, a gate-level run that dropped an anchor, is in its
+the hand-off views check passed in the same run. The run before it,
+signoff-03 at commit `11598a8` with two bench cases fewer, gave the same
+layout and figures, and a run on that layout with the release bars
+(`--release`) passed too, with every recorded figure the same. The RTL is
+frozen at commit `b55bab6`, with one later change (eight write-buffer
+entries, commit `8f0c52c`) whose reason, a gate-level run that dropped an
+anchor, is in its
 commit. The outline, fixed at freeze for 52% utilization at 1.6:1: die
 284.688 x 177.930 um (50,655 um2), core 280.368 x 173.610 um (48,675 um2).
 
 ## Targets and results
 
-Figures come from run signoff-03: the whole `signoff run signoff/lmf.toml
+Figures come from run signoff-04: the whole `signoff run signoff/lmf.toml
 -j 8 --record` that `make signoff SIGNOFF_ARGS=--record` ran on the layout it
-built from an empty build folder at commit `11598a8`, recorded in
-`runs/signoff.csv`, unless the row names another source. The flow and RTL
-there are those of `3eb4354`; later commits change documents and CI only.
+built from an empty build folder at commit `b96b5ef`, recorded in
+`runs/signoff.csv`. Run signoff-03 (commit `11598a8`) gave the same figures
+on the same layout, and its record has the report excerpts
+(`runs/signoff-03.rst`).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +84.2 ps, TT +273.6 ps, FF +361.8 ps | slack, signoff-03 |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +326.4 ps, TT +616.1 ps, FF +776.0 ps | slack, signoff-03 |
-| TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack, signoff-03 |
-| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +19.3 ps, TT +15.3 ps, FF +8.2 ps | slack, signoff-03 |
-| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; output setup >= +340.6 ps, output hold >= +53.5 ps | sdc, constrained, slack, signoff-03 |
-| Port skew at port registers | at most 62.5 ps | 38.9 ps at SS, 0 of 1,368 registers over | clocks, signoff-03 |
-| Clock skew, latency, slew | slew at most 60 ps | 78.4 ps, 323.0 ps (SS), 34.6 ps (TT) | clocks, signoff-03 |
-| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc, signoff-03 |
-| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins, no device deck for the kit) | lvs, signoff-03 |
-| Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir, signoff-03 |
-| Power | | 132.4 mW at SS on the workload, of which SRAMs 123.6 mW, estimate | power, signoff-03 |
-| SLVT share | at most 35% of cells | 3.3% of the final netlist (2,884 of 88,244) | `make slvt-share`, signoff-03 |
-| Utilization | 52% at the start | 51.9% at the start, 58.6% final | `make check-final`, signoff-03 |
-| Cells | about 50,000 | 64,175 synthesized (63,863 without buffers and ties; FETCH_ENTRIES 16), 88,244 placed with scan, tree, hold buffers and taps | size, placement, signoff-03 |
-| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim, signoff-03 |
-| Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim, signoff-03 |
-| Equivalence | final netlist equals synthesis and RTL | proved, but for 304 of 55,613 RTL compare points that rest on 20,000 random cycles | equiv, rtl, signoff-03 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | coverage, signoff-03 |
-| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 28 of 30, 18 of 20 | mutants, signoff-03 |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts | `make scan-shift`, signoff-03 |
-| Reset X check | no unknown control output after reset | none in 320 `clk` and 41 `clk_reg` cycles | `make xcheck`, signoff-03 |
-| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn`, signoff-03 |
-| Hand-off views | abstract with holes, Liberty per corner | pass | `make check-views`, signoff-03 |
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +84.2 ps, TT +273.6 ps, FF +361.8 ps | slack, signoff-04 |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +326.4 ps, TT +616.1 ps, FF +776.0 ps | slack, signoff-04 |
+| TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack, signoff-04 |
+| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +19.3 ps, TT +15.3 ps, FF +8.2 ps | slack, signoff-04 |
+| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; output setup >= +340.6 ps, output hold >= +53.5 ps | sdc, constrained, slack, signoff-04 |
+| Port skew at port registers | at most 62.5 ps | 38.9 ps at SS, 0 of 1,368 registers over | clocks, signoff-04 |
+| Clock skew, latency, slew | slew at most 60 ps | 78.4 ps, 323.0 ps (SS), 34.6 ps (TT) | clocks, signoff-04 |
+| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc, signoff-04 |
+| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins, no device deck for the kit) | lvs, signoff-04 |
+| Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir, signoff-04 |
+| Power | | 132.4 mW at SS on the workload, of which SRAMs 123.6 mW, estimate | power, signoff-04 |
+| SLVT share | at most 35% of cells | 3.3% of the final netlist (2,884 of 88,244) | `make slvt-share`, signoff-04 |
+| Utilization | 52% at the start | 51.9% at the start, 58.6% final | `make check-final`, signoff-04 |
+| Cells | about 50,000 | 64,175 synthesized (63,863 without buffers and ties; FETCH_ENTRIES 16), 88,244 placed with scan, tree, hold buffers and taps | size, placement, signoff-04 |
+| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim, signoff-04 |
+| Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim, signoff-04 |
+| Equivalence | final netlist equals synthesis and RTL | proved, but for 304 of 55,613 RTL compare points that rest on 20,000 random cycles | equiv, rtl, signoff-04 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | coverage, signoff-04 |
+| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20 | mutants, signoff-04 |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts | `make scan-shift`, signoff-04 |
+| Reset X check | no unknown control output after reset | none in 1,381 `clk` and 173 `clk_reg` cycles | `make xcheck`, signoff-04 |
+| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn`, signoff-04 |
+| Hand-off views | abstract with holes, Liberty per corner | pass | `make check-views`, signoff-04 |
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
 are typical only. The slice is one flat level, so there is no flat timing
@@ -131,7 +135,7 @@ estimated, and not failing any check:
   proved.
 - The DRC deck ran on 105 of the die's 522 windows, the command's sample.
 - Two mutants survive (93 and 97), each changing a value only while it is
-  not shown at the interface; the reasons are in `runs/signoff-03.rst`.
+  not shown at the interface; the reasons are in `runs/signoff-04.rst`.
   Mutants 19 and 27, which also survived there, now fail the dense run's
   cases `revisits` and `held_entry` with a DROP_CREDIT count. The bench's
   cache cases depend on its DRAM timing (read latency 180 cycles, write
