@@ -76,3 +76,8 @@ min = 8.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 284.688 x 177.930 um, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50655
