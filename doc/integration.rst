@@ -24,7 +24,8 @@ and ``make check-views`` checks them.
      - Contents
    * - GDS
      - ``lmf.gds``
-     - The routed slice with its macros merged
+     - The routed slice with its standard cells merged. The 22 SRAMs are
+       empty cells that carry only their names, origins and orientations.
    * - LEF abstract
      - ``lmf.lef``
      - Outline, pins, obstructions on M1 to M7 with the keep-out as a hole
@@ -46,6 +47,18 @@ and ``make check-views`` checks them.
 The Makefile builds every view from the project's own checkout. The SRAM
 macros have only a typical timing view, which the constraints derate, so
 every timing figure that passes through a macro is an estimate.
+
+The kit ships no layout for the SRAMs, so the flow merges them as empty
+cells (``fakeram_256x64``, ``fakeram7_64x256`` and ``fakeregfile_128x64``),
+placed where the layout placed each instance. You must merge the SRAM
+release's layout into those cells before your own DRC and LVS. The slice's
+DRC and LVS ran on this GDS with the SRAMs as black boxes that have only
+their LEF pins. DRC therefore checked the slice's cells and wiring,
+including the wiring over and beside the SRAMs against their LEF
+obstructions, but not the SRAMs' own layout nor its spacing to the slice's
+wiring. LVS traced the slice's metal and vias to the SRAM pins, but not the
+connections inside the SRAMs. The kit has no device-level LVS deck, so no
+device of the slice was extracted either.
 
 Each Liberty view is written with only its own corner's libraries and
 parasitics loaded, because with both corners loaded the fast view can take

@@ -255,6 +255,103 @@ proposed 24, and the value is set at the first synthesis of the full RTL to
 the one whose cell count comes nearest 50,000 cells. That synthesis set it
 to 16.
 
+Cell count
+----------
+
+The first synthesis of the full RTL gave 58,384, 60,603 and 62,939 cells at
+16, 24 and 32 fetch entries, so FETCH_ENTRIES is 16 and the planned size is
+about 64,000 cells, not 50,000. At RTL freeze, with the eight-entry write
+buffer, the slice synthesizes to 64,175 cells and 22 macros. Nothing is
+padded and no function is cut to come nearer either figure. The table gives
+the cells of each unit from ``units.txt`` of that synthesis (``make
+synth``), with its flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Macros
+   * - ``u_cache`` (``lmf_bucket_cache`` and its four slots)
+     - 34,089
+     - 9,949
+     - 17
+   * - ``u_scorer``
+     - 7,472
+     - 2,046
+     -
+   * - ``u_fingerprint``
+     - 6,413
+     - 870
+     -
+   * - ``u_fetch``
+     - 4,112
+     - 2,204
+     -
+   * - ``u_anchor``
+     - 2,951
+     - 282
+     -
+   * - ``u_return``
+     - 2,456
+     - 581
+     - 1
+   * - ``u_regs``
+     - 2,347
+     - 646
+     -
+   * - Top level (inverters and glue that synthesis keeps at the top)
+     - 2,320
+     - 0
+     -
+   * - ``u_axi``
+     - 1,641
+     - 915
+     -
+   * - ``u_input``
+     - 304
+     - 142
+     -
+   * - ``u_lookahead``
+     - 62
+     - 2
+     - 4
+   * - ``u_core_reset``, ``u_reg_reset``
+     - 8
+     - 4
+     -
+   * - Slice
+     - 64,175
+     - 17,641
+     - 22
+
+The sizing parameter moves the count little because one fetch entry costs
+about 280 cells (2,219 cells from 16 to 24 entries and 2,336 from 24 to
+32), so the whole accepted range spans 4,555 cells, 7% of the slice. Most of
+the distance to 50,000 lies elsewhere:
+
+* Flip-flops. The slice has 17,641 of them, 27% of its cells. Every one
+  becomes an SDFH scan flop, which has only a QN output, so synthesis maps
+  it to DFFHQN and stores the RTL value, never its complement. Where the
+  next gate can't take the inversion, an inverter follows: 5,663 of the
+  8,430 inverters of the netlist sit right behind a flop's QN.
+* Unmerged registers. Synthesis keeps every register of the RTL under its
+  name and merges none with an equal or constant one, so that the sign-off
+  register comparison and the equivalence check can pair them. This costs
+  about 5% of the cells.
+* The cache's queues and forwarding. The miss table (32 entries, 2,912
+  flops), the write buffer (eight whole buckets, 2,560), the fill slots
+  (562) and the write-back buffer (552) hold 6,586 flops. Every lookup
+  compares its set with each write-buffer entry and merges the forwarded
+  rows by set, way and slot, and every one of those registers loads through
+  its own hold multiplexer (4,583 AO32 cells in the cache control alone).
+  The cache control is 31,688 cells, half of the slice.
+
+The counts of flops, inverters and multiplexers come from the synthesized
+netlist (``build/synth/lmf.v``) of the same run.
+
 Workload
 --------
 
