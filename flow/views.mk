@@ -10,6 +10,7 @@ FINAL_DATABASE = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,lmf.lef lmf.v lmf.gds lmf_func.sdc lmf_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),lmf_$(corner).lib lmf_$(corner).spef))
+VIEW_FILES += $(VIEWS_DIR)/lmf_scan.txt $(VIEWS_DIR)/lmf_scan.json
 
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	LMF_FINAL_RESULTS=$(FINAL_RESULTS) LMF_VIEWS=$(VIEWS_DIR)
@@ -48,3 +49,7 @@ $(VIEWS_DIR)/lmf_%.sdc: constraints/lmf_%.sdc
 
 check-views: $(VIEW_FILES)
 	$(PYTHON) scripts/check_views.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(VIEWS_DIR)
+
+# Scan chains as the hand-off netlist connects them, for the card's test patterns
+$(VIEWS_DIR)/lmf_scan.txt $(VIEWS_DIR)/lmf_scan.json &: $(VIEWS_DIR)/lmf.v scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $< --text $(VIEWS_DIR)/lmf_scan.txt --json $(VIEWS_DIR)/lmf_scan.json
