@@ -13,6 +13,7 @@ FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 OWN_MODELS = re.compile(r"^(SDFH|ICG)")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 SEARCH_DEPTH = 16
+PROBE_EDGES = 32
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 KIT_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -120,10 +121,14 @@ def trace_chain(chain, instances, nets):
     flops = []
     inversions = 0
     seen = set()
+
+    def result(last, cut):
+        return {"length": len(flops), "inversions": inversions, "first": flops[0][0] if flops else None,
+                "last": last, "cut": cut, "flops": flops}
+
     while True:
         if port_out in nets.names(net):
-            return {"length": len(flops), "inversions": inversions, "first": flops[0] if flops else None,
-                    "last": flops[-1] if flops else None, "cut": None}
+            return result(flops[-1][0] if flops else None, None)
 
         # Search forward through buffers and inverters for the next SI pin or the port
         frontier = [(net, 0, [])]
@@ -146,10 +151,9 @@ def trace_chain(chain, instances, nets):
                 break
             frontier = following
         if len(found) != 1:
-            where = flops[-1] if flops else f"scan_in[{chain}]"
+            where = flops[-1][0] if flops else f"scan_in[{chain}]"
             reason = "no scan input or port follows" if not found else f"{len(found)} scan inputs follow"
-            return {"length": len(flops), "inversions": inversions, "first": flops[0] if flops else None,
-                    "last": where, "cut": f"{reason} {where}"}
+            return result(where, f"{reason} {where}")
 
         kind, target, inverted, path = found[0]
         inversions += inverted
@@ -157,15 +161,15 @@ def trace_chain(chain, instances, nets):
             net = target
             continue
         if target in seen:
-            return {"length": len(flops), "inversions": inversions, "first": flops[0], "last": target,
-                    "cut": f"loop back to {target}"}
+            return result(target, f"loop back to {target}")
         seen.add(target)
-        flops.append(target)
+
+        # Keep the order and whether the bit arrives at SI inverted
+        flops.append([target, inversions % 2])
         inversions += 1
         net = instances[target][1].get("QN")
         if net is None:
-            return {"length": len(flops), "inversions": inversions, "first": flops[0], "last": target,
-                    "cut": f"QN of {target} drives nothing"}
+            return result(target, f"QN of {target} drives nothing")
 
 
 def write_cells(masters, out):
@@ -192,6 +196,33 @@ def write_cells(masters, out):
     return missing
 
 
+def write_probe(chains, first, path):
+    """Write a module that prints every traced flop's SI value on the edges of the probe window."""
+    tb = "lmf_scan_shift_tb"
+    lines = [
+        "// Scan inputs of the traced flops, written by scan_shift.py prepare",
+        "",
+        "`timescale 1ns/1ps",
+        "",
+        "module lmf_scan_probe;",
+        "",
+        "    int edge_count = 0;",
+        "",
+        "    // Sample before the flops update, so every value is the one the edge takes in",
+        f"    always @(posedge {tb}.clk) begin",
+        "        edge_count++;",
+        f'        $display("probe in %0d %b", edge_count, {tb}.scan_in);',
+        f"        if (edge_count >= {first} && edge_count < {first + PROBE_EDGES}) begin",
+    ]
+    for index, chain in enumerate(chains):
+        if not chain["flops"]:
+            continue
+        pins = ", ".join(f"{tb}.dut.\\{name} .SI" for name, _ in chain["flops"])
+        lines.append(f'            $display("probe si %0d {index} %b", edge_count, {{{pins}}});')
+    lines += ["        end", "    end", "", "endmodule", ""]
+    path.write_text("\n".join(lines))
+
+
 def prepare(args):
     print(f"scan-shift: reading {args.netlist}")
     instances, aliases = read_netlist(args.netlist)
@@ -210,7 +241,7 @@ def prepare(args):
     traced = sum(chain["length"] for chain in chains)
     print(f"scan-shift: {traced} of {flop_count} scan flops on the traced chains")
 
-    # Write the cell models and the file list
+    # Write the cell models and the probe of the traced flops
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     missing = write_cells(masters, out / "cells.v")
@@ -219,9 +250,13 @@ def prepare(args):
         return 1
     lengths = [chain["length"] for chain in chains]
     cycles = 2 * max(lengths) + 16
-    summary = {"netlist": str(args.netlist), "flops": flop_count, "cycles": cycles, "chains": chains}
+    first = max(lengths) + 2
+    write_probe(chains, first, out / "probe.sv")
+    summary = {"netlist": str(args.netlist), "flops": flop_count, "cycles": cycles,
+               "probe": {"first": first, "edges": PROBE_EDGES}, "chains": chains}
     (out / "chains.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"scan-shift: {cycles} shift cycles will load and unload the longest chain")
+    print(f"scan-shift: every traced flop's scan input is sampled on edges {first} to {first + PROBE_EDGES - 1}")
     return 0
 
 
@@ -237,31 +272,160 @@ def find_delay(inputs, outputs, polarity):
     return None
 
 
+class DescriptionError(Exception):
+    pass
+
+
+def read_text_description(path):
+    """Chains of the plain-text description, in the form that make views writes."""
+    chains = []
+    header = {}
+    keys = ("scan_in", "scan_out", "clock", "length", "scan_out_inverted")
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] in ("chains", "flops") and len(words) == 2 and not chains:
+                header[words[0]] = int(words[1])
+            elif words[0] == "chain" and len(words) == 2:
+                chains.append({"chain": int(words[1]), "flops": []})
+            elif words[0] in keys and len(words) >= 2 and chains:
+                value = " ".join(words[1:])
+                if words[0] == "length":
+                    value = int(value)
+                elif words[0] == "scan_out_inverted":
+                    value = {"yes": True, "no": False}[value]
+                chains[-1][words[0]] = value
+            elif words[0].isdigit() and len(words) == 3 and chains:
+                if int(words[0]) != len(chains[-1]["flops"]) + 1:
+                    raise ValueError(f"position {words[0]} out of order")
+                chains[-1]["flops"].append((words[2], {"yes": True, "no": False}[words[1]]))
+            else:
+                raise ValueError("unknown line")
+        except (ValueError, KeyError) as error:
+            raise DescriptionError(f"{path} line {number} unread ({error}): {line.strip()}")
+    missing = [f"chain {chain['chain']} {key}" for chain in chains for key in keys if key not in chain]
+    if missing:
+        raise DescriptionError(f"{path} lacks {', '.join(missing[:3])}")
+    if header.get("chains") != len(chains):
+        raise DescriptionError(f"{path} announces {header.get('chains')} chains and holds {len(chains)}")
+    listed = sum(len(chain["flops"]) for chain in chains)
+    if header.get("flops") != listed:
+        raise DescriptionError(f"{path} announces {header.get('flops')} flops and lists {listed}")
+    return chains
+
+
+def read_json_description(path):
+    """Chains of the JSON twin, in the same form as the text's."""
+    try:
+        chains = json.loads(Path(path).read_text())["chains"]
+        for chain in chains:
+            chain["flops"] = [(flop["instance"], flop["si_inverted"]) for flop in chain["flops"]]
+    except (ValueError, KeyError, TypeError) as error:
+        raise DescriptionError(f"{path} unread ({error})")
+    return chains
+
+
+def read_description(path):
+    if not Path(path).is_file():
+        raise DescriptionError(f"no chain description at {path} (make views writes it)")
+    return read_json_description(path) if path.endswith(".json") else read_text_description(path)
+
+
+def inversion(value):
+    return "inverted" if value else "not inverted"
+
+
+def against_trace(name, described, chain, traced):
+    """First difference between a described chain and the traced one, or None."""
+    for key, expected in (("scan_in", f"scan_in[{chain}]"), ("scan_out", f"scan_out[{chain}]"),
+                          ("length", traced["length"]), ("scan_out_inverted", bool(traced["inversions"] % 2))):
+        if described.get(key) != expected:
+            return f"{name} gives {key} {described.get(key)}, the netlist {expected}"
+    for position, ((instance, inverted), (flop, parity)) in enumerate(zip(described["flops"], traced["flops"]), 1):
+        if instance != flop:
+            return f"{name} lists {instance} at position {position}, the netlist {flop}"
+        if inverted != bool(parity):
+            return f"{name} gives {instance} at position {position} {inversion(inverted)} at SI, " \
+                   f"the netlist {inversion(parity)}"
+    if len(described["flops"]) != traced["length"]:
+        return f"{name} lists {len(described['flops'])} flops, the netlist holds {traced['length']}"
+    return None
+
+
+def probe_matches(values, inputs, edges, delay, inverted):
+    """Whether a flop's SI values follow the chain's input bits after delay edges."""
+    for value, edge in zip(values, edges):
+        bit = inputs.get(edge - delay)
+        if value not in ("0", "1") or bit not in ("0", "1") or (value != bit) != inverted:
+            return False
+    return True
+
+
+def against_simulation(name, described, chain, values_by_flop, inputs, edges, observed):
+    """First difference between a described chain and what the shift simulation saw, or None."""
+    length = described["length"]
+    inverted = described["scan_out_inverted"]
+    if (length, int(inverted)) not in observed[chain]:
+        seen = ", ".join(f"after {delay} cycles {inversion(polarity)}" for delay, polarity in observed[chain])
+        return f"{name} has scan_out return the bits after {length} cycles {inversion(inverted)}, " \
+               f"the simulation {seen or 'never'}"
+    for position, (instance, inverted) in enumerate(described["flops"], 1):
+        values = values_by_flop.get(instance)
+        if values is None:
+            return f"{name} lists {instance} at position {position}, which the simulation did not sample"
+        if probe_matches(values, inputs[chain], edges, position - 1, inverted):
+            continue
+        seen = [f"the bit of position {delay + 1} {inversion(polarity)}"
+                for delay in range(edges[0]) for polarity in (False, True)
+                if probe_matches(values, inputs[chain], edges, delay, polarity)]
+        return f"{name} gives position {position} ({instance}) {inversion(inverted)} at SI, " \
+               f"the simulation shows {seen[0] if seen else 'no bit of the chain'} there"
+    return None
+
+
 def judge(args):
     summary = json.loads(Path(args.chains).read_text())
     samples = {}
+    inputs = {}
+    probes = {}
     for line in Path(args.log).read_text().splitlines():
         fields = line.split()
         if len(fields) == 4 and fields[0] == "shift":
             samples[int(fields[1])] = (fields[2], fields[3])
+        elif len(fields) == 4 and fields[:2] == ["probe", "in"]:
+            inputs[int(fields[2])] = fields[3]
+        elif len(fields) == 5 and fields[:2] == ["probe", "si"]:
+            probes[(int(fields[2]), int(fields[3]))] = fields[4]
     cycles = summary["cycles"]
     if len(samples) != cycles:
         print(f"scan-shift: the log holds {len(samples)} of {cycles} shift cycles")
         return 1
+    first = summary["probe"]["first"]
+    edges = list(range(first, first + summary["probe"]["edges"]))
+    wanted = [(edge, chain) for edge in edges for chain, traced in enumerate(summary["chains"]) if traced["flops"]]
+    got = [key for key in wanted if key in probes and len(probes[key]) == len(summary["chains"][key[1]]["flops"])]
+    if len(got) != len(wanted) or any(edge not in inputs for edge in range(1, edges[-1] + 1)):
+        print(f"scan-shift: the log holds {len(got)} of {len(wanted)} scan input samples "
+              f"and {len(inputs)} of {edges[-1]} input edges")
+        return 1
 
     # Bits of each chain, one character a cycle, chain 0 rightmost in the log
     failures = 0
+    observed = []
     for chain, expected in enumerate(summary["chains"]):
-        inputs = "".join(samples[cycle][0][CHAINS - 1 - chain] for cycle in range(cycles))
+        chain_inputs = "".join(samples[cycle][0][CHAINS - 1 - chain] for cycle in range(cycles))
         outputs = "".join(samples[cycle][1][CHAINS - 1 - chain] for cycle in range(cycles))
-        observed = [(find_delay(inputs, outputs, polarity), polarity) for polarity in (0, 1)]
-        observed = [item for item in observed if item[0] is not None]
+        found = [(find_delay(chain_inputs, outputs, polarity), polarity) for polarity in (0, 1)]
+        found = [item for item in found if item[0] is not None]
+        observed.append(found)
         seen = ", ".join(f"returned after {delay} cycles{' inverted' if polarity else ''}"
-                         for delay, polarity in observed)
+                         for delay, polarity in found)
         seen = seen or "never returned"
         length = expected["length"]
         polarity = expected["inversions"] % 2
-        if expected["cut"] is None and (length, polarity) in observed and cycles - length >= length:
+        if expected["cut"] is None and (length, polarity) in found and cycles - length >= length:
             print(f"scan-shift: chain {chain}: {length} bits returned after {length} cycles"
                   f"{' inverted' if polarity else ''}: pass")
         else:
@@ -276,18 +440,53 @@ def judge(args):
     if traced != summary["flops"]:
         print(f"scan-shift: FAIL, the chains hold {traced} of {summary['flops']} scan flops")
         failures += 1
+
+    # Regroup the sampled SI values by flop, and the input bits by chain and edge
+    by_flop = {}
+    for chain, traced in enumerate(summary["chains"]):
+        for column, (flop, _) in enumerate(traced["flops"]):
+            by_flop[flop] = "".join(probes[(edge, chain)][column] for edge in edges)
+    by_chain = [{edge: inputs[edge][CHAINS - 1 - chain] for edge in inputs} for chain in range(CHAINS)]
+
+    # Each description against the netlist trace and the simulation
+    if not args.description:
+        print("scan-shift: no chain description given, so none is compared")
+    for path in args.description:
+        name = Path(path).name
+        try:
+            described = read_description(path)
+        except DescriptionError as error:
+            print(f"scan-shift: FAIL, {error}")
+            failures += 1
+            continue
+        if [chain.get("chain") for chain in described] != list(range(CHAINS)):
+            print(f"scan-shift: FAIL, {name} describes chains {[chain.get('chain') for chain in described]}, "
+                  f"not 0 to {CHAINS - 1}")
+            failures += 1
+            continue
+        differing = 0
+        for chain, (chain_described, chain_traced) in enumerate(zip(described, summary["chains"])):
+            for difference in (against_trace(name, chain_described, chain, chain_traced),
+                               against_simulation(name, chain_described, chain, by_flop, by_chain, edges, observed)):
+                if difference:
+                    print(f"scan-shift: chain {chain}: FAIL, {difference}")
+                    differing += 1
+        state = f"{differing} differences" if differing else "agrees with the trace and the simulation"
+        print(f"scan-shift: {name}: {state}")
+        failures += differing
     return 1 if failures else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    first = commands.add_parser("prepare", help="trace the chains and write the cell models")
+    first = commands.add_parser("prepare", help="trace the chains and write the cell models and the probe")
     first.add_argument("--netlist", required=True)
     first.add_argument("--out", required=True)
-    second = commands.add_parser("judge", help="compare the shifted bits with the traced chains")
+    second = commands.add_parser("judge", help="compare the shifted bits with the traced chains and descriptions")
     second.add_argument("--chains", required=True)
     second.add_argument("--log", required=True)
+    second.add_argument("--description", action="append", default=[], help="chain description, text or JSON")
     args = parser.parse_args()
     return prepare(args) if args.command == "prepare" else judge(args)
 
