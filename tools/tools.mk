@@ -125,10 +125,12 @@ xcheck:
 	status=$${PIPESTATUS[0]}; \
 	test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/run.log || { echo "xcheck: failed (exit $$status)"; exit 1; }
 
-# Scan shift through all 17 chains of the final netlist, else of the placed DEF
+# Scan shift through all 17 chains of the final netlist, else of the placed DEF.
+# The chain description of the views is checked against the final netlist only.
 FINAL_NETLIST := build/flow/results/6_final.v
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SCAN_DIR)/placed.v)
+SCAN_DESCRIPTION ?= $(if $(wildcard $(FINAL_NETLIST)),$(abspath build/flow/views/lmf_scan.txt))
 
 $(SCAN_DIR)/placed.v: $(PLACED_DEF)
 	@echo "scan-shift: netlist of $<"
@@ -137,17 +139,19 @@ $(SCAN_DIR)/placed.v: $(PLACED_DEF)
 	    $(OPENROAD_EXE) -threads 4 -no_init -exit tools/def_to_verilog.tcl > $(@D)/netlist.log 2>&1 || \
 	    { tail -5 $(@D)/netlist.log; rm -f $@; exit 1; }
 
-scan-shift: $(SCAN_NETLIST)
+scan-shift: $(SCAN_NETLIST) $(SCAN_DESCRIPTION)
 	@echo "scan-shift: chains of $(SCAN_NETLIST), in $(SCAN_DIR)"
 	@mkdir -p $(SCAN_DIR) && rm -rf $(SCAN_DIR)/cache $(SCAN_DIR)/run.log
 	@python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)
 	@printf '%s\n' $(SCAN_DIR)/cells.v tests/scan/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
-	    > $(SCAN_DIR)/files.f
+	    $(SCAN_DIR)/probe.sv > $(SCAN_DIR)/files.f
 	@cycles=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cycles"])' $(SCAN_DIR)/chains.json); \
 	timeout 1200 $(POPPY_SIM) -nospecify --cache $(SCAN_DIR)/cache -f $(SCAN_DIR)/files.f \
-	    --top lmf_scan_shift_tb +cycles=$$cycles 2>&1 | tee $(SCAN_DIR)/run.log | grep --line-buffered -v '^shift '; \
+	    --top lmf_scan_shift_tb --top lmf_scan_probe +cycles=$$cycles 2>&1 | tee $(SCAN_DIR)/run.log | \
+	    grep --line-buffered -v -E '^(shift|probe) '; \
 	status=$${PIPESTATUS[0]}; test $$status -eq 0 || { echo "scan-shift: simulation failed (exit $$status)"; exit 1; }
-	@python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.json --log $(SCAN_DIR)/run.log
+	@python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.json --log $(SCAN_DIR)/run.log \
+	    $(addprefix --description ,$(SCAN_DESCRIPTION) $(SCAN_DESCRIPTION:.txt=.json))
 
 # SLVT share of a layout netlist, without tap, fill and decap cells
 SLVT_NETLIST ?= $(SCAN_NETLIST)
