@@ -42,6 +42,10 @@ and ``make check-views`` checks them.
    * - SDC
      - ``lmf_func.sdc``, ``lmf_shift.sdc``
      - Constraints of modes ``func`` and ``shift``
+   * - Scan chains
+     - ``lmf_scan.txt``, ``lmf_scan.json``
+     - Ports, shift clock, flop order and inversions of every chain, traced
+       from the netlist view
 
 The Makefile builds every view from the project's own checkout. The SRAM
 macros have only a typical timing view, which the constraints derate, so
@@ -151,6 +155,16 @@ through its inverting QN output, so the pattern at a chain's output carries
 the inversions of that chain. The order and inversions are those of the
 scan-inserted netlist. The RTL ties ``scan_out`` to 0, so you need the
 scan-inserted netlist for any test pattern work.
+
+``lmf_scan.txt`` describes each chain for your pattern tools, and
+``lmf_scan.json`` holds the same in JSON. A chain's entry gives its ports,
+shift clock and length, then its flops from ``scan_in`` to ``scan_out`` by
+instance name. Each flop is marked where the bit at its ``SI`` pin is the
+complement of the bit applied at ``scan_in``, and the entry says whether
+``scan_out`` returns the bits inverted. To load a value into a flop, you
+apply it at ``scan_in`` inverted where the flop is marked. Both files are
+generated from ``lmf.v`` by ``make views``, and ``make scan-shift`` checks
+them against the netlist and a shift simulation of it.
 
 Power and IR drop
 =================

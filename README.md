@@ -105,7 +105,7 @@ equivalence tools, which `tools/README.rst` names and describes.
 | `make model` | the two Murphi models of the cache protocol and pipeline (outside CI) |
 | `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow`; `make final` ends with the clock ECO and copies its DEF, netlist and GDS to `build/flow/results` |
 | `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, pads hold to the flow's margin, and fails if a port register is still late |
-| `make views`, `make check-views` | the hand-off views in `build/flow/views` (abstract with the keep-out and corridor holes, Liberty and SPEF per corner, netlist, GDS, SDC per mode) and their check |
+| `make views`, `make check-views` | the hand-off views in `build/flow/views` (abstract with the keep-out and corridor holes, Liberty and SPEF per corner, netlist, GDS, SDC per mode, scan chain description) and their check |
 | `make xcheck`, `make scan-shift`, `make slvt-share`, `make check-final` | the project's own checks that sign-off does not make |
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml -j 8`, then the own checks and the views check; fails if any fails. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. About 45 to 66 minutes from an empty build folder. |
 
