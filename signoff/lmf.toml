@@ -127,3 +127,14 @@ names = [
     "match_data[123]", "match_data[124]", "match_data[125]", "match_data[126]", "match_data[127]",
 ]
 reason = "record bits 127 to 87 are reserved and always zero"
+
+# Scan chain description: one flop's SI inversion flipped in the built text must
+# fail the shift check, which compares the description with the netlist and the
+# simulation
+[[fault]]
+name = "scan_description_inversion"
+build = "sed -E -i '/^chain 5$/,/^chain 6$/{/^  1 /{s/ no / yes /;t;s/ yes / no /}}' build/flow/views/lmf_scan.txt"
+command = "make scan-shift"
+says = "chain 5: FAIL, lmf_scan.txt gives"
+needs = ["build/flow/results/6_final.v", "build/flow/views/lmf.v", "build/flow/results/asap7/lmf/eco/6_final.v",
+         "build/flow/views/lmf_scan.txt", "build/flow/views/lmf_scan.json"]
