@@ -276,11 +276,12 @@ def write_text(path, chains, source, design):
 
 
 def write_json(path, chains, source, design):
+    keys = ("chain", "scan_in", "scan_out", "clock", "edge", "length", "scan_out_inverted", "flops")
     description = {
         "generated": f"by make views from {source}; do not edit",
         "design": design,
         "netlist": source,
-        "chains": chains,
+        "chains": [{key: chain[key] for key in keys} for chain in chains],
     }
     Path(path).write_text(json.dumps(description, indent=1) + "\n")
 
