@@ -18,6 +18,8 @@ CHAIN_SPREAD = 2
 BLOCKED_LAYERS = [f"M{n}" for n in range(1, 8)]
 SIGNAL_LAYERS = set(BLOCKED_LAYERS)
 SUPPLY_LAYERS = {"M8", "M9"}
+MONITOR_LAYER = "M8"
+MONITOR_CUT = "V8"
 ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 
 SIDES = [
@@ -65,6 +67,23 @@ def read_lefs(folder):
     return sizes, classes
 
 
+def read_lef_vias(folder):
+    """Layers of each fixed via in the LEF files."""
+    vias = {}
+    for path in sorted(Path(folder).glob("*.lef")):
+        via = None
+        for line in path.read_text(errors="replace").splitlines():
+            words = line.split()
+            if words[:1] == ["VIA"] and len(words) > 1:
+                via = words[1]
+                vias[via] = set()
+            elif via and words[:1] == ["LAYER"]:
+                vias[via].add(words[1])
+            elif via and words == ["END", via]:
+                via = None
+    return vias
+
+
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -78,7 +97,7 @@ def read_settings(path):
 
 def sections(text):
     found = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1",
+    for match in re.finditer(r"^(VIAS|COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1",
                              text, re.S | re.M):
         found[match.group(1)] = match.group(2)
     return found
@@ -131,20 +150,32 @@ def read_def(path):
         blockages.append((kind, numbers[-4:]))
     design["blockages"] = blockages
 
+    vias = {}
+    for words in statements(parts.get("VIAS", "")):
+        layers = set()
+        for index, word in enumerate(words):
+            if word == "LAYERS":
+                layers.update(words[index + 1:index + 4])
+            elif word == "RECT":
+                layers.add(words[index + 1])
+        vias[words[0]] = layers
+    design["vias"] = vias
+
     design["special"] = list(special_shapes(parts.get("SPECIALNETS", "")))
     design["nets"], design["routed_layers"], design["segments"] = read_nets(parts.get("NETS", ""))
     return design
 
 
 def special_shapes(body):
-    """Rectangles of supply wires and the points of their vias, by layer."""
+    """Rectangles of supply wires and the points of their vias, by layer, with the net and the via's name."""
     for words in statements(body):
+        net = unescape(words[0])
         layer, width, points = None, 0, []
         index = 0
         while index < len(words):
             word = words[index]
             if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                yield from segment_shapes(layer, width, points)
+                yield from segment_shapes(layer, width, points, net)
                 layer, width, points = words[index + 1], int(words[index + 2]), []
                 index += 3
                 continue
@@ -160,19 +191,19 @@ def special_shapes(body):
                                                                                    "RING", "COREWIRE", "BLOCKWIRE",
                                                                                    "PADRING", "USE", "POWER",
                                                                                    "GROUND", "+"):
-                yield ("via", layer, points[-1])
+                yield ("via", layer, points[-1], net, word)
             index += 1
-        yield from segment_shapes(layer, width, points)
+        yield from segment_shapes(layer, width, points, net)
 
 
-def segment_shapes(layer, width, points):
+def segment_shapes(layer, width, points, net):
     # Special wires end flush with their points, so only the width widens them
     half = width // 2
     for start, end in zip(points, points[1:]):
         across_x = half if start[0] == end[0] else 0
         across_y = half if start[1] == end[1] else 0
         yield ("wire", layer, (min(start[0], end[0]) - across_x, min(start[1], end[1]) - across_y,
-                               max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y))
+                               max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y), net)
 
 
 def read_nets(body):
@@ -390,6 +421,23 @@ def main():
             region[0] < shape[2][0] < region[2] and region[1] < shape[2][1] < region[3])]
         report.check(not wires, f"{region_name} supply wiring",
                      f"{len(wires)} M1 to M7 shapes inside, first {wires[:1]}" if wires else "only M8 and M9 above")
+
+    # Straps across the keep-out, where the card's monitor takes its supply
+    keepout = [round(value * scale) for value in plan["keepout"]]
+    via_layers = {**read_lef_vias(args.lef), **design["vias"]}
+    for net in ("VDD", "VSS"):
+        straps = sorted({shape[2] for shape in design["special"]
+                         if shape[0] == "wire" and shape[1] == MONITOR_LAYER and shape[3] == net
+                         and shape[2][0] <= keepout[0] and shape[2][2] >= keepout[2]
+                         and shape[2][1] >= keepout[1] and shape[2][3] <= keepout[3]})
+        cuts = [shape[2] for shape in design["special"] if shape[0] == "via" and shape[3] == net
+                and MONITOR_CUT in via_layers.get(shape[4], ())
+                and keepout[0] < shape[2][0] < keepout[2] and keepout[1] < shape[2][1] < keepout[3]]
+        fed = [strap for strap in straps if any(strap[1] <= point[1] <= strap[3] for point in cuts)]
+        report.check(fed, f"monitor supply {net}",
+                     f"{len(straps)} {MONITOR_LAYER} straps across the keep-out at y "
+                     f"{[round((strap[1] + strap[3]) / 2 / scale, 3) for strap in straps]} um, "
+                     f"{len(fed)} with a {MONITOR_CUT} via in the keep-out")
 
     # Rows north of the corridor wall
     for index, box in enumerate(plan.get("empty", [])):
