@@ -7,9 +7,56 @@ set views $::env(LMF_VIEWS)
 # Write the abstract
 if { $::env(LMF_VIEW) eq "abstract" } {
   read_db $final/6_final.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  source $::env(LMF_FLOORPLAN)
+
+  # Stop on any cell in the keep-out or the corridor. Both are opened down to
+  # the implant layers afterwards, so a cell there would be hidden.
+  foreach region [list $floorplan_keepout $floorplan_corridor] {
+    lassign [lmap value $region { expr { round($value * $dbu) } }] x1 y1 x2 y2
+    set inside {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if { [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 } {
+        lappend inside [$inst getName]
+      }
+    }
+    if { [llength $inside] > 0 } {
+      error "views: [llength $inside] cells lie in [join $region], such as [lindex $inside 0]"
+    }
+  }
+  puts "views: no cell in the keep-out or the corridor"
+
   # This blocks every layer in use over the whole die, the keep-out and the
-  # corridor included, so the holes are cut out of M1 to M7 afterwards.
+  # corridor included, so the holes are cut out afterwards.
   log_cmd write_abstract_lef -bloat_occupied_layers $::env(LMF_ABSTRACT)
+
+  # List the layers under M1 and the M8 supply straps for the cut
+  set below {}
+  foreach layer [$tech getLayers] {
+    if { [$layer getRoutingLevel] == 1 } {
+      break
+    }
+    lappend below "\"[$layer getName]\""
+  }
+  set straps {}
+  foreach name {VDD VSS} {
+    set boxes {}
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq "M8" } {
+          lappend boxes "\[[$box xMin], [$box yMin], [$box xMax], [$box yMax]\]"
+        }
+      }
+    }
+    puts "views: $name has [llength $boxes] M8 straps"
+    lappend straps "\"$name\": \[[join $boxes {, }]\]"
+  }
+  set channel [open $::env(LMF_SUPPLY) w]
+  puts $channel "{\"dbu\": $dbu, \"below_m1\": \[[join $below {, }]\], \"m8\": {[join $straps {, }]}}"
+  close $channel
   exit
 }
 

@@ -127,3 +127,12 @@ names = [
     "match_data[123]", "match_data[124]", "match_data[125]", "match_data[126]", "match_data[127]",
 ]
 reason = "record bits 127 to 87 are reserved and always zero"
+
+# An abstract that has lost the M8 supply pins in the keep-out, where the
+# card's monitor takes its supply
+[[fault]]
+name = "monitor_supply_pins"
+build = '''perl -0pi -e 's/^    PORT\n      LAYER M8 ;\n(?:        RECT .*\n)+    END\n//mg' build/flow/views/lmf.lef'''
+command = "make check-built-views"
+says = "FAIL lef monitor supply VDD"
+needs = ["build/flow/views/lmf.v", "build/flow/views/lmf_slow.lib", "build/flow/views/lmf_fast.lib"]
