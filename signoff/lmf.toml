@@ -135,4 +135,5 @@ name = "monitor_supply_pins"
 build = '''perl -0pi -e 's/^    PORT\n      LAYER M8 ;\n(?:        RECT .*\n)+    END\n//mg' build/flow/views/lmf.lef'''
 command = "make check-built-views"
 says = "FAIL lef monitor supply VDD"
-needs = ["build/flow/views/lmf.v", "build/flow/views/lmf_slow.lib", "build/flow/views/lmf_fast.lib"]
+needs = ["build/flow/views/lmf.v", "build/flow/views/lmf_slow.lib", "build/flow/views/lmf_typ.lib",
+         "build/flow/views/lmf_fast.lib"]
