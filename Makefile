@@ -111,10 +111,12 @@ early: $(FLOW_RESULTS)/3_place.def
 check-final: final
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(FLOW_WORK)/results/6_final.def
 
-# The whole sign-off run from a clean checkout, then the project's own checks
+# The whole sign-off run from a clean checkout, then the project's own checks.
+# The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/lmf.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k xcheck scan-shift slvt-share check-final check-withdrawn check-views || status=1; \
 	exit $$status

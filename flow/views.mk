@@ -12,6 +12,9 @@ FINAL_DATABASE = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,lmf.lef lmf.v lmf.gds lmf_func.sdc lmf_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),lmf_$(corner).lib lmf_$(corner).spef))
 
+# Views that are committed in views/ and rebuilt at sign-off
+COMMITTED_VIEWS := lmf.lef $(foreach corner,$(VIEW_CORNERS),lmf_$(corner).lib)
+
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	LMF_FINAL_RESULTS=$(FINAL_RESULTS) LMF_VIEWS=$(VIEWS_DIR)
 
@@ -45,11 +48,15 @@ $(VIEWS_DIR)/lmf.lef: $(VIEWS_WORK)/lmf_blocked.lef $(VIEWS_WORK)/lmf_supply.jso
 	$(PYTHON) scripts/abstract_holes.py --floorplan $(FLOORPLAN_WORK)/floorplan.json \
 	    --supply $(VIEWS_WORK)/lmf_supply.json --header '# $(VIEW_HEADER)' $< $@
 
-.PHONY: check-built-views
+.PHONY: check-built-views views-commit
 
 # Check the views as they stand, without remaking any
 check-built-views:
 	$(PYTHON) scripts/check_views.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(VIEWS_DIR)
+
+# Copy the built abstract and timing views into views/ for the commit
+views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	cp $^ views/
 
 # Netlist, layout and constraints as they are
 $(VIEWS_DIR)/lmf.v: $(FINAL_RESULTS)/6_final.v

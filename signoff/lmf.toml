@@ -128,6 +128,24 @@ names = [
 ]
 reason = "record bits 127 to 87 are reserved and always zero"
 
+# Hand-off views committed in views/, each held to the one that make views
+# builds from the final layout
+[[rebuilt]]
+committed = "views/lmf.lef"
+built = "build/flow/views/lmf.lef"
+
+[[rebuilt]]
+committed = "views/lmf_slow.lib"
+built = "build/flow/views/lmf_slow.lib"
+
+[[rebuilt]]
+committed = "views/lmf_typ.lib"
+built = "build/flow/views/lmf_typ.lib"
+
+[[rebuilt]]
+committed = "views/lmf_fast.lib"
+built = "build/flow/views/lmf_fast.lib"
+
 # An abstract that has lost the M8 supply pins in the keep-out, where the
 # card's monitor takes its supply
 [[fault]]
