@@ -128,6 +128,34 @@ names = [
 ]
 reason = "record bits 127 to 87 are reserved and always zero"
 
+# Hand-off views committed in views/, each held to the one that make views
+# builds from the final layout
+[[rebuilt]]
+committed = "views/lmf.lef"
+built = "build/flow/views/lmf.lef"
+
+[[rebuilt]]
+committed = "views/lmf_slow.lib"
+built = "build/flow/views/lmf_slow.lib"
+
+[[rebuilt]]
+committed = "views/lmf_typ.lib"
+built = "build/flow/views/lmf_typ.lib"
+
+[[rebuilt]]
+committed = "views/lmf_fast.lib"
+built = "build/flow/views/lmf_fast.lib"
+
+# An abstract that has lost the M8 supply pins in the keep-out, where the
+# card's monitor takes its supply
+[[fault]]
+name = "monitor_supply_pins"
+build = '''perl -0pi -e 's/^    PORT\n      LAYER M8 ;\n(?:        RECT .*\n)+    END\n//mg' build/flow/views/lmf.lef'''
+command = "make check-built-views"
+says = "FAIL lef monitor supply VDD"
+needs = ["build/flow/views/lmf.v", "build/flow/views/lmf_slow.lib", "build/flow/views/lmf_typ.lib",
+         "build/flow/views/lmf_fast.lib"]
+
 # Scan chain description: one flop's SI inversion flipped in the built text must
 # fail the shift check, which compares the description with the netlist and the
 # simulation
