@@ -175,3 +175,66 @@ checks as the sign-off command names them.
        signal wiring on M1 to M7 and is left open in the abstract. The
        ``in_*`` pins stay below it.
      - Floorplan check in CI (keep-out and corridor empty, pin sides)
+
+Review of the signed-off slice
+==============================
+
+The signed-off layout, constraints and records of run signoff-04 were read
+again before hand-off, without running the flow. Items H1 to H5 came from
+that reading. Each was fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The abstract blocked M8 and M9 over the whole slice, and the hole and
+       corridor were open only on M1 to M7. A monitor placed in the hole
+       could take its supply only through the 4 um corridor, beside its
+       signals.
+     - high
+     - The M8 straps that cross the keep-out (two of each rail, joined to
+       M9 by V8 arrays inside it) are VDD and VSS pins on M8 in the
+       abstract, and the M8 obstruction leaves them open. The card lands
+       the monitor's supply on them with V7 vias, at up to 5 mA a rail. The
+       hole and corridor are also cut out of the implant layers. The
+       layout is unchanged.
+     - ``make check-views`` (M8 pins of both rails across the keep-out,
+       not covered), sign-off fault ``monitor_supply_pins``, floorplan
+       check in CI (an M8 strap of each rail across the keep-out with a V8
+       via), sign-off grid, ir and lvs
+   * - H2
+     - The integration notes said that the GDS had its macros merged. The
+       kit ships no SRAM layout, and the flow merges them as empty cells.
+     - low
+     - The notes say that the GDS holds the 22 SRAMs as empty cells with
+       their names and origins, which checks ran with the SRAMs as black
+       boxes, and what that leaves unchecked.
+     - LMF slice integration, section Hand-off views
+   * - H3
+     - The plan still gave 50,000 cells as the planned size, while the
+       slice synthesizes to 64,175.
+     - low
+     - The plan's size section gives the measured counts at 16, 24 and 32
+       fetch entries and at freeze, the cells by unit, and where the cells
+       beyond 50,000 go. Nothing is padded or cut.
+     - LMF slice plan, section Cell count (``units.txt`` of ``make synth``)
+   * - H4
+     - Of the project's own checks, only check-views, the clock ECO and the
+       floorplan check had been seen to fail on a bad input.
+     - medium
+     - Each own check has a named bad input on which it was seen to fail,
+       and the make targets among them have a sign-off fault that plants
+       that input in every whole run.
+     - Sign-off faults check, table in ``tools/README.rst``
+   * - H5
+     - The tool notes and equivalence jobs described unknown reads past
+       entry 24 of the fetch table, which has 16 entries.
+     - low
+     - The wording matches the 16-entry design.
+     - ``tools/README.rst``, section Equivalence

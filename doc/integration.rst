@@ -28,17 +28,19 @@ and ``make check-views`` checks them.
        empty cells that carry only their names, origins and orientations.
    * - LEF abstract
      - ``lmf.lef``
-     - Outline, pins, obstructions on M1 to M7 with the keep-out as a hole
-       and the monitor corridor open, supply pins on M9
+     - Outline, pins and obstructions. The keep-out is a hole and the
+       monitor corridor is open on M1 to M7 and the implant layers. The
+       supply pins are the M9 straps and, inside the keep-out, the M8
+       straps for the monitor.
    * - Liberty
-     - ``lmf_slow.lib``, ``lmf_fast.lib``
-     - One timing view per corner, slow (SS, 0.63 V, 100 C) and fast
-       (FF, 0.77 V, 0 C)
+     - ``lmf_slow.lib``, ``lmf_typ.lib``, ``lmf_fast.lib``
+     - One timing view per sign-off corner: slow (SS, 0.63 V, 100 C),
+       typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
    * - Netlist
      - ``lmf.v``
      - Scan-inserted, with the chains stitched
    * - SPEF
-     - ``lmf_slow.spef``, ``lmf_fast.spef``
+     - ``lmf_slow.spef``, ``lmf_typ.spef``, ``lmf_fast.spef``
      - Parasitics of the routed slice, one file per corner
    * - SDC
      - ``lmf_func.sdc``, ``lmf_shift.sdc``
@@ -69,8 +71,9 @@ parasitics loaded, because with both corners loaded the fast view can take
 the slow clock-to-output and hide hold misses at your level. The views are
 written from the ``func`` constraints without the input driver and with a
 clock source latency of 0, so their arcs hold the slice's clock tree and
-nothing of your clock or driver. M8 and M9 are blocked over the whole
-abstract, and you connect the slice's supply through its M9 pins.
+nothing of your clock or driver. M8 and M9 are blocked over the abstract,
+except for the monitor's M8 supply pins in the keep-out, and you connect
+the slice's supply through its M9 pins.
 
 The constraints source the sign-off command's port-budget helper
 (``/opt/signoff/sdc.tcl``), which counts every port budget from the mean
@@ -94,6 +97,37 @@ slice's M8 and M9 power straps pass over it.
 The keep-out position is given from the west edge. If you place a copy
 flipped about its vertical axis, the keep-out and the corridor move to the
 east side with it, and the monitor must follow.
+
+Monitor supply
+--------------
+
+The monitor takes its supply from the slice's M8 straps that cross the
+keep-out. The abstract gives their parts inside the keep-out as pins of
+``VDD`` and ``VSS`` on M8, and you connect the monitor's supply to them with
+V7 vias from your M7 inside the hole. Nothing of the supply needs to pass
+through the corridor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - M8 strap inside the keep-out (y of its centre, 1.6 um wide)
+     - V8 arrays to M9 inside the keep-out
+   * - ``VDD``
+     - 85.16 um and 95.96 um
+     - 6
+   * - ``VSS``
+     - 79.76 um and 90.56 um, and a 0.39 um sliver of the strap at
+       101.36 um along the keep-out's north edge
+     - 4
+
+The monitor may draw up to 5 mA from each rail. At that current the M8
+between your worst V7 landing point (halfway between two V8 arrays) and the
+nearer V8 array adds at most 5.9 mV, and the slice's worst drop plus that
+stays within 2.6% of the SS supply (2.8% with the sign-off command's M8
+resistance). The derivation is in the LMF slice plan, section Monitor
+supply. Land your vias as near the V8 arrays as your layout allows.
 
 Clocks and resets
 =================

@@ -780,6 +780,28 @@ Edges and layers
 Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are
 the M9 straps.
 
+Monitor supply
+--------------
+
+The monitor in the keep-out takes its supply from the slice's M8 mesh, not
+through the corridor. Two VDD straps (y = 85.16 and 95.96 um) and two VSS
+straps (y = 79.76 and 90.56 um) of M8, each 1.6 um wide, cross the whole
+keep-out, and the M9 straps above them are joined to them by V8 arrays
+inside the keep-out (six on VDD and four on VSS). The abstract gives the
+parts of those straps that lie inside the keep-out as VDD and VSS pins on
+M8, so that the card can drop V7 vias onto them from its own M7 in the
+hole. The monitor may draw up to 5 mA from each rail. The worst landing
+point lies halfway between two V8 arrays of a strap, 5.4 um from the
+nearer one, and the path from there to the M9 strap is 1.17 Ohm (M8 at
+0.338 Ohm a square from the kit's extraction rules over 5.4 um of 1.6 um
+width, plus a V8 array of 196 cuts at 6.3 Ohm each). At 5 mA that adds
+5.9 mV, which with the slice's worst drop of signoff-04 (10.6 mV on VSS)
+gives 16.4 mV, 2.6% of the SS supply and within 90% of the limit. Sign-off's
+own M8 resistance (0.401 Ohm a square) gives 6.9 mV and 17.5 mV (2.8%). The
+sum is pessimistic, because the slice's worst drop lies about 170 um from
+the keep-out. The floorplan check holds the layout to at least one strap of
+each rail across the keep-out with a V8 via inside it.
+
 Macro placement
 ---------------
 
