@@ -127,3 +127,37 @@ names = [
     "match_data[123]", "match_data[124]", "match_data[125]", "match_data[126]", "match_data[127]",
 ]
 reason = "record bits 127 to 87 are reserved and always zero"
+
+# Bad inputs for the project's own checks, one for each
+[[fault]]
+name = "withdrawn_sram"
+build = "python3 tests/faults/withdrawn.py"
+command = "make check-withdrawn"
+says = "names the withdrawn SRAM"
+needs = ["build/synth/lmf.v"]
+
+[[fault]]
+name = "unknown_after_reset"
+patch = "tests/faults/xcheck_read_count.patch"
+command = "make xcheck"
+says = "axi_rready unknown"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_cut.py build/flow/results/6_final.v"
+command = "make scan-shift"
+says = "FAIL, netlist cut"
+needs = ["build/flow/results/6_final.v"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/slvt_share.py build/flow/results/6_final.v"
+command = "make slvt-share"
+says = "(35.1%, at most 35%)"
+needs = ["build/flow/results/6_final.v"]
+
+[[fault]]
+name = "kit_keeps_withdrawn"
+build = "python3 tests/faults/platform_kit.py --hide-withdrawn"
+command = "python3 tests/faults/platform_kit.py && make platform FLOW_HOME=build/faults/kit"
+says = "still names the withdrawn shape"
