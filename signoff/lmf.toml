@@ -186,7 +186,8 @@ name = "scan_chain_cut"
 build = "python3 tests/faults/scan_cut.py build/flow/results/6_final.v"
 command = "make scan-shift"
 says = "FAIL, netlist cut"
-needs = ["build/flow/results/6_final.v"]
+needs = ["build/flow/results/6_final.v", "build/flow/views/lmf.v", "build/flow/results/asap7/lmf/eco/6_final.v",
+         "build/flow/views/lmf_scan.txt", "build/flow/views/lmf_scan.json"]
 
 [[fault]]
 name = "slvt_over_limit"
