@@ -79,6 +79,9 @@ timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
 
 include flow/views.mk
 
+# Four copies of the views at a trial top
+include flow/four_copy/four_copy.mk
+
 # Picture of the placed slice
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
 PICTURE_PNG ?= runs/placed.png
