@@ -127,3 +127,11 @@ names = [
     "match_data[123]", "match_data[124]", "match_data[125]", "match_data[126]", "match_data[127]",
 ]
 reason = "record bits 127 to 87 are reserved and always zero"
+
+# Four-copy trial: a copy mirrored about its vertical axis takes its keep-out
+# away from the card's monitor, and the trial stops before it routes
+[[fault]]
+patch = "tests/faults/four_copy_mirrored.patch"
+command = "make four-copy"
+says = "monitor of copy 1 lies on"
+release = true
