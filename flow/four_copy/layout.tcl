@@ -262,10 +262,8 @@ foreach net {VDD VSS} {
 }
 stop_on_failure "the supply"
 
-# Route the signals
-# M2 and M3 are left out, because long channel wires on M3 broke the
-# copies' input slew limits at the slow corner.
-set_routing_layers -signal M4-M7
+# Route the signals on M2 to M7
+set_routing_layers -signal M2-M7
 tee -variable global_log {global_route -congestion_report_file $out/congestion.rpt -verbose}
 set signal_nets [llength [lsearch -all [lmap net [$block getNets] { $net getSigType }] SIGNAL]]
 if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $global_log -> \

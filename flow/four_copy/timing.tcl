@@ -235,8 +235,9 @@ foreach line [split $text \n] {
     lappend outputs $name
   }
 }
-puts "four-copy: $corner: [llength $inputs] slew or load limits broken on the top's side\
-  [join [lrange $inputs 0 3] {, }] [verdict [expr {[llength $inputs] == 0}]]"
+set examples [expr {[llength $inputs] ? " ([join [lrange $inputs 0 3] {, }])" : ""}]
+puts "four-copy: $corner: [llength $inputs] slew or load limits broken on the top's side$examples\
+  [verdict [expr {[llength $inputs] == 0}]]"
 set names [lsort -unique [lmap name $outputs { regsub {^u_copy[0-9]+/} $name {} }]]
 puts "four-copy: $corner: [llength $outputs] copy outputs over the view's own slew limit, on\
   [llength $names] ports of each copy ([join $names {, }])"
