@@ -15,6 +15,7 @@ You build a run from the project root::
     make eco          # the clock ECO alone, on the routed database
     make views        # the hand-off views (abstract, Liberty, SPEF, SDC)
     make picture      # runs/placed.png from the placed DEF
+    make four-copy    # four copies of the views at a trial top, routed and timed
 
 Every stage writes a DEF beside its database in
 ``build/flow/results/asap7/lmf/base``. The flow redoes only the stages whose
@@ -60,6 +61,7 @@ signoff-02    64,175    sign-off      +90.5      0          +5.8      n/a       
 eco-01        64,175    clock ECO     +80.3      0          +10.1     n/a       0      n/a
 signoff-03    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
 signoff-04    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
+four-copy-01  64,175    four copies   +131.6     0          +20.0     0         0      n/a
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -108,3 +110,6 @@ Records:
 * ``signoff-03.rst``: ``make signoff`` from a clean checkout; SIGNOFF PASS.
 * ``signoff-04.rst``: the same from a clean checkout with two more bench
   cases, which catch mutants 19 and 27; SIGNOFF PASS.
+* ``four-copy-01.rst``: four unmirrored copies of the abstract at a trial
+  top with their monitors, routed without violation. Its WNS and hold are
+  the worst port-path slacks against the port budgets, at SS and FF.
