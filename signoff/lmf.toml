@@ -201,3 +201,11 @@ name = "kit_keeps_withdrawn"
 build = "python3 tests/faults/platform_kit.py --hide-withdrawn"
 command = "python3 tests/faults/platform_kit.py && make platform FLOW_HOME=build/faults/kit"
 says = "still names the withdrawn shape"
+
+# Four-copy trial: a copy mirrored about its vertical axis takes its keep-out
+# away from the card's monitor, and the trial stops before it routes
+[[fault]]
+patch = "tests/faults/four_copy_mirrored.patch"
+command = "make four-copy"
+says = "monitor of copy 1 lies on"
+release = true
