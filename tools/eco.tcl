@@ -132,8 +132,37 @@ set result [follow_edits -detailed -route_args [list -droute_end_iter 64] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]]
 puts "Edits placed and routed: $result"
 
-# Repair hold on the routed slice, because registers under the resized
-# buffers now launch earlier into scan and data paths
+# Limit the slew at the switching outputs. The register port and scan
+# outputs on the north edge are driven from below the corridor wall, and
+# their wires run round it for up to 330 um, which no driver alone can
+# carry within the card's input slew limit.
+proc switching_outputs {} {
+  set found {}
+  foreach port [get_ports -filter "direction == output"] {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if { $drivers ne "" && [string match TIE* [get_property [get_property [lindex $drivers 0] instance] ref_name]] } {
+      continue
+    }
+    lappend found $port
+  }
+  return $found
+}
+proc worst_output_slew {} {
+  set worst {"" 0.0}
+  foreach port [switching_outputs] {
+    set slew [get_property $port slew_max]
+    if { $slew > [lindex $worst 1] } {
+      set worst [list [get_full_name $port] $slew]
+    }
+  }
+  return $worst
+}
+set output_slew_aim $::env(LMF_OUTPUT_SLEW_AIM)
+puts [format "Worst output slew before the ECO: %s %.1f ps (aim %s ps)" {*}[worst_output_slew] $output_slew_aim]
+set_max_transition $output_slew_aim [switching_outputs]
+
+# Repair hold and the output slews on the routed slice, because registers
+# under the resized buffers now launch earlier into scan and data paths
 repair_routed_timing -rounds 2 -hold_margin $::env(LMF_ECO_HOLD_MARGIN) -hold_args [list -hold_missed_only] -skip_layers \
   -route_args [list -droute_end_iter 64] -extract_args [list -ext_model_file $::env(RCX_RULES)]
 filler_placement $::env(FILL_CELLS)
@@ -158,9 +187,11 @@ report_checks -path_delay min -scene fast -fields {slew cap} -digits 1
 if { [catch { detailed_route_num_drvs } violations] } {
   set violations [dict get $result violations]
 }
+lassign [worst_output_slew] slew_port output_slew
+puts [format "Worst output slew %s %.1f ps (aim %s ps)" $slew_port $output_slew $output_slew_aim]
 puts [format "Latest port register %+.1f ps from the mean (aim %s ps), %d routing violations" \
   $late $skew_aim $violations]
-if { $late > $skew_aim || $violations > 0 || $worst < 0 } {
+if { $late > $skew_aim || $violations > 0 || $worst < 0 || $output_slew > $output_slew_aim } {
   error "Clock ECO missed its aim"
 }
 
