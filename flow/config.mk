@@ -92,6 +92,11 @@ export POST_DETAIL_ROUTE_TCL = $(LMF_FLOW)/post_detail_route.tcl
 # router's figure after the first ECO.
 export LMF_PORT_SKEW_AIM = 45
 export LMF_CLOCK_SLEW_AIM = 60
+
+# The card's input cells allow 320 ps at the slow corner. The ECO holds every
+# switching output to 250 ps with the 10 fF load of the constraints, so that
+# the slice's timing views stay within that limit with margin.
+export LMF_OUTPUT_SLEW_AIM = 250
 export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Runs
