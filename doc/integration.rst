@@ -94,10 +94,6 @@ that you can route the monitor's wires through it, at most 16 of them at
 the M4 and M5 pitch. The slice's ``in_*`` pins lie below it, and the
 slice's M8 and M9 power straps pass over it.
 
-The keep-out position is given from the west edge. If you place a copy
-flipped about its vertical axis, the keep-out and the corridor move to the
-east side with it, and the monitor must follow.
-
 Monitor supply
 --------------
 
@@ -128,6 +124,48 @@ nearer V8 array adds at most 5.9 mV, and the slice's worst drop plus that
 stays within 2.6% of the SS supply (2.8% with the sign-off command's M8
 resistance). The derivation is in the LMF slice plan, section Monitor
 supply. Land your vias as near the V8 arrays as your layout allows.
+
+Placing the copies
+==================
+
+Place all four copies unmirrored (R0). Only then does every copy keep its
+keep-out, corridor and monitor supply pins where the card's monitor sits in
+each of them. The keep-out is centred at mid-height to within 15 nm, but the
+corridor and the M8 straps are not symmetric, so a mirrored copy moves one
+or the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Orientation
+     - Keep-out, corridor and monitor supply
+   * - R0
+     - All three as in the abstract. Recommended for every copy.
+   * - MX (mirrored about the horizontal axis)
+     - The keep-out moves 30 nm north and still holds a monitor that keeps a
+       small margin. The corridor moves to the keep-out's north side
+       (y = 96.98 to 100.98 um), where the monitor's signal pins no longer
+       face it, and the M8 supply straps move to other heights under the
+       monitor.
+   * - MY (mirrored about the vertical axis)
+     - The keep-out and corridor move to two thirds of the width from the
+       west edge, and the corridor then leads to the east edge.
+   * - R180
+     - As MY, with the corridor also on the keep-out's north side.
+
+The four-copy trial (``make four-copy``, record ``runs/four-copy-01.rst``)
+places four R0 copies side by side in one row, with 17.7 um channels
+between them, each AXI edge facing the top's south edge and each register
+edge its north edge. A placeholder monitor sits in every keep-out. The
+trial routes every port and monitor signal, lands every monitor's supply on
+the M8 pins, and times every port path of every copy against its budget at
+SS, TT and FF. It fails when a copy is mirrored about either axis.
+
+The abstract blocks M9 over the whole slice, with the M9 supply pins inside
+that obstruction, so you reach the pins from above, with V9 vias from your
+Pad straps onto every M9 strap of each copy. The trial's top grid does so
+with Pad straps 2 um wide at a 10.8 um pitch.
 
 Clocks and resets
 =================
