@@ -7,7 +7,10 @@ FOUR_COPY_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FOUR_COPY_MONITOR := tests/cases/monitor_stub.lef
 
 # Committed views first, built ones for the rest
-four_copy_view = $(firstword $(wildcard views/$(1)) build/flow/views/$(1))
+# FOUR_COPY_VIEW_DIR takes all four views from one folder instead, such as
+# the views of an older commit.
+FOUR_COPY_VIEW_DIR ?=
+four_copy_view = $(if $(FOUR_COPY_VIEW_DIR),$(FOUR_COPY_VIEW_DIR)/$(1),$(firstword $(wildcard views/$(1)) build/flow/views/$(1)))
 FOUR_COPY_LEF := $(call four_copy_view,lmf.lef)
 FOUR_COPY_VIEWS := $(FOUR_COPY_LEF) $(foreach corner,$(FOUR_COPY_CORNERS),$(call four_copy_view,lmf_$(corner).lib))
 

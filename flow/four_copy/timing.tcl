@@ -215,9 +215,8 @@ close $table
 close $paths
 
 # Check the slew and load limits of the copies' pins
-# A limit broken at a copy input is the top's to mend. At a copy output the
-# slew is set by the slice's own pin wire and the specification's 10 fF, so
-# those pins are listed as findings of the view.
+# A limit broken at a copy input is the top's to mend, and one at a copy
+# output is the view's.
 with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
 set inputs {}
 set outputs {}
@@ -239,8 +238,88 @@ set examples [expr {[llength $inputs] ? " ([join [lrange $inputs 0 3] {, }])" : 
 puts "four-copy: $corner: [llength $inputs] slew or load limits broken on the top's side$examples\
   [verdict [expr {[llength $inputs] == 0}]]"
 set names [lsort -unique [lmap name $outputs { regsub {^u_copy[0-9]+/} $name {} }]]
-puts "four-copy: $corner: [llength $outputs] copy outputs over the view's own slew limit, on\
-  [llength $names] ports of each copy ([join $names {, }])"
+set examples [expr {[llength $names] ? " ([join [lrange $names 0 7] {, }])" : ""}]
+puts "four-copy: $corner: [llength $outputs] slew or load limits broken at copy outputs, on\
+  [llength $names] ports of each copy$examples [verdict [expr {[llength $outputs] == 0}]]"
+
+# Read the slew limit of every slice pin from the Liberty view
+# The timer keeps these limits but shows none of them per pin, and the
+# report above lists only the pins that break one. A pin takes its own
+# max_transition, else its bus's, else the library's default.
+set limits {}
+set groups {}
+set depth 0
+set view [open $::env(FOUR_SLICE_LIB)]
+while {[gets $view line] >= 0} {
+  if {[regexp {^\s*(bus|pin)\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> kind name]} {
+    lappend groups [list $depth $name]
+  } elseif {[regexp {^\s*(default_)?max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> library value]} {
+    if {$library ne ""} {
+      dict set limits "" $value
+    } elseif {[llength $groups] && [lindex $groups end 0] + 1 == $depth} {
+      dict set limits [lindex $groups end 1] $value
+    }
+  }
+  incr depth [regexp -all {\{} $line]
+  incr depth -[regexp -all {\}} $line]
+  while {[llength $groups] && $depth <= [lindex $groups end 0]} {
+    set groups [lrange $groups 0 end-1]
+  }
+}
+close $view
+
+# Compare every switching copy output with its limit
+# The slew is the copy's own output slew into the top wiring and the card's
+# load. Outputs without an arc are the constant ones listed above.
+set measured 0
+set constant 0
+set count 0
+set over {}
+set worst {"" 0 0 1e30}
+for {set copy 0} {$copy < $copies} {incr copy} {
+  foreach pin [get_pins u_copy$copy/*] {
+    if {[get_property $pin direction] ne "output"} continue
+    if {![has_arc $pin]} {
+      incr constant
+      continue
+    }
+    set name [string range [get_full_name $pin] [string length u_copy$copy/] end]
+    set slew [get_property $pin slew_max]
+    if {![finite $slew]} {
+      error "four-copy: no slew at $name of u_copy$copy"
+    }
+    set limit ""
+    foreach key [list $name [regsub {\[[0-9]+\]$} $name {}] ""] {
+      if {[dict exists $limits $key]} {
+        set limit [dict get $limits $key]
+        break
+      }
+    }
+    if {$limit eq ""} {
+      error "four-copy: no max_transition for $name in $::env(FOUR_SLICE_LIB)"
+    }
+    incr measured
+    if {$slew > $limit} {
+      incr count
+      dict lappend over $name $slew $limit
+    }
+    if {$limit - $slew < [lindex $worst 3] - [lindex $worst 2]} {
+      set worst [list $name $copy $slew $limit]
+    }
+  }
+}
+if {!$measured} {
+  error "four-copy: no switching copy output found"
+}
+lassign $worst name copy slew limit
+puts [format "four-copy: %s: %d of %d switching copy outputs over their Liberty max_transition,\
+  worst %s of copy %d at %.1f of %.1f ps, %d outputs without an arc left out %s" \
+  $corner $count $measured $name $copy $slew $limit $constant [verdict [expr {$count == 0}]]]
+dict for {name found} $over {
+  set slews [lmap {slew limit} $found { format %.1f $slew }]
+  puts [format "four-copy: %s: %s at %s ps on %d copies, over its %.1f ps" $corner $name \
+    [join $slews { / }] [expr {[llength $found] / 2}] [lindex $found end]]
+}
 
 if {$failed} {
   puts "four-copy: $corner: $failed checks FAIL"
