@@ -237,3 +237,5 @@ Left unchecked
   a copy output is a little above the specification's 10 fF. This is
   pessimistic for the copies' timing.
 * Each copy has its own clock pins. A shared card clock tree was not built.
+
+The output slews are fixed and judged in record ``four-copy-02``.
