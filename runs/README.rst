@@ -62,6 +62,7 @@ eco-01        64,175    clock ECO     +80.3      0          +10.1     n/a       
 signoff-03    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
 signoff-04    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
 four-copy-01  64,175    four copies   +131.6     0          +20.0     0         0      n/a
+eco-02        64,175    clock ECO     +80.3      0          +10.1     n/a       0      n/a
 four-copy-02  64,175    four copies   +131.6     0          +20.0     0         0      n/a
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
@@ -114,6 +115,9 @@ Records:
 * ``four-copy-01.rst``: four unmirrored copies of the abstract at a trial
   top with their monitors, routed without violation. Its WNS and hold are
   the worst port-path slacks against the port budgets, at SS and FF.
+* ``eco-02.rst``: the output slews of the register port, held by the clock
+  ECO to 250 ps after the first trial found seven outputs over the views'
+  limit.
 * ``four-copy-02.rst``: the same trial on the views rebuilt after the
   output slew ECO. Every switching copy output is within its Liberty slew
   limit at every corner, which the trial now judges.
