@@ -78,6 +78,7 @@ timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl LMF_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
 
 include flow/views.mk
+include flow/handoff.mk
 
 # Picture of the placed slice
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
