@@ -16,7 +16,9 @@ check-views: check-handoff-sdc
 
 # Clock insertion delay and port slack in mode func, one corner a session,
 # under the project's own constraints unless PORT_TIMING_SDC names others.
-# ASAP7 has one set of RC rules, so the SS parasitics serve every corner.
+# Give such a run its own PORT_TIMING_DIR, because make doesn't see which
+# constraints made the reports already there. ASAP7 has one set of RC
+# rules, so the SS parasitics serve every corner.
 port-timing: $(foreach corner,$(PORT_TIMING_CORNERS),$(PORT_TIMING_DIR)/func_$(corner).txt)
 	@for corner in $(PORT_TIMING_CORNERS); do sed "s/^/$$corner /" $(PORT_TIMING_DIR)/func_$$corner.txt; done
 
