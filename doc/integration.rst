@@ -55,10 +55,20 @@ clock source latency of 0, so their arcs hold the slice's clock tree and
 nothing of your clock or driver. M8 and M9 are blocked over the whole
 abstract, and you connect the slice's supply through its M9 pins.
 
-The constraints source the sign-off command's port-budget helper
-(``/opt/signoff/sdc.tcl``), which counts every port budget from the mean
-clock arrival at the slice's registers once the tree is built. Your timing
-set-up needs that file to read them.
+Every port budget counts from the mean clock arrival at the slice's
+flip-flops. The constraints in the views name, for each clock, the
+flip-flop clocked nearest that mean at SS as the budgets' reference pin, so
+they source no other file and any timing set-up with the views and the kit
+can read them. ``make views`` finds these flip-flops in a plain OpenSTA
+session on the final netlist and SS parasitics, and ``make check-views``
+times the views' constraints against the project's own at SS.
+
+In mode ``shift`` ``scan_en`` holds the test enable of every clock gate at
+1, and OpenSTA then passes no rising edge through the gates, so it leaves
+the flip-flops behind them unclocked. The shift constraints therefore name
+flip-flops outside the gates, nearest the mean of the flip-flops that
+OpenSTA clocks there. At SS these are clocked 4.4 ps later (``clk``) and
+1.2 ps earlier (``clk_reg``) than the mean of all flip-flops.
 
 Abstract
 ========
@@ -123,6 +133,66 @@ outputs are set in the constraints, and the card's drivers and loads must be
 no weaker and no larger. The reset inputs are asynchronous and carry a
 maximum delay in the constraints. Scan ports are timed in mode ``shift``
 only.
+
+The figures below come from ``make port-timing``, which times mode ``func``
+on the final netlist and parasitics with one corner loaded at a time, the
+budgets counted from each corner's own mean. Clock insertion delay is the
+arrival at the flip-flops, midway between early and late, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - ``clk``: mean (min to max)
+     - ``clk_reg``: mean (min to max)
+   * - SS
+     - 324.4 (305.7 to 381.6)
+     - 274.6 (273.4 to 276.0)
+   * - TT
+     - 228.1 (215.5 to 260.0)
+     - 197.8 (196.2 to 199.0)
+   * - FF
+     - 174.5 (162.5 to 193.2)
+     - 154.7 (152.5 to 155.9)
+
+The worst slack of the paths from the slice's inputs and to its outputs,
+the resets aside, in ps and at the port named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup, inputs
+     - Setup, outputs
+     - Hold, inputs
+     - Hold, outputs
+   * - SS
+     - 118.9 (``axi_rvalid``)
+     - 334.9 (``scan_out[1]``)
+     - 30.5 (``in_data[15]``)
+     - 120.9 (``axi_wdata[64]``)
+   * - TT
+     - 277.0 (``axi_rvalid``)
+     - 447.0 (``scan_out[1]``)
+     - 20.3 (``in_data[30]``)
+     - 78.7 (``axi_wdata[64]``)
+   * - FF
+     - 363.2 (``axi_rvalid``)
+     - 505.8 (``scan_out[1]``)
+     - 11.6 (``in_data[30]``)
+     - 53.8 (``axi_wdata[155]``)
+
+Hold is met at every corner with the budgets' minimum delay of 0, so your
+paths to and from the slice need no minimum delay. The views' constraints
+name one flip-flop for every corner, and at TT and FF it is clocked 3.8 ps
+and 5.0 ps after that corner's mean arrival of ``clk``. Timed with the
+views' constraints at FF (``make port-timing
+PORT_TIMING_SDC=build/flow/views/lmf_func.sdc
+PORT_TIMING_DIR=build/flow/reports/port_timing_handoff``), hold slack is
+16.4 ps at the inputs and 49 ps at the outputs, and setup slack 358 ps and
+511 ps.
 
 Scan
 ====

@@ -107,6 +107,7 @@ equivalence tools, which `tools/README.rst` names and describes.
 | `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, pads hold to the flow's margin, and fails if a port register is still late |
 | `make views`, `make check-views` | the hand-off views in `build/flow/views` (abstract with the keep-out and corridor holes, Liberty and SPEF per corner, netlist, GDS, SDC per mode) and their check |
 | `make xcheck`, `make scan-shift`, `make slvt-share`, `make check-final` | the project's own checks that sign-off does not make |
+| `make check-handoff-sdc`, `make port-timing` | the views' SDC against the project's own in plain OpenSTA sessions at SS (part of `make check-views`); clock insertion delay and worst port slack at SS, TT and FF in `build/flow/reports/port_timing` |
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml -j 8`, then the own checks and the views check; fails if any fails. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. About 45 to 66 minutes from an empty build folder. |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
@@ -140,6 +141,9 @@ estimated, and not failing any check:
   cases `revisits` and `held_entry` with a DROP_CREDIT count. The bench's
   cache cases depend on its DRAM timing (read latency 180 cycles, write
   delay 250).
-- The views' SDC sources the sign-off command's own `sdc.tcl` from
-  `/opt/signoff`, so the card's top needs that file or its own copy of the
-  port budgets (`doc/integration.rst`).
+- In mode shift, OpenSTA passes no rising edge through a clock gate whose
+  test enable is held at 1, so a plain session of the views leaves the
+  flip-flops behind the 111 gates unclocked (7,167 setup endpoints timed
+  in shift, against 37,822 in func). The views' shift SDC therefore counts the budgets from
+  flip-flops outside the gates, 4.4 ps (`clk`) and 1.2 ps (`clk_reg`) off
+  the mean of all flip-flops at SS (`doc/integration.rst`).
