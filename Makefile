@@ -78,6 +78,7 @@ timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl LMF_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
 
 include flow/views.mk
+include flow/handoff.mk
 
 # Four copies of the views at a trial top
 include flow/four_copy/four_copy.mk
