@@ -64,6 +64,7 @@ signoff-04    64,175    sign-off      +84.2      0          +8.2      n/a       
 four-copy-01  64,175    four copies   +131.6     0          +20.0     0         0      n/a
 eco-02        64,175    clock ECO     +80.3      0          +10.1     n/a       0      n/a
 four-copy-02  64,175    four copies   +131.6     0          +20.0     0         0      n/a
+signoff-05    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -118,6 +119,9 @@ Records:
 * ``eco-02.rst``: the output slews of the register port, held by the clock
   ECO to 250 ps after the first trial found seven outputs over the views'
   limit.
+* ``signoff-05.rst``: ``make signoff`` from a clean checkout beside the
+  lock, with the outline goal, the committed views and every fault judged;
+  SIGNOFF PASS.
 * ``four-copy-02.rst``: the same trial on the views rebuilt after the
   output slew ECO. Every switching copy output is within its Liberty slew
   limit at every corner, which the trial now judges.
