@@ -181,7 +181,8 @@ Review of the signed-off slice
 
 The signed-off layout, constraints and records of run signoff-04 were read
 again before hand-off, without running the flow. Items H1 to H5 came from
-that reading. Each was fixed at its cause.
+that reading, and H6 and H7 from the first four-copy trial of the views.
+Each was fixed at its cause.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,24 @@ that reading. Each was fixed at its cause.
      - low
      - The wording matches the 16-entry design.
      - ``tools/README.rst``, section Equivalence
+   * - H6
+     - Seven register-port and scan outputs left the slice with a slew over
+       the Liberty views' own 320 ps limit at SS with 10 fF
+       (``reg_rdata[20]`` at 638 ps), because their wires run round the
+       keep-out for up to 330 um from drivers below the corridor. Sign-off
+       passed, since no limit applies to a port.
+     - medium
+     - The clock ECO holds every switching output to 250 ps at SS and fails
+       above it. It buffered 30 nets, and setup and hold are unchanged.
+     - ``make eco`` (``runs/eco-02.rst``), ``make four-copy`` (copy output
+       slews against the views' limits, ``runs/four-copy-02.rst``)
+   * - H7
+     - The integration notes said to connect the supply through the M9
+       pins, but the abstract blocks M9 around them, so the card could not
+       reach them on M9. A top that drew M9 straps onto the pins left 208
+       router shorts.
+     - low
+     - The notes say to reach the M9 pins from above with V9 vias from Pad
+       straps, as the trial's top grid does.
+     - ``make four-copy`` (supply connectivity), LMF slice integration,
+       section Placing the copies

@@ -220,12 +220,14 @@ fit within them. The Liberty views give the slice's side with its clock
 tree. The drivers assumed at the slice's inputs and the loads assumed at its
 outputs are set in the constraints, and the card's drivers and loads must be
 no weaker and no larger. The reset inputs are asynchronous and carry a
-maximum delay in the constraints. Scan ports are timed in mode ``shift``
-only.
+maximum delay in the constraints. Scan ports have their budgets in mode
+``shift``, and in mode ``func`` the constraints still bound them (500 ps for
+chains 0 to 15 on ``clk``, 5 ns for chain 16 on ``clk_reg``).
 
 The figures below come from ``make port-timing``, which times mode ``func``
 on the final netlist and parasitics with one corner loaded at a time, the
-budgets counted from each corner's own mean. Clock insertion delay is the
+budgets counted from each corner's own mean. They are those of run
+signoff-05's layout (commit ``4d1f01b``). Clock insertion delay is the
 arrival at the flip-flops, midway between early and late, in ps:
 
 .. list-table::
@@ -237,13 +239,13 @@ arrival at the flip-flops, midway between early and late, in ps:
      - ``clk_reg``: mean (min to max)
    * - SS
      - 324.4 (305.7 to 381.6)
-     - 274.6 (273.4 to 276.0)
+     - 274.5 (273.2 to 275.8)
    * - TT
      - 228.1 (215.5 to 260.0)
-     - 197.8 (196.2 to 199.0)
+     - 197.7 (196.1 to 198.9)
    * - FF
      - 174.5 (162.5 to 193.2)
-     - 154.7 (152.5 to 155.9)
+     - 154.6 (152.4 to 155.8)
 
 The worst slack of the paths from the slice's inputs and to its outputs,
 the resets aside, in ps and at the port named:
@@ -258,30 +260,37 @@ the resets aside, in ps and at the port named:
      - Hold, inputs
      - Hold, outputs
    * - SS
-     - 118.9 (``axi_rvalid``)
-     - 334.9 (``scan_out[1]``)
-     - 30.5 (``in_data[15]``)
-     - 120.9 (``axi_wdata[64]``)
+     - 118.8 (``axi_rvalid``)
+     - 335.4 (``scan_out[1]``)
+     - 30.4 (``in_data[15]``)
+     - 121.0 (``axi_wdata[64]``)
    * - TT
-     - 277.0 (``axi_rvalid``)
-     - 447.0 (``scan_out[1]``)
-     - 20.3 (``in_data[30]``)
-     - 78.7 (``axi_wdata[64]``)
+     - 276.8 (``axi_rvalid``)
+     - 447.8 (``scan_out[1]``)
+     - 20.1 (``in_data[30]``)
+     - 78.9 (``axi_wdata[64]``)
    * - FF
-     - 363.2 (``axi_rvalid``)
-     - 505.8 (``scan_out[1]``)
-     - 11.6 (``in_data[30]``)
-     - 53.8 (``axi_wdata[155]``)
+     - 362.4 (``axi_rvalid``)
+     - 506.9 (``scan_out[1]``)
+     - 10.7 (``in_data[30]``)
+     - 54.6 (``axi_wdata[155]``)
 
 Hold is met at every corner with the budgets' minimum delay of 0, so your
 paths to and from the slice need no minimum delay. The views' constraints
-name one flip-flop for every corner, and at TT and FF it is clocked 3.8 ps
-and 5.0 ps after that corner's mean arrival of ``clk``. Timed with the
+name one flip-flop for every corner, and at TT and FF it is clocked 1.1 ps
+and 2.1 ps before that corner's mean arrival of ``clk``. Timed with the
 views' constraints at FF (``make port-timing
 PORT_TIMING_SDC=build/flow/views/lmf_func.sdc
 PORT_TIMING_DIR=build/flow/reports/port_timing_handoff``), hold slack is
-16.4 ps at the inputs and 49 ps at the outputs, and setup slack 358 ps and
-511 ps.
+9.8 ps at the inputs and 55.5 ps at the outputs, and setup slack 365.6 ps
+and 503.6 ps.
+
+Every switching output leaves the slice within 250 ps at SS with the 10 fF
+load of the constraints, the aim of the slice's last ECO, so the Liberty
+views keep every output within its own 320 ps limit. The four-copy trial
+(``runs/four-copy-02.rst``) read at most 263 ps at SS with its top wiring
+added. The register-port and scan outputs on the north edge run round the
+keep-out from below the corridor and carry the ECO's buffers on the way.
 
 Scan
 ====
@@ -325,11 +334,31 @@ Power and IR drop
 =================
 
 The slice holds its static IR drop within the whole 3% of the SS supply
-(18.9 mV), counted from its M9 supply pins. The drop of the card's grid
-from its bumps to those pins is the card's own budget and adds to the
-slice's, so the card must plan its share on top of the slice's. Connect
-every M9 supply strap of each copy. The current of one copy is estimated in
-the LMF slice plan, section Power and IR drop.
+(18.9 mV), counted from its M9 supply pins with those pins taken as ideal
+supplies. Run signoff-05 gave these figures, estimates because the SRAM
+power comes from the specification's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Rail
+     - Static drop at SS
+     - Worst point
+   * - ``VDD``
+     - 10.2 mV (1.63%)
+     - ``u_lookahead.u_bank1.u_macro`` at (278.3, 157.3) um
+   * - ``VSS``
+     - 10.6 mV (1.68%)
+     - ``u_lookahead.u_bank1.u_macro`` at (278.3, 157.0) um
+
+The drop of your grid from its bumps to the M9 pins adds to these, so plan
+your own grid for the rest of the 3% or whatever share your budget gives
+the slice. One copy draws about 132 mW at SS on the workload (run
+signoff-05, estimate), about 210 mA a rail at 0.63 V. Connect every M9
+supply strap of each copy (26 of each rail), from above as described in
+Placing the copies. A monitor in the keep-out adds its own current through
+the slice's M8 straps (Monitor supply).
 
 Four copies
 ===========
