@@ -65,6 +65,7 @@ four-copy-01  64,175    four copies   +131.6     0          +20.0     0         
 eco-02        64,175    clock ECO     +80.3      0          +10.1     n/a       0      n/a
 four-copy-02  64,175    four copies   +131.6     0          +20.0     0         0      n/a
 signoff-05    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
+signoff-06    64,175    release       +84.2      0          +8.2      n/a       0      58.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -122,6 +123,8 @@ Records:
 * ``signoff-05.rst``: ``make signoff`` from a clean checkout beside the
   lock, with the outline goal, the committed views and every fault judged;
   SIGNOFF PASS.
+* ``signoff-06.rst``: release 1.0, ``make signoff`` from a clean checkout
+  with the release bars; SIGNOFF PASS, every recorded figure the same.
 * ``four-copy-02.rst``: the same trial on the views rebuilt after the
   output slew ECO. Every switching copy output is within its Liberty slew
   limit at every corner, which the trial now judges.
