@@ -44,7 +44,8 @@ and ``make check-views`` checks them.
      - Parasitics of the routed slice, one file per corner
    * - SDC
      - ``lmf_func.sdc``, ``lmf_shift.sdc``
-     - Constraints of modes ``func`` and ``shift``
+     - Constraints of modes ``func`` and ``shift``, with the port budgets'
+       reference flip-flops written in, so that they source no other file
    * - Scan chains
      - ``lmf_scan.txt``, ``lmf_scan.json``
      - Ports, shift clock, flop order and inversions of every chain, traced
