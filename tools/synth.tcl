@@ -27,3 +27,4 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 write_netlist -flat -paths $out_dir/lmf.v
+write_register_record -flat $out_dir/registers.tsv
