@@ -93,6 +93,10 @@ $(VIEWS_DIR)/lmf_%.sdc: constraints/lmf_%.sdc $(VIEWS_DIR)/lmf.v $(VIEWS_DIR)/lm
 check-views: $(VIEW_FILES)
 	$(PYTHON) scripts/check_views.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(VIEWS_DIR)
 
-# Scan chains as the hand-off netlist connects them, for the card's test patterns
-$(VIEWS_DIR)/lmf_scan.txt $(VIEWS_DIR)/lmf_scan.json &: $(VIEWS_DIR)/lmf.v scripts/scan_chains.py
-	$(PYTHON) scripts/scan_chains.py --netlist $< --text $(VIEWS_DIR)/lmf_scan.txt --json $(VIEWS_DIR)/lmf_scan.json
+# Scan chains as the hand-off netlist connects them, for the card's test patterns,
+# with the flops that synthesis made store the complement of their register
+SCAN_COMPLEMENT := $(SYNTH_DIR)/complement.txt
+
+$(VIEWS_DIR)/lmf_scan.txt $(VIEWS_DIR)/lmf_scan.json &: $(VIEWS_DIR)/lmf.v $(SCAN_COMPLEMENT) scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $< --complement $(SCAN_COMPLEMENT) \
+	    --text $(VIEWS_DIR)/lmf_scan.txt --json $(VIEWS_DIR)/lmf_scan.json

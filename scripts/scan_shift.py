@@ -276,6 +276,9 @@ class DescriptionError(Exception):
     pass
 
 
+MARKS = {"yes": True, "no": False}
+
+
 def read_text_description(path):
     """Chains of the plain-text description, in the form that make views writes."""
     chains = []
@@ -295,12 +298,12 @@ def read_text_description(path):
                 if words[0] == "length":
                     value = int(value)
                 elif words[0] == "scan_out_inverted":
-                    value = {"yes": True, "no": False}[value]
+                    value = MARKS[value]
                 chains[-1][words[0]] = value
-            elif words[0].isdigit() and len(words) == 3 and chains:
+            elif words[0].isdigit() and len(words) == 4 and chains:
                 if int(words[0]) != len(chains[-1]["flops"]) + 1:
                     raise ValueError(f"position {words[0]} out of order")
-                chains[-1]["flops"].append((words[2], {"yes": True, "no": False}[words[1]]))
+                chains[-1]["flops"].append((words[3], MARKS[words[1]], MARKS[words[2]]))
             else:
                 raise ValueError("unknown line")
         except (ValueError, KeyError) as error:
@@ -321,7 +324,9 @@ def read_json_description(path):
     try:
         chains = json.loads(Path(path).read_text())["chains"]
         for chain in chains:
-            chain["flops"] = [(flop["instance"], flop["si_inverted"]) for flop in chain["flops"]]
+            chain["flops"] = [(flop["instance"], flop["si_inverted"], flop["complement"]) for flop in chain["flops"]]
+            if any(not isinstance(mark, bool) for flop in chain["flops"] for mark in flop[1:]):
+                raise ValueError(f"chain {chain.get('chain')} holds a mark that is not true or false")
     except (ValueError, KeyError, TypeError) as error:
         raise DescriptionError(f"{path} unread ({error})")
     return chains
@@ -343,7 +348,7 @@ def against_trace(name, described, chain, traced):
                           ("length", traced["length"]), ("scan_out_inverted", bool(traced["inversions"] % 2))):
         if described.get(key) != expected:
             return f"{name} gives {key} {described.get(key)}, the netlist {expected}"
-    for position, ((instance, inverted), (flop, parity)) in enumerate(zip(described["flops"], traced["flops"]), 1):
+    for position, ((instance, inverted, _), (flop, parity)) in enumerate(zip(described["flops"], traced["flops"]), 1):
         if instance != flop:
             return f"{name} lists {instance} at position {position}, the netlist {flop}"
         if inverted != bool(parity):
@@ -371,7 +376,7 @@ def against_simulation(name, described, chain, values_by_flop, inputs, edges, ob
         seen = ", ".join(f"after {delay} cycles {inversion(polarity)}" for delay, polarity in observed[chain])
         return f"{name} has scan_out return the bits after {length} cycles {inversion(inverted)}, " \
                f"the simulation {seen or 'never'}"
-    for position, (instance, inverted) in enumerate(described["flops"], 1):
+    for position, (instance, inverted, _) in enumerate(described["flops"], 1):
         values = values_by_flop.get(instance)
         if values is None:
             return f"{name} lists {instance} at position {position}, which the simulation did not sample"
