@@ -14,6 +14,7 @@ OWN_MODELS = re.compile(r"^(SDFH|ICG)")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 SEARCH_DEPTH = 16
 PROBE_EDGES = 32
+REPORT_LIMIT = 10
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 KIT_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -208,8 +209,9 @@ def write_probe(chains, first, path):
         "",
         "    int edge_count = 0;",
         "",
-        "    // Sample before the flops update, so every value is the one the edge takes in",
-        f"    always @(posedge {tb}.clk) begin",
+        "    // Sample before the flops update, so every value is the one the edge takes in.",
+        "    // Count shift edges only, because the reset edges move no bit along a chain.",
+        f"    always @(posedge {tb}.clk) if ({tb}.scan_en) begin",
         "        edge_count++;",
         f'        $display("probe in %0d %b", edge_count, {tb}.scan_in);',
         f"        if (edge_count >= {first} && edge_count < {first + PROBE_EDGES}) begin",
@@ -221,6 +223,66 @@ def write_probe(chains, first, path):
         lines.append(f'            $display("probe si %0d {index} %b", edge_count, {{{pins}}});')
     lines += ["        end", "    end", "", "endmodule", ""]
     path.write_text("\n".join(lines))
+
+
+REGISTER_NAME = re.compile(r"(?P<path>(?:[A-Za-z_]\w*(?:\[\d+\])*\.)*)(?P<name>[A-Za-z_]\w*)"
+                           r"(?P<indices>(?:\[\d+\])*)\$_\w+_")
+
+
+def rtl_register(instance):
+    """Register, element and packed bit of a flop named by synthesis.
+
+    Synthesis names a bit of an unpacked array by element, then by its bit in the
+    packed word (u_fetch.entry_age[3][1]), and a packed array or struct as one
+    vector (u_cache.fill_order[96]).
+    """
+    match = REGISTER_NAME.fullmatch(instance)
+    if match is None:
+        return None
+    register = match.group("path") + match.group("name")
+    indices = re.findall(r"\[\d+\]", match.group("indices"))
+    if not indices:
+        return register, register, None
+    return register, register + "".join(indices[:-1]), int(indices[-1][1:-1])
+
+
+def write_reset_probe(chains, path):
+    """Write a module that prints every register element that holds a traced flop, when the resets are released."""
+    tb = "lmf_scan_shift_tb"
+    elements = {}
+    for chain in chains:
+        for flop, _ in chain["flops"]:
+            register, element, _ = rtl_register(flop)
+            elements[element] = register
+    lines = [
+        "// RTL registers of the traced flops after reset, written by scan_shift.py prepare",
+        "",
+        "`timescale 1ns/1ps",
+        "",
+        "module lmf_reset_probe;",
+        "",
+        "    // Read the registers as scan_en rises, before the first shift edge",
+        f"    always @(posedge {tb}.scan_en) begin",
+    ]
+
+    # Bounds of each unpacked index, because a read past them gives x, not an error
+    for register in sorted(set(elements.values())):
+        dimensions = max(element.count("[") - register.count("[")
+                         for element, owner in elements.items() if owner == register)
+        reference = f"{tb}.dut.{register}"
+        lines.append(f'        $display("dimensions {register} %0d", $unpacked_dimensions({reference}));')
+        for dimension in range(1, dimensions + 1):
+            lines.append(f'        $display("range {register} {dimension} %0d %0d", '
+                         f'$low({reference}, {dimension}), $high({reference}, {dimension}));')
+
+    # Each element as one word, with its packed range
+    for element in sorted(elements):
+        reference = f"{tb}.dut.{element}"
+        lines.append(f'        $display("element {element} %0d %0d %0d %b", '
+                     f'$left({reference}), $right({reference}), $bits({reference}), {reference});')
+    lines += ["    end", "", "endmodule", ""]
+    path.write_text("\n".join(lines))
+    return len(set(elements.values())), len(elements)
 
 
 def prepare(args):
@@ -252,6 +314,14 @@ def prepare(args):
     cycles = 2 * max(lengths) + 16
     first = max(lengths) + 2
     write_probe(chains, first, out / "probe.sv")
+
+    # Map every traced flop to its RTL register
+    unnamed = [flop for chain in chains for flop, _ in chain["flops"] if rtl_register(flop) is None]
+    if unnamed:
+        print(f"scan-shift: {len(unnamed)} flops have no RTL register name, {unnamed[0]} first")
+        return 1
+    registers, elements = write_reset_probe(chains, out / "reset_probe.sv")
+    print(f"scan-shift: the RTL run reads {traced} flops from {elements} words of {registers} registers after reset")
     summary = {"netlist": str(args.netlist), "flops": flop_count, "cycles": cycles,
                "probe": {"first": first, "edges": PROBE_EDGES}, "chains": chains}
     (out / "chains.json").write_text(json.dumps(summary, indent=1) + "\n")
@@ -390,14 +460,107 @@ def against_simulation(name, described, chain, values_by_flop, inputs, edges, ob
     return None
 
 
+def read_reset_log(path, summary):
+    """RTL value of every traced flop after reset, by instance, and what the log lacks."""
+    dimensions = {}
+    bounds = {}
+    elements = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "dimensions":
+            dimensions[fields[1]] = int(fields[2])
+        elif len(fields) == 5 and fields[0] == "range":
+            bounds[(fields[1], int(fields[2]))] = (int(fields[3]), int(fields[4]))
+        elif len(fields) == 6 and fields[0] == "element":
+            left, right, width = (int(field) for field in fields[2:5])
+            elements[fields[1]] = (left, right, width, fields[5].lower())
+
+    by_flop = {}
+    problems = []
+    for traced in summary["chains"]:
+        for flop, _ in traced["flops"]:
+            register, element, bit = rtl_register(flop)
+            if element not in elements or register not in dimensions:
+                problems.append(f"the RTL run did not print {element}")
+                continue
+
+            # Unpacked indices inside their bounds
+            indices = [int(index) for index in re.findall(r"\d+", element[len(register):])]
+            if dimensions[register] != len(indices):
+                problems.append(f"{flop} names {len(indices)} unpacked indices of {register}, "
+                                f"which has {dimensions[register]}")
+                continue
+            for dimension, index in enumerate(indices, 1):
+                low, high = bounds.get((register, dimension), (1, 0))
+                if not low <= index <= high:
+                    problems.append(f"{flop} reads index {index} of {register}, outside {low} to {high}")
+
+            # Packed bit by its declared index, or counted from 0 in a word of several dimensions
+            left, right, width, value = elements[element]
+            if len(value) != width:
+                problems.append(f"the RTL run printed {len(value)} bits of {element}, not {width}")
+                continue
+            if bit is None:
+                place = 0 if width == 1 else None
+            elif width == abs(left - right) + 1:
+                place = abs(bit - left) if min(left, right) <= bit <= max(left, right) else None
+            else:
+                place = width - 1 - bit if 0 <= bit < width else None
+            if place is None:
+                problems.append(f"{flop} reads bit {bit} of {element}, declared [{left}:{right}], {width} bits")
+                continue
+            by_flop[flop] = value[place]
+    return by_flop, problems
+
+
+def yes_no(value):
+    return "yes" if value else "no"
+
+
+def against_reset(name, described, unloaded, reset_values):
+    """Count the flops compared with their RTL reset value and those left out, and list the differences.
+
+    A register without a reset can read as known in the RTL after reset where an
+    unknown select or condition takes one branch (fp_value, data_register), while
+    the netlist keeps x. Such a flop is left out and counted on its own.
+    """
+    compared = unknown = netlist_unknown = 0
+    differences = []
+    length = len(described["flops"])
+    for position, (instance, inverted, complement) in enumerate(described["flops"], 1):
+        expected = reset_values.get(instance)
+        if expected is None:
+            differences.append(f"{name} lists {instance} at position {position}, which the RTL run did not read")
+            continue
+        if expected not in ("0", "1"):
+            unknown += 1
+            continue
+
+        bit = unloaded[length - position]
+        if bit not in ("0", "1"):
+            netlist_unknown += 1
+            continue
+        compared += 1
+
+        # Undo the inversions of the path to scan_out, then the flop's own
+        value = str(int(bit) ^ inverted ^ described["scan_out_inverted"] ^ complement)
+        if value != expected:
+            differences.append(f"{name} marks {instance} at position {position} complement {yes_no(complement)}, "
+                               f"so it holds {value} after reset, the RTL {expected}")
+    return compared, unknown, netlist_unknown, differences
+
+
 def judge(args):
     summary = json.loads(Path(args.chains).read_text())
     samples = {}
     inputs = {}
     probes = {}
+    unloads = []
     for line in Path(args.log).read_text().splitlines():
         fields = line.split()
-        if len(fields) == 4 and fields[0] == "shift":
+        if len(fields) == 2 and fields[0] == "unload":
+            unloads.append(fields[1])
+        elif len(fields) == 4 and fields[0] == "shift":
             samples[int(fields[1])] = (fields[2], fields[3])
         elif len(fields) == 4 and fields[:2] == ["probe", "in"]:
             inputs[int(fields[2])] = fields[3]
@@ -407,6 +570,17 @@ def judge(args):
     if len(samples) != cycles:
         print(f"scan-shift: the log holds {len(samples)} of {cycles} shift cycles")
         return 1
+    if len(unloads) != 1 or len(unloads[0]) != CHAINS:
+        print(f"scan-shift: the log holds {len(unloads)} unload lines, not one of {CHAINS} bits")
+        return 1
+    reset_values, problems = read_reset_log(args.reset_log, summary)
+    for problem in problems[:REPORT_LIMIT]:
+        print(f"scan-shift: FAIL, {problem}")
+    if problems:
+        print(f"scan-shift: the RTL run in {args.reset_log} can't be read ({len(problems)} problems)")
+        return 1
+    known = sum(value in ("0", "1") for value in reset_values.values())
+    print(f"scan-shift: the RTL run gives {known} of {len(reset_values)} traced flops a reset value")
     first = summary["probe"]["first"]
     edges = list(range(first, first + summary["probe"]["edges"]))
     wanted = [(edge, chain) for edge in edges for chain, traced in enumerate(summary["chains"]) if traced["flops"]]
@@ -453,6 +627,12 @@ def judge(args):
             by_flop[flop] = "".join(probes[(edge, chain)][column] for edge in edges)
     by_chain = [{edge: inputs[edge][CHAINS - 1 - chain] for edge in inputs} for chain in range(CHAINS)]
 
+    # Unloaded bits of each chain, the last flop's first, shown before the first shift edge
+    unloaded = []
+    for chain in range(CHAINS):
+        shifted = "".join(samples[cycle][1][CHAINS - 1 - chain] for cycle in range(cycles))
+        unloaded.append(unloads[0][CHAINS - 1 - chain] + shifted)
+
     # Each description against the netlist trace and the simulation
     if not args.description:
         print("scan-shift: no chain description given, so none is compared")
@@ -479,6 +659,25 @@ def judge(args):
         state = f"{differing} differences" if differing else "agrees with the trace and the simulation"
         print(f"scan-shift: {name}: {state}")
         failures += differing
+
+        # Reset values unloaded through the description's marks against the RTL
+        compared = unknown = netlist_unknown = wrong = 0
+        for chain, chain_described in enumerate(described):
+            counts = against_reset(name, chain_described, unloaded[chain], reset_values)
+            compared += counts[0]
+            unknown += counts[1]
+            netlist_unknown += counts[2]
+            for difference in counts[3]:
+                if wrong < REPORT_LIMIT:
+                    print(f"scan-shift: chain {chain}: FAIL, {difference}")
+                wrong += 1
+        print(f"scan-shift: {name}: {compared} flops compared with their RTL value after reset, {wrong} differ; "
+              f"not compared: {unknown} unknown in the RTL, {netlist_unknown} known in the RTL but unknown "
+              f"in the netlist")
+        if compared == 0:
+            print(f"scan-shift: FAIL, {name}: no flop could be compared with its reset value")
+            wrong += 1
+        failures += wrong
     return 1 if failures else 0
 
 
@@ -491,6 +690,7 @@ def main():
     second = commands.add_parser("judge", help="compare the shifted bits with the traced chains and descriptions")
     second.add_argument("--chains", required=True)
     second.add_argument("--log", required=True)
+    second.add_argument("--reset-log", required=True, help="log of the RTL run through the same reset")
     second.add_argument("--description", action="append", default=[], help="chain description, text or JSON")
     args = parser.parse_args()
     return prepare(args) if args.command == "prepare" else judge(args)

@@ -5,12 +5,13 @@
 module lmf_scan_shift_tb;
 
     localparam real PERIOD_NS = 10.0;
+    localparam int RESET_CYCLES = 16;
 
     logic         clk = 1'b0;
-    logic         rst_n = 1'b1;
+    logic         rst_n = 1'b0;
     logic         clk_reg = 1'b0;
-    logic         rst_reg_n = 1'b1;
-    logic         scan_en = 1'b1;
+    logic         rst_reg_n = 1'b0;
+    logic         scan_en = 1'b0;
     logic [16:0]  scan_in = '0;
     logic [16:0]  scan_out;
     logic         in_ready;
@@ -51,7 +52,7 @@ module lmf_scan_shift_tb;
         .axi_bid (1'b0), .axi_bresp ('0), .axi_bvalid (1'b0), .axi_bready
     );
 
-    // Both clocks shift together
+    // Both clocks run together, in reset and in shift
     always #(PERIOD_NS / 2.0) begin
         clk = ~clk;
         clk_reg = ~clk_reg;
@@ -59,10 +60,22 @@ module lmf_scan_shift_tb;
 
     int cycles = 2000;
 
-    // Sample each output after its edge, then drive the next input bit
     initial begin
         void'($value$plusargs("cycles=%d", cycles));
-        $display("scan-shift: %0d cycles with scan_en high", cycles);
+
+        // Reset both domains with functional clocks
+        $display("scan-shift: both resets low for %0d cycles with scan_en low", RESET_CYCLES);
+        repeat (RESET_CYCLES) @(negedge clk);
+
+        // Show the last flop of each chain, then release the resets and shift.
+        // No functional edge follows the release, so the chains unload the reset state.
+        $display("unload %b", scan_out);
+        rst_n = 1'b1;
+        rst_reg_n = 1'b1;
+        scan_en = 1'b1;
+        $display("scan-shift: resets released, %0d cycles with scan_en high", cycles);
+
+        // Sample each output after its edge, then drive the next input bit
         for (int cycle = 0; cycle < cycles; cycle++) begin
             @(negedge clk);
             scan_in = 17'($urandom);
