@@ -127,6 +127,11 @@ xcheck:
 
 # Scan shift through all 17 chains of the final netlist, else of the placed DEF.
 # The chain description of the views is checked against the final netlist only.
+# The chains first unload the state after both resets, which the description's
+# marks turn into RTL values for comparison with a run of the RTL through the
+# same reset. Its probe reads the registers as scan_en rises, so one shift cycle
+# is enough there. The RTL keeps its default FETCH_ENTRIES, that of the layout,
+# because poppy sets parameters of a top only.
 FINAL_NETLIST := build/flow/results/6_final.v
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SCAN_DIR)/placed.v)
@@ -141,16 +146,24 @@ $(SCAN_DIR)/placed.v: $(PLACED_DEF)
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_DESCRIPTION)
 	@echo "scan-shift: chains of $(SCAN_NETLIST), in $(SCAN_DIR)"
-	@mkdir -p $(SCAN_DIR) && rm -rf $(SCAN_DIR)/cache $(SCAN_DIR)/run.log
+	@mkdir -p $(SCAN_DIR) && rm -rf $(SCAN_DIR)/cache $(SCAN_DIR)/run.log $(SCAN_DIR)/rtl_cache $(SCAN_DIR)/reset.log
 	@python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) '-v tests/scan/cells.v' tests/scan/scan_shift_tb.sv \
+	    $(SCAN_DIR)/reset_probe.sv > $(SCAN_DIR)/reset_files.f
+	@echo "scan-shift: RTL through the same reset, in $(SCAN_DIR)/reset.log"
+	@timeout 300 $(POPPY_SIM) --cache $(SCAN_DIR)/rtl_cache -f $(SCAN_DIR)/reset_files.f \
+	    --top lmf_scan_shift_tb --top lmf_reset_probe +cycles=1 2>&1 | tee $(SCAN_DIR)/reset.log | \
+	    grep --line-buffered -v -E '^(dimensions|range|element|shift|unload) '; \
+	status=$${PIPESTATUS[0]}; test $$status -eq 0 || { echo "scan-shift: RTL run failed (exit $$status)"; exit 1; }
 	@printf '%s\n' $(SCAN_DIR)/cells.v tests/scan/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
 	    $(SCAN_DIR)/probe.sv > $(SCAN_DIR)/files.f
 	@cycles=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cycles"])' $(SCAN_DIR)/chains.json); \
 	timeout 1200 $(POPPY_SIM) -nospecify --cache $(SCAN_DIR)/cache -f $(SCAN_DIR)/files.f \
 	    --top lmf_scan_shift_tb --top lmf_scan_probe +cycles=$$cycles 2>&1 | tee $(SCAN_DIR)/run.log | \
-	    grep --line-buffered -v -E '^(shift|probe) '; \
+	    grep --line-buffered -v -E '^(shift|probe|unload) '; \
 	status=$${PIPESTATUS[0]}; test $$status -eq 0 || { echo "scan-shift: simulation failed (exit $$status)"; exit 1; }
 	@python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.json --log $(SCAN_DIR)/run.log \
+	    --reset-log $(SCAN_DIR)/reset.log \
 	    $(addprefix --description ,$(SCAN_DESCRIPTION) $(SCAN_DESCRIPTION:.txt=.json))
 
 # SLVT share of a layout netlist, without tap, fill and decap cells
