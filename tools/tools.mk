@@ -59,6 +59,10 @@ define check_flavors
 	        exit share > limit }' $(1)
 endef
 
+# Register record and complement list come with the netlist
+$(SYNTH_DIR)/registers.tsv $(SYNTH_DIR)/complement.txt: $(SYNTH_DIR)/lmf.v
+	@test -f $@ || { echo "synth: $@ is missing; remove $< and synthesize again"; exit 1; }
+
 # Flops that store the complement of their register, from the register
 # record $(1): a QN-only flop that holds the register's own value shows polarity
 # inverted at QN
