@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOORPLAN_WORK) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/lmf.v)
 
 .PHONY: all ci test-model bench-check platform floorplan-plan place route final timing picture \
-	check-floorplan check-withdrawn early signoff signoff-only clean
+	check-floorplan check-withdrawn check-recovery early signoff signoff-only clean
 
 # Technology set-up without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY)
@@ -115,6 +115,19 @@ early: $(FLOW_RESULTS)/3_place.def
 check-final: final
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(FLOW_WORK)/results/6_final.def
 
+# Release 1.1 recovery targets on the final layout: hold-repair cells,
+# inverters behind flop outputs, and core without rows outside the corridor
+RECOVERY_MAX_HOLD_CELLS := 2500
+RECOVERY_MAX_INVERTERS := 1500
+RECOVERY_MAX_ROWLESS_UM2 := 100
+RECOVERY_HALO := $(foreach axis,X Y,$(shell sed -n 's/^export MACRO_ROWS_HALO_$(axis) = //p' flow/config.mk))
+check-recovery: final
+	$(PYTHON) scripts/check_recovery.py --floorplan $(FLOORPLAN_WORK)/floorplan.json \
+	    --netlist $(FLOW_WORK)/results/6_final.v --halo $(RECOVERY_HALO) \
+	    --max-hold-cells $(RECOVERY_MAX_HOLD_CELLS) --max-inverters $(RECOVERY_MAX_INVERTERS) \
+	    --max-rowless-um2 $(RECOVERY_MAX_ROWLESS_UM2) --pending signoff/pending \
+	    --json $(FLOW_WORK)/recovery.json $(FLOW_WORK)/results/6_final.def
+
 # The whole sign-off run from a clean checkout, then the project's own checks.
 # The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
@@ -122,7 +135,7 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/lmf.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k xcheck scan-shift slvt-share check-final check-withdrawn check-views || status=1; \
+	$(MAKE) --no-print-directory -k xcheck scan-shift slvt-share check-final check-recovery check-withdrawn check-views || status=1; \
 	exit $$status
 
 # Checks of every landing

@@ -128,6 +128,30 @@ names = [
 ]
 reason = "record bits 127 to 87 are reserved and always zero"
 
+# Release 1.1 targets that sign-off measures. The plan's section on release 1.1
+# derives them; hold-repair cells, inverters behind flops and row-less core are
+# held by make check-recovery.
+[[goal]]
+figure = "placed_cells"
+max = 82000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13250
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.1
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.084
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
 # Hand-off views committed in views/, each held to the one that make views
 # builds from the final layout
 [[rebuilt]]
@@ -164,6 +188,16 @@ name = "scan_description_inversion"
 build = "sed -E -i '/^chain 5$/,/^chain 6$/{/^  1 /{s/ no / yes /;t;s/ yes / no /}}' build/flow/views/lmf_scan.txt"
 command = "make scan-shift"
 says = "chain 5: FAIL, lmf_scan.txt gives"
+needs = ["build/flow/results/6_final.v", "build/flow/views/lmf.v", "build/flow/results/asap7/lmf/eco/6_final.v",
+         "build/flow/views/lmf_scan.txt", "build/flow/views/lmf_scan.json"]
+
+# Scan chain description: the complement mark of a reset flop flipped in the
+# built text and JSON must fail the shift check after reset
+[[fault]]
+name = "scan_description_complement"
+build = "python3 tests/faults/scan_complement.py"
+command = "make scan-shift"
+says = "marks u_core_reset.reset$_DFF_P_"
 needs = ["build/flow/results/6_final.v", "build/flow/views/lmf.v", "build/flow/results/asap7/lmf/eco/6_final.v",
          "build/flow/views/lmf_scan.txt", "build/flow/views/lmf_scan.json"]
 
