@@ -23,8 +23,10 @@ electrical, slack, clocks, sdc, constrained, exceptions, power, ir, drc,
 lvs, coverage, mutants, equiv, rtl and gatesim. Not applicable: frozen,
 antenna and levels, for the reasons given in ``signoff-05.rst``.
 
-The record check compared the run with ``runs/signoff.csv`` of signoff-05,
-and all 15 figures came out the same: setup +84.2 ps and hold +8.2 ps, power
+The record check compared the run with ``runs/signoff.csv`` of signoff-05.
+Its 17 items are the 15 recorded figures and two items on the file itself
+(every figure of the run is listed, and every listed figure was measured).
+All 15 figures came out the same: setup +84.2 ps and hold +8.2 ps, power
 132.35 mW, 64,175 synthesized cells, die 50,655 um2, 891,778 um of wire.
 Of every figure in the report, only the RTL simulation time differs. The
 worst paths, clock, IR and DRC lines are those of ``signoff-05.rst``.
