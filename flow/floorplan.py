@@ -158,7 +158,7 @@ def tap_estimate(plan):
     shortest = flow_setting("TAP_ROW_MIN_WIDTH")
     boxes = [(m["x"] - halo_x, m["y"] - halo_y, m["x"] + m["width"] + halo_x, m["y"] + m["height"] + halo_y)
              for m in plan.macros]
-    boxes += [tuple(plan.keepout), tuple(plan.corridor)] + [tuple(box) for box in plan.empty]
+    boxes += [tuple(plan.keepout), tuple(plan.corridor)]
     count = 0
     for row in range(round(plan.height / ROW_HEIGHT)):
         low = plan.y0 + row * ROW_HEIGHT
@@ -279,13 +279,6 @@ class Plan:
         self.openings.append(look_channel)
         self.channels = channels
 
-        # Rows north of the corridor and west of the keep-out's east edge reach
-        # the rest of the die only round the keep-out, so they get no cells.
-        # Cells there split logic cones across the wall, and the wires that
-        # joined them went round it, several times on one path.
-        self.empty = [[r3(self.x0), self.corridor[3], self.keepout[0], r3(self.top)],
-                      [self.keepout[0], self.keepout[3], self.keepout[2], r3(self.top)]]
-
     def fits(self):
         problems = []
         if self.slot0_clearance < 0:
@@ -389,7 +382,6 @@ def write_tcl(path, data):
     lines.append(f"set floorplan_keepout {{{' '.join(str(v) for v in data['keepout'])}}}")
     lines.append(f"set floorplan_corridor {{{' '.join(str(v) for v in data['corridor'])}}}")
     lines.append(f"set floorplan_keepout_halo {data['keepout_halo']}")
-    lines.append(f"set floorplan_empty {{{' '.join('{' + ' '.join(str(v) for v in box) + '}' for box in data['empty'])}}}")
     lines.append("")
     lines.append("set floorplan_macros {")
     for macro in data["macros"]:
@@ -506,7 +498,6 @@ def main():
         "keepout": plan.keepout,
         "corridor": plan.corridor,
         "keepout_halo": KEEPOUT_HALO,
-        "empty": plan.empty,
         "band_bottom": r3(plan.band_bottom),
         "macros": plan.macros,
         "pins": pins,

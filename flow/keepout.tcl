@@ -32,33 +32,34 @@ proc cut_rows_in_region { block x1 y1 x2 y2 } {
   }
 }
 
-# Keep the keep-out's halo free of cells too, because the wires that go round
-# the keep-out turn its corners there
-lassign $floorplan_keepout x1 y1 x2 y2
-set halo $floorplan_keepout_halo
-set keepout_halo [list [expr { $x1 - $halo }] [expr { $y1 - $halo }] [expr { $x2 + $halo }] [expr { $y2 + $halo }]]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr { [$row_box yMax] - [$row_box yMin] }]
 
-foreach region [list $floorplan_keepout $floorplan_corridor] cell_region [list $keepout_halo $floorplan_corridor] {
-  lassign [lmap value $region { expr { round($value * $dbu) } }] x1 y1 x2 y2
-  lassign [lmap value $cell_region { expr { round($value * $dbu) } }] cx1 cy1 cx2 cy2
-
-  # Keep cells out, and drop the row on either side, whose outer rail the grid can't reach
-  odb::dbBlockage_create $block $cx1 $cy1 $cx2 $cy2
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr { [$row_height yMax] - [$row_height yMin] }]
-  cut_rows_in_region $block $cx1 [expr { $cy1 - $row_height }] $cx2 [expr { $cy2 + $row_height }]
-
-  # Keep slice wiring out of M1 to M7
-  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
-  }
+# Block the keep-out on M1 to M7. Its halo is kept free of cells too, because
+# the wires that go round the keep-out turn its corners there.
+lassign [lmap value $floorplan_keepout { expr { round($value * $dbu) } }] x1 y1 x2 y2
+set halo [expr { round($floorplan_keepout_halo * $dbu) }]
+odb::dbBlockage_create $block [expr { $x1 - $halo }] [expr { $y1 - $halo }] [expr { $x2 + $halo }] [expr { $y2 + $halo }]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
 }
 
-# Leave the rows north of the corridor wall without cells
-foreach region $floorplan_empty {
-  lassign [lmap value $region { expr { round($value * $dbu) } }] x1 y1 x2 y2
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
-  cut_rows_in_region $block $x1 $y1 $x2 $y2
+# Drop the row on either side of the halo, whose outer rail the grid can't reach
+cut_rows_in_region $block [expr { $x1 - $halo }] [expr { $y1 - $halo - $row_height }] \
+  [expr { $x2 + $halo }] [expr { $y2 + $halo + $row_height }]
+
+# Block the corridor on M2, M4 and M6. The card's monitor wires run along it
+# on M4, and slice wires may only cross it, on M1, M3, M5 and M7.
+lassign [lmap value $floorplan_corridor { expr { round($value * $dbu) } }] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+foreach layer {M2 M4 M6} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
 }
 
-puts "Keep-out [join $floorplan_keepout] with a halo of $halo um and corridor [join $floorplan_corridor] blocked on M1 to M7"
+# Drop every row whose M1 or M2 rail would reach into the corridor. The
+# corridor's south edge lies on a row edge, so the row below it goes too.
+set rail [expr { max([[$tech findLayer M1] getWidth], [[$tech findLayer M2] getWidth]) }]
+cut_rows_in_region $block $x1 [expr { $y1 - $rail / 2 }] $x2 [expr { $y2 + $rail / 2 }]
+
+puts "Keep-out [join $floorplan_keepout] with a halo of $floorplan_keepout_halo um blocked on M1 to M7,\
+  corridor [join $floorplan_corridor] blocked on M2, M4 and M6"
