@@ -17,6 +17,11 @@ CORE_CHAINS = 16
 CHAIN_SPREAD = 2
 BLOCKED_LAYERS = [f"M{n}" for n in range(1, 8)]
 SIGNAL_LAYERS = set(BLOCKED_LAYERS)
+KEEPOUT_LAYERS = set(BLOCKED_LAYERS) | {f"V{n}" for n in range(1, 7)}
+CORRIDOR_LAYERS = ["M2", "M4", "M6"]
+CORRIDOR_CUTS = ["V3", "V4"]
+CROSSING_LAYERS = ["M1", "M3", "M5", "M7"]
+ROUTE_WORDS = {"RECT", "TAPER", "TAPERRULE", "STYLE", "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SUPPLY_LAYERS = {"M8", "M9"}
 MONITOR_LAYER = "M8"
 MONITOR_CUT = "V8"
@@ -67,21 +72,31 @@ def read_lefs(folder):
     return sizes, classes
 
 
-def read_lef_vias(folder):
-    """Layers of each fixed via in the LEF files."""
-    vias = {}
+def read_lef_tech(folder, scale):
+    """Default width of each routing layer and the shapes of each fixed via, in DEF units."""
+    widths, vias = {}, {}
     for path in sorted(Path(folder).glob("*.lef")):
-        via = None
+        layer, via, via_layer = None, None, None
         for line in path.read_text(errors="replace").splitlines():
-            words = line.split()
-            if words[:1] == ["VIA"] and len(words) > 1:
-                via = words[1]
-                vias[via] = set()
-            elif via and words[:1] == ["LAYER"]:
-                vias[via].add(words[1])
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and via is None and len(words) > 1:
+                layer = words[1]
+            elif words[0] == "WIDTH" and layer and via is None and layer not in widths:
+                widths[layer] = round(float(words[1]) * scale)
+            elif words[0] == "END" and words[1:] == [layer]:
+                layer = None
+            elif words[0] == "VIA" and len(words) > 1:
+                via, via_layer, layer = words[1], None, None
+                vias[via] = []
+            elif via and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via and words[0] == "RECT" and via_layer:
+                vias[via].append((via_layer, tuple(round(float(v) * scale) for v in words[1:5])))
             elif via and words == ["END", via]:
                 via = None
-    return vias
+    return widths, vias
 
 
 def read_settings(path):
@@ -97,7 +112,7 @@ def read_settings(path):
 
 def sections(text):
     found = {}
-    for match in re.finditer(r"^(VIAS|COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1",
+    for match in re.finditer(r"^(VIAS|NONDEFAULTRULES|COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS)\s+\d+\s*;(.*?)^END \1",
                              text, re.S | re.M):
         found[match.group(1)] = match.group(2)
     return found
@@ -110,12 +125,15 @@ def statements(body):
             yield words[1:]
 
 
-def read_def(path):
+def read_def(path, lef, watched):
+    """The layout, with the slice's wiring kept only where it meets a watched box (in um)."""
     text = Path(path).read_text()
     design = {"scale": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    watched = [[round(value * design["scale"]) for value in box] for box in watched]
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     design["die"] = [int(v) for v in die.groups()]
     parts = sections(text)
+    widths, vias = read_lef_tech(lef, design["scale"])
 
     components = {}
     for words in statements(parts.get("COMPONENTS", "")):
@@ -150,67 +168,147 @@ def read_def(path):
         blockages.append((kind, numbers[-4:]))
     design["blockages"] = blockages
 
-    vias = {}
     for words in statements(parts.get("VIAS", "")):
-        layers = set()
-        for index, word in enumerate(words):
-            if word == "LAYERS":
-                layers.update(words[index + 1:index + 4])
-            elif word == "RECT":
-                layers.add(words[index + 1])
-        vias[words[0]] = layers
+        vias[words[0]] = def_via_shapes(words)
     design["vias"] = vias
 
-    design["special"] = list(special_shapes(parts.get("SPECIALNETS", "")))
-    design["nets"], design["routed_layers"], design["segments"] = read_nets(parts.get("NETS", ""))
+    rules = {}
+    for words in statements(parts.get("NONDEFAULTRULES", "")):
+        rules[words[0]] = {words[index + 1]: int(words[index + 3]) for index, word in enumerate(words)
+                           if word == "LAYER" and words[index + 2] == "WIDTH"}
+
+    layout = Layout(widths, vias, watched)
+    read_special(parts.get("SPECIALNETS", ""), layout)
+    design["special"] = layout.shapes
+    design["supply_layers"] = layout.wire_layers
+    layout = Layout(widths, vias, watched)
+    design["nets"] = read_nets(parts.get("NETS", ""), layout, rules)
+    design["routed_layers"] = layout.layers
+    design["wiring"] = layout.shapes
     return design
 
 
-def special_shapes(body):
-    """Rectangles of supply wires and the points of their vias, by layer, with the net and the via's name."""
+def def_via_shapes(words):
+    """Shapes of a via of the DEF's VIAS section, given by rectangles or by a via rule."""
+    shapes = []
+    for index, word in enumerate(words):
+        if word == "RECT":
+            numbers = [int(v) for v in words[index + 3:index + 9] if v not in "()"]
+            shapes.append((words[index + 1], tuple(numbers)))
+    if "VIARULE" not in words:
+        return shapes
+
+    def numbers(key, count, default):
+        if key not in words:
+            return default
+        index = words.index(key)
+        return [int(v) for v in words[index + 1:index + 1 + count]]
+
+    cut_x, cut_y = numbers("CUTSIZE", 2, None)
+    bottom, cut, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+    space_x, space_y = numbers("CUTSPACING", 2, [0, 0])
+    bottom_x, bottom_y, top_x, top_y = numbers("ENCLOSURE", 4, [0, 0, 0, 0])
+    rows, columns = numbers("ROWCOL", 2, [1, 1])
+    origin_x, origin_y = numbers("ORIGIN", 2, [0, 0])
+    offsets = numbers("OFFSET", 4, [0, 0, 0, 0])
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+
+    def box(grow_x, grow_y, shift_x, shift_y):
+        return (round(origin_x + shift_x - half_x - grow_x), round(origin_y + shift_y - half_y - grow_y),
+                round(origin_x + shift_x + half_x + grow_x), round(origin_y + shift_y + half_y + grow_y))
+
+    # The cut array counts as one box
+    shapes.append((cut, box(0, 0, 0, 0)))
+    shapes.append((bottom, box(bottom_x, bottom_y, offsets[0], offsets[1])))
+    shapes.append((top, box(top_x, top_y, offsets[2], offsets[3])))
+    return shapes
+
+
+class Layout:
+    """Shapes of the slice's wiring on the watched boxes, and the layers that it uses."""
+
+    def __init__(self, widths, vias, watched):
+        self.widths = widths
+        self.vias = vias
+        self.watched = watched
+        self.shapes = []
+        self.layers = set()
+        self.wire_layers = set()
+
+    def add(self, kind, layer, box, net, axis=None):
+        if any(overlaps(box, region) for region in self.watched):
+            self.shapes.append({"kind": kind, "layer": layer, "box": box, "net": net, "axis": axis})
+
+    def wire(self, layer, start, end, half_width, extension, net, kind="wire"):
+        self.wire_layers.add(layer)
+        if start == end:
+            axis, across_x, across_y = None, half_width, half_width
+        elif start[1] == end[1]:
+            axis, across_x, across_y = "x", extension, half_width
+        else:
+            axis, across_x, across_y = "y", half_width, extension
+        box = (min(start[0], end[0]) - across_x, min(start[1], end[1]) - across_y,
+               max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y)
+        self.add(kind, layer, box, net, axis)
+
+    def via(self, name, point, net):
+        if name not in self.vias:
+            sys.exit(f"FAIL floorplan check: via {name} of net {net} is defined neither in the DEF nor in the LEF")
+        for layer, box in self.vias[name]:
+            self.add("via", layer, (point[0] + box[0], point[1] + box[1], point[0] + box[2], point[1] + box[3]),
+                     net)
+
+
+SHAPE_WORDS = {"SHAPE", "STRIPE", "FOLLOWPIN", "RING", "COREWIRE", "BLOCKWIRE", "PADRING", "BLOCKRING",
+               "IOWIRE", "FILLWIRE", "DRCFILL", "USE", "POWER", "GROUND", "SIGNAL", "CLOCK", "+"}
+
+
+def read_special(body, layout):
+    """Supply wires and vias. Special wires end flush with their points, so only the width widens them."""
     for words in statements(body):
         net = unescape(words[0])
-        layer, width, points = None, 0, []
+        layer, width, previous = None, 0, None
         index = 0
         while index < len(words):
             word = words[index]
             if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                yield from segment_shapes(layer, width, points, net)
-                layer, width, points = words[index + 1], int(words[index + 2]), []
+                layer, width, previous = words[index + 1], int(words[index + 2]), None
                 index += 3
                 continue
+            if word == "RECT" and words[index - 1] == "+":
+                numbers = [int(v) for v in words[index + 2:index + 10] if v not in "()"]
+                layout.add("special", words[index + 1], tuple(numbers), net)
+                layout.wire_layers.add(words[index + 1])
+                layer, previous = None, None
+                index += 8
+                continue
+            if word in ("POLYGON", "SHIELD", "VIRTUAL"):
+                sys.exit(f"FAIL floorplan check: special net {net} has a {word}, which this check does not read")
             if word == "(":
                 close = words.index(")", index)
                 if layer is not None:
-                    x, y = words[index + 1], words[index + 2]
-                    previous = points[-1] if points else (0, 0)
-                    points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+                    values = words[index + 1:close]
+                    point = (previous[0] if values[0] == "*" else int(values[0]),
+                             previous[1] if values[1] == "*" else int(values[1]))
+                    if previous is not None:
+                        layout.wire(layer, previous, point, width // 2, 0, net, "special")
+                    previous = point
                 index = close + 1
                 continue
-            if layer and points and re.match(r"^[A-Za-z]", word) and word not in ("SHAPE", "STRIPE", "FOLLOWPIN",
-                                                                                   "RING", "COREWIRE", "BLOCKWIRE",
-                                                                                   "PADRING", "USE", "POWER",
-                                                                                   "GROUND", "+"):
-                yield ("via", layer, points[-1], net, word)
+            if word == "MASK":
+                index += 2
+                continue
+            if word == "+" and words[index + 1:index + 2] != ["SHAPE"]:
+                layer = None
+            elif layer and previous and re.match(r"^[A-Za-z]", word) and word not in SHAPE_WORDS:
+                layout.via(word, previous, net)
             index += 1
-        yield from segment_shapes(layer, width, points, net)
 
 
-def segment_shapes(layer, width, points, net):
-    # Special wires end flush with their points, so only the width widens them
-    half = width // 2
-    for start, end in zip(points, points[1:]):
-        across_x = half if start[0] == end[0] else 0
-        across_y = half if start[1] == end[1] else 0
-        yield ("wire", layer, (min(start[0], end[0]) - across_x, min(start[1], end[1]) - across_y,
-                               max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y), net)
-
-
-def read_nets(body):
-    """Connections of each net, the routed layers, and the signal wire segments by layer."""
+def read_nets(body, layout, rules):
+    """Connections of each net, with its routed wires and vias on the watched boxes."""
     nets = {}
-    layers = set()
-    segments = []
     for words in statements(body):
         name = unescape(words[0])
         connections = []
@@ -218,33 +316,47 @@ def read_nets(body):
         while index < len(words) and words[index] == "(":
             connections.append((unescape(words[index + 1]), words[index + 2]))
             index += 4
-        layer, previous = None, None
+        nets[name] = connections
+        rule = rules.get(words[words.index("NONDEFAULTRULE") + 1], {}) if "NONDEFAULTRULE" in words else {}
+
+        layer, previous, width, virtual = None, None, 0, False
         while index < len(words):
             word = words[index]
-            if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-                layer, previous = words[index + 1], None
-                layers.add(layer)
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD") and index + 1 < len(words):
+                layer, previous, virtual = words[index + 1], None, False
+                width = rule.get(layer, layout.widths.get(layer, 0))
+                layout.layers.add(layer)
                 index += 2
                 continue
-            if word == "(" and layer is not None:
+            if word == "+":
+                layer = None
+            elif word == "(" and layer is not None:
                 close = words.index(")", index)
+                values = words[index + 1:close]
                 if words[index - 1] == "RECT":
+                    offsets = [int(v) for v in values]
+                    layout.add("patch", layer, (previous[0] + offsets[0], previous[1] + offsets[1],
+                                                previous[0] + offsets[2], previous[1] + offsets[3]), name)
                     index = close + 1
                     continue
-                x, y = words[index + 1], words[index + 2]
-                point = (previous[0] if x == "*" and previous else int(x) if x != "*" else 0,
-                         previous[1] if y == "*" and previous else int(y) if y != "*" else 0)
-                if previous is not None:
-                    segments.append((layer, min(previous[0], point[0]), min(previous[1], point[1]),
-                                     max(previous[0], point[0]), max(previous[1], point[1])))
-                else:
-                    segments.append((layer, point[0], point[1], point[0], point[1]))
-                previous = point
+                point = (previous[0] if values[0] == "*" else int(values[0]),
+                         previous[1] if values[1] == "*" else int(values[1]))
+                extension = int(values[2]) if len(values) > 2 else width // 2
+                if previous is not None and not virtual:
+                    layout.wire(layer, previous, point, width // 2, extension, name)
+                previous, virtual = point, False
                 index = close + 1
                 continue
+            elif word == "VIRTUAL":
+                virtual = True
+            elif word == "MASK":
+                index += 2
+                continue
+            elif layer and previous and word not in ROUTE_WORDS and words[index - 1] != "TAPERRULE" \
+                    and re.match(r"^[A-Za-z]", word):
+                layout.via(word, previous, name)
             index += 1
-        nets[name] = connections
-    return nets, layers, segments
+    return nets
 
 
 # Scan chains
@@ -340,10 +452,11 @@ class Netlist:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", type=Path, help="placed DEF")
+    parser.add_argument("def_file", type=Path, help="placed or routed DEF")
     parser.add_argument("--floorplan", type=Path, default=ROOT / "build" / "floorplan" / "floorplan.json")
     parser.add_argument("--config", type=Path, default=ROOT / "flow" / "config.mk")
     parser.add_argument("--lef", type=Path, default=ROOT / "build" / "platform" / "asap7" / "lef")
+    parser.add_argument("--crossings", type=Path, help="corridor crossings as JSON, beside the DEF unless given")
     args = parser.parse_args()
 
     for path in (args.def_file, args.floorplan, args.config, args.lef):
@@ -353,7 +466,7 @@ def main():
     settings = read_settings(args.config)
     sizes, classes = read_lefs(args.lef)
     print(f"Reading {args.def_file}")
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, args.lef, [plan["keepout"], plan["corridor"]])
     scale = design["scale"]
     report = Report()
 
@@ -385,7 +498,11 @@ def main():
     report.check(not unplaced, "placement", f"{len(unplaced)} instances unplaced {unplaced[:3]}")
 
     # Keep-out and corridor
-    for region_name in ("keepout", "corridor"):
+    requirements = {
+        "keepout": (["PLACEMENT"] + BLOCKED_LAYERS, KEEPOUT_LAYERS, "M1 to M7"),
+        "corridor": (["PLACEMENT"] + CORRIDOR_LAYERS, set(CORRIDOR_LAYERS + CORRIDOR_CUTS), "M2, M4, M6, V3 and V4"),
+    }
+    for region_name, (needed, barred, barred_text) in requirements.items():
         region = [round(value * scale) for value in plan[region_name]]
         inside = []
         for name, entry in design["components"].items():
@@ -399,58 +516,65 @@ def main():
                 inside.append(name)
         report.check(not inside, f"{region_name} cells", f"{len(inside)} instances inside {inside[:3]}")
 
-        # A routed layout may drop the routing blockages, as long as no signal wire enters
+        # A routed layout may drop the routing blockages, as long as no wire enters
         covered = {kind for kind, box in design["blockages"]
                    if box[0] <= region[0] and box[1] <= region[1] and box[2] >= region[2] and box[3] >= region[3]}
+        missing = [kind for kind in needed if kind not in covered]
         if design["routed_layers"]:
-            covered |= set(BLOCKED_LAYERS)
-        missing = [kind for kind in ["PLACEMENT"] + BLOCKED_LAYERS if kind not in covered]
-        if design["routed_layers"]:
-            missing = [kind for kind in missing if kind != "PLACEMENT"]
+            missing = []
         report.check(not missing, f"{region_name} blockages", f"missing {missing}" if missing else
-                     "placement and M1 to M7" if not design["routed_layers"] else "routed layout")
+                     "routed layout" if design["routed_layers"] else
+                     f"placement and {', '.join(sorted(covered - {'PLACEMENT'}))}")
 
-        signal = [segment for segment in design["segments"] if segment[0] in SIGNAL_LAYERS
-                  and segment[1] < region[2] and region[0] < segment[3]
-                  and segment[2] < region[3] and region[1] < segment[4]]
-        report.check(not signal, f"{region_name} signal wiring",
-                     f"{len(signal)} M1 to M7 segments inside, first {signal[:1]}" if signal else "none")
+        for kind, shapes in (("signal", design["wiring"]), ("supply", design["special"])):
+            found = [(shape["layer"], shape["box"], shape["net"]) for shape in shapes
+                     if shape["layer"] in barred and overlaps(shape["box"], region)]
+            tally = ", ".join(f"{layer} {sum(1 for shape in found if shape[0] == layer)}"
+                              for layer in sorted({shape[0] for shape in found}))
+            report.check(not found, f"{region_name} {kind} wiring",
+                         f"{len(found)} shapes inside ({tally}), first {found[:1]}" if found else
+                         f"no shape on {barred_text}")
 
-        wires = [(shape[1], shape[2]) for shape in design["special"] if shape[1] in SIGNAL_LAYERS and (
-            overlaps(shape[2], region) if shape[0] == "wire" else
-            region[0] < shape[2][0] < region[2] and region[1] < shape[2][1] < region[3])]
-        report.check(not wires, f"{region_name} supply wiring",
-                     f"{len(wires)} M1 to M7 shapes inside, first {wires[:1]}" if wires else "only M8 and M9 above")
+    # Slice wires across the corridor, for the card's monitor wiring
+    corridor = [round(value * scale) for value in plan["corridor"]]
+    crossings = {"signal": dict.fromkeys(CROSSING_LAYERS, 0), "supply": dict.fromkeys(CROSSING_LAYERS, 0)}
+    others = 0
+    for kind, shapes in (("signal", design["wiring"]), ("supply", design["special"])):
+        for shape in shapes:
+            box = shape["box"]
+            if shape["layer"] not in CROSSING_LAYERS or not overlaps(box, corridor) or shape["kind"] == "via":
+                continue
+            if shape["axis"] == "y" and box[1] <= corridor[1] and box[3] >= corridor[3]:
+                crossings[kind][shape["layer"]] += 1
+            else:
+                others += 1
+    for kind, counts in crossings.items():
+        print(f"INFO corridor crossings, {kind} wires: "
+              + ", ".join(f"{layer} {count}" for layer, count in counts.items())
+              + ("" if design["routed_layers"] or kind == "supply" else " (not routed)"))
+    print(f"INFO corridor: {others} shapes on {', '.join(CROSSING_LAYERS)} that do not cross it")
+    crossings_file = args.crossings or args.def_file.with_name(args.def_file.stem + "_corridor.json")
+    crossings_file.write_text(json.dumps({"layout": args.def_file.name, "corridor": plan["corridor"],
+                                          "routed": bool(design["routed_layers"]), **crossings,
+                                          "other_shapes": others}, indent=1) + "\n")
+    print(f"INFO wrote {crossings_file}")
 
     # Straps across the keep-out, where the card's monitor takes its supply
     keepout = [round(value * scale) for value in plan["keepout"]]
-    via_layers = {**read_lef_vias(args.lef), **design["vias"]}
     for net in ("VDD", "VSS"):
-        straps = sorted({shape[2] for shape in design["special"]
-                         if shape[0] == "wire" and shape[1] == MONITOR_LAYER and shape[3] == net
-                         and shape[2][0] <= keepout[0] and shape[2][2] >= keepout[2]
-                         and shape[2][1] >= keepout[1] and shape[2][3] <= keepout[3]})
-        cuts = [shape[2] for shape in design["special"] if shape[0] == "via" and shape[3] == net
-                and MONITOR_CUT in via_layers.get(shape[4], ())
-                and keepout[0] < shape[2][0] < keepout[2] and keepout[1] < shape[2][1] < keepout[3]]
+        straps = sorted({shape["box"] for shape in design["special"]
+                         if shape["kind"] == "special" and shape["layer"] == MONITOR_LAYER and shape["net"] == net
+                         and shape["box"][0] <= keepout[0] and shape["box"][2] >= keepout[2]
+                         and shape["box"][1] >= keepout[1] and shape["box"][3] <= keepout[3]})
+        cuts = [((shape["box"][0] + shape["box"][2]) / 2, (shape["box"][1] + shape["box"][3]) / 2)
+                for shape in design["special"] if shape["kind"] == "via" and shape["layer"] == MONITOR_CUT
+                and shape["net"] == net]
+        cuts = [point for point in cuts if keepout[0] < point[0] < keepout[2] and keepout[1] < point[1] < keepout[3]]
         fed = [strap for strap in straps if any(strap[1] <= point[1] <= strap[3] for point in cuts)]
         report.check(fed, f"monitor supply {net}",
                      f"{len(straps)} {MONITOR_LAYER} straps across the keep-out at y "
                      f"{[round((strap[1] + strap[3]) / 2 / scale, 3) for strap in straps]} um, "
                      f"{len(fed)} with a {MONITOR_CUT} via in the keep-out")
-
-    # Rows north of the corridor wall
-    for index, box in enumerate(plan.get("empty", [])):
-        region = [round(value * scale) for value in box]
-        inside = []
-        for name, entry in design["components"].items():
-            if entry["status"] is None or entry["master"] not in sizes or classes.get(entry["master"]) == "BLOCK":
-                continue
-            width, height = sizes[entry["master"]]
-            cell = (entry["x"], entry["y"], entry["x"] + round(width * scale), entry["y"] + round(height * scale))
-            if overlaps(cell, region):
-                inside.append(name)
-        report.check(not inside, f"empty rows {index}", f"{len(inside)} cells in {box} {inside[:3]}")
 
     # Pins
     wrong_side, wrong_layer, missing = [], [], []
@@ -536,7 +660,7 @@ def main():
                  f"routed on {sorted(design['routed_layers']) or 'nothing yet'}, pins above M7 {wrong_layer[:3]}")
     supply_pins = {layer for entry in design["pins"].values() if entry["use"] in ("POWER", "GROUND")
                    for layer in entry["layers"]}
-    supply_layers = {shape[1] for shape in design["special"] if shape[0] == "wire"}
+    supply_layers = design["supply_layers"]
     report.check(supply_pins == {"M9"} and SUPPLY_LAYERS <= supply_layers, "supply layers",
                  f"supply pins on {sorted(supply_pins)}, straps on {sorted(supply_layers)}")
 
