@@ -12,8 +12,9 @@ if { $::env(LMF_VIEW) eq "abstract" } {
   set dbu [$block getDbUnitsPerMicron]
   source $::env(LMF_FLOORPLAN)
 
-  # Stop on any cell in the keep-out or the corridor. Both are opened down to
-  # the implant layers afterwards, so a cell there would be hidden.
+  # Stop on any cell in the keep-out or the corridor. The keep-out is opened
+  # down to the implant layers afterwards, so a cell there would be hidden, and
+  # the corridor is opened on M4 for the card's monitor wires.
   foreach region [list $floorplan_keepout $floorplan_corridor] {
     lassign [lmap value $region { expr { round($value * $dbu) } }] x1 y1 x2 y2
     set inside {}
@@ -30,7 +31,7 @@ if { $::env(LMF_VIEW) eq "abstract" } {
   puts "views: no cell in the keep-out or the corridor"
 
   # This blocks every layer in use over the whole die, the keep-out and the
-  # corridor included, so the holes are cut out afterwards.
+  # corridor included, so the keep-out and the corridor's M4 are cut out afterwards.
   log_cmd write_abstract_lef -bloat_occupied_layers $::env(LMF_ABSTRACT)
 
   # List the layers under M1 and the M8 supply straps for the cut

@@ -9,6 +9,7 @@ from pathlib import Path
 
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 MONITOR_LAYER = "M8"
+CORRIDOR_LAYER = "M4"
 SUPPLIES = ("VDD", "VSS")
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 
@@ -82,11 +83,13 @@ def main():
 
     floorplan = json.loads(args.floorplan.read_text())
     supply = json.loads(args.supply.read_text())
-    holes = [tuple(to_nm(v) for v in floorplan[name]) for name in ("keepout", "corridor")]
-    keepout = holes[0]
+    keepout, corridor = [tuple(to_nm(v) for v in floorplan[name]) for name in ("keepout", "corridor")]
     die = tuple(to_nm(v) for v in floorplan["die"])
     cut_layers = SIGNAL_LAYERS | set(supply["below_m1"])
-    print(f"abstract: holes {floorplan['keepout']} and {floorplan['corridor']} from {args.floorplan}")
+    holes = {layer: [keepout] for layer in cut_layers}
+    holes[CORRIDOR_LAYER].append(corridor)
+    print(f"abstract: keep-out {floorplan['keepout']} open on M1 to M7 and under M1, corridor {floorplan['corridor']} "
+          f"open on {CORRIDOR_LAYER}, from {args.floorplan}")
 
     lines = args.lef.read_text().splitlines()
     size = next((line.split() for line in lines if line.split()[:1] == ["SIZE"]), None)
@@ -101,7 +104,8 @@ def main():
         lines.pop(0)
     out = [args.header]
 
-    # Cut the holes out of M1 to M7 and the layers under M1, and the pins out of M8
+    # Cut the keep-out out of M1 to M7 and the layers under M1, the corridor out of
+    # M4, and the pins out of M8
     section = None
     pin = None
     layer = None
@@ -127,7 +131,7 @@ def main():
         elif section == "obs" and RECT.match(line) and (layer in cut_layers or layer == MONITOR_LAYER):
             match = RECT.match(line)
             pieces = [tuple(to_nm(v) for v in match.groups()[1:])]
-            for hole in holes if layer in cut_layers else pin_rects:
+            for hole in holes[layer] if layer in cut_layers else pin_rects:
                 pieces = [piece for rect in pieces for piece in subtract(rect, hole)]
             cut[layer] = cut.get(layer, 0) + len(pieces)
             out += [rect_line(match.group(1), piece) for piece in pieces]

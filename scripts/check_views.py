@@ -18,6 +18,7 @@ BLOCKED_LAYERS = [f"M{n}" for n in range(1, 8)]
 UPPER_LAYERS = {"M8", "M9"}
 SUPPLY_LAYER = "M9"
 MONITOR_LAYER = "M8"
+CORRIDOR_LAYER = "M4"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # The name is put together here so that no file of the project spells it out
@@ -192,18 +193,27 @@ def check_lef(report, path, die, holes, ports):
                      f"{blocked / 1e6:.1f} um2 blocked of {(die_area - union_area(free)) / 1e6:.1f} um2 "
                      f"outside its {len(free)} monitor pins")
 
-    # Signal layers and the layers under M1 are open in the keep-out and corridor
-    hole_area = union_area(holes)
+    # The keep-out is open on the signal layers and the layers under M1, the
+    # corridor on M4 alone, where the card's monitor wires run
+    keepout, corridor = holes
+    corridor_area = union_area([corridor])
     lower = [layer for layer in lef["obstructions"] if layer not in BLOCKED_LAYERS and layer not in UPPER_LAYERS]
     print(f"views: layers under M1 in the abstract: {' '.join(lower) or 'none'}")
     for layer in BLOCKED_LAYERS + lower:
         rects = [clipped for rect in lef["obstructions"].get(layer, []) if (clipped := clip(rect, die))]
-        inside = [rect for rect in rects if any(overlaps(rect, hole) for hole in holes)]
+        open_holes = holes if layer == CORRIDOR_LAYER else [keepout]
+        where = "keep-out or corridor" if layer == CORRIDOR_LAYER else "keep-out"
+        inside = [rect for rect in rects if any(overlaps(rect, hole) for hole in open_holes)]
         report.check(not inside, f"lef holes {layer}",
-                     f"{len(inside)} obstructions reach into the keep-out or corridor {inside[:2]}")
+                     f"{len(inside)} obstructions reach into the {where} {inside[:2]}")
+        if layer != CORRIDOR_LAYER:
+            covered = union_area([piece for rect in rects if (piece := clip(rect, corridor))])
+            report.check(covered == corridor_area, f"lef corridor {layer}",
+                         f"{covered / 1e6:.1f} um2 of the corridor's {corridor_area / 1e6:.1f} um2 blocked")
         blocked = union_area(rects)
-        report.check(blocked == die_area - hole_area, f"lef blocked {layer}",
-                     f"{blocked / 1e6:.1f} um2 blocked of {(die_area - hole_area) / 1e6:.1f} um2 outside the holes")
+        free = die_area - union_area(open_holes)
+        report.check(blocked == free, f"lef blocked {layer}",
+                     f"{blocked / 1e6:.1f} um2 blocked of {free / 1e6:.1f} um2 outside the {where}")
 
     withdrawn = WITHDRAWN.search(text)
     report.check(withdrawn is None, "lef withdrawn SRAM", "named" if withdrawn else "not named")
