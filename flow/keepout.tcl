@@ -56,10 +56,12 @@ foreach layer {M2 M4 M6} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
 }
 
-# Drop every row whose M1 or M2 rail would reach into the corridor. The
+# Drop every row with a rail within 0.1 um of the corridor. The via stacks from
+# the rails to the M5 straps put 24 nm M4 pads on the rails, and the router
+# keeps M4 72 nm from the corridor's blockage, as from wide metal. The
 # corridor's south edge lies on a row edge, so the row below it goes too.
-set rail [expr { max([[$tech findLayer M1] getWidth], [[$tech findLayer M2] getWidth]) }]
-cut_rows_in_region $block $x1 [expr { $y1 - $rail / 2 }] $x2 [expr { $y2 + $rail / 2 }]
+set clearance [expr { round(0.1 * $dbu) }]
+cut_rows_in_region $block $x1 [expr { $y1 - $clearance }] $x2 [expr { $y2 + $clearance }]
 
 puts "Keep-out [join $floorplan_keepout] with a halo of $floorplan_keepout_halo um blocked on M1 to M7,\
   corridor [join $floorplan_corridor] blocked on M2, M4 and M6"
