@@ -664,9 +664,9 @@ def main():
     report.check(supply_pins == {"M9"} and SUPPLY_LAYERS <= supply_layers, "supply layers",
                  f"supply pins on {sorted(supply_pins)}, straps on {sorted(supply_layers)}")
 
-    # Threshold mix
+    # Threshold mix over logic cells and ties, as the SLVT share of the netlist counts them
     cells = [entry["master"] for entry in design["components"].values()
-             if classes.get(entry["master"], "") == "CORE"]
+             if classes.get(entry["master"], "") in ("CORE", "CORE TIEHIGH", "CORE TIELOW")]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     share = slvt / max(len(cells), 1)
     report.check(share <= SLVT_SHARE, "SLVT share", f"{share:.1%} of {len(cells)} cells, limit {SLVT_SHARE:.0%}")

@@ -202,6 +202,15 @@ needs = ["build/flow/results/6_final.v", "build/flow/views/lmf.v", "build/flow/r
          "build/flow/views/lmf_scan.txt", "build/flow/views/lmf_scan.json"]
 
 # Bad inputs for the project's own checks, one for each
+# Monitor corridor: a V4 via of the slice in the corridor of the final layout
+# must fail the floorplan check
+[[fault]]
+name = "corridor_via"
+build = "python3 tests/faults/corridor_wire.py --via build/flow/results/6_final.def"
+command = "python3 scripts/check_floorplan.py --floorplan build/floorplan/floorplan.json build/flow/results/6_final.def"
+says = "FAIL corridor signal wiring"
+needs = ["build/flow/results/6_final.def", "build/floorplan/floorplan.json"]
+
 [[fault]]
 name = "withdrawn_sram"
 build = "python3 tests/faults/withdrawn.py"
