@@ -1,8 +1,7 @@
 # After global routing
 
 # Repair slew and load once more, because hold repair above adds buffers
-# after the last repair of the design. Hold buffers for slot 0's SRAM pins
-# stand south of the corridor and drive wires that go round the keep-out.
+# after the last repair of the design
 global_route -start_incremental
 repair_design -verbose
 detailed_placement

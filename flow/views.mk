@@ -42,7 +42,7 @@ $(VIEWS_WORK)/lmf_blocked.lef $(VIEWS_WORK)/lmf_supply.json &: $(FINAL_DATABASE)
 	    LMF_SUPPLY=$(VIEWS_WORK)/lmf_supply.json RUN_LOG_NAME_STEM=views_abstract || \
 	    { rm -f $(VIEWS_WORK)/lmf_blocked.lef $(VIEWS_WORK)/lmf_supply.json; exit 1; }
 
-# Keep-out and corridor cut out of M1 to M7 and the implants, supply pins on M8 in the keep-out
+# Keep-out cut out of M1 to M7 and the implants, corridor out of M4, supply pins on M8 in the keep-out
 $(VIEWS_DIR)/lmf.lef: $(VIEWS_WORK)/lmf_blocked.lef $(VIEWS_WORK)/lmf_supply.json \
 		$(FLOORPLAN_WORK)/floorplan.json scripts/abstract_holes.py
 	@mkdir -p $(@D)
