@@ -22,6 +22,15 @@ export ASAP7_USE_VT = RVT LVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL \
 	DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG*
 
+# The xp pattern also bars the delay cells HB1xp67 to HB4xp67, which setup
+# repair and repair_design take as small buffers where they may. The hold
+# repair after the clock tree takes them back by name and keeps them for hold
+# alone, because they pad far more per area than a buffer (HB4xp67 gives
+# 36 ps at FF against 15 ps of a BUFx2, for 1.4 times the area). The SLVT
+# ones stay barred with the rest of SLVT. Neither list is kept in the
+# database, so a stage that repairs hold must set both itself.
+export LMF_HOLD_CELLS = $(foreach size,1 2 3 4,$(foreach vt,R L,HB$(size)xp67_ASAP7_75t_$(vt)))
+
 # SRAMs
 LMF_MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(LMF_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -13,13 +13,21 @@ global_connect
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair setup and hold at both corners, then legalize
-repair_timing -setup_margin $::env(LMF_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns 100 -verbose
+# Repair setup at both corners under the stage's don't-use list
+repair_timing -setup -setup_margin $::env(LMF_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# Repair hold with the delay cells, kept for hold alone
+unset_dont_use $::env(LMF_HOLD_CELLS)
+set_hold_only $::env(LMF_HOLD_CELLS)
+repair_timing -hold -setup_margin $::env(LMF_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize
 detailed_placement
 check_placement
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+foreach scene {slow fast} {
+  puts [format "Corner %s after the tree: setup %.1f ps, hold %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
 
 write_def $::env(RESULTS_DIR)/4_cts.def
