@@ -1,5 +1,8 @@
 # After the clock tree
 
+# Reorder the scan chains by clock leaf, now that the tree has made the leaves
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(LMF_SDC)
