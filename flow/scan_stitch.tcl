@@ -274,24 +274,13 @@ while { $removed } {
 puts "Stitched $flop_count flops into [llength $chains] scan chains"
 
 # Buffer scan_en as a tree, leaves by location and a second level above them
-# Side of the corridor wall that a point lies on: 1 west of the keep-out's
-# east edge and north of the corridor, else 0
-source $::env(LMF_FLOORPLAN)
-set dbu [$block getDbUnitsPerMicron]
-set ::wall_east [expr { round([lindex $floorplan_keepout 2] * $dbu) }]
-set ::wall_middle [expr { round(([lindex $floorplan_corridor 1] + [lindex $floorplan_corridor 3]) / 2 * $dbu) }]
 
-proc wall_side { x y } {
-  expr { $x < $::wall_east && $y > $::wall_middle }
-}
-
-# Group items by square cells of the given size, never across the corridor
-# wall, whose M1 to M7 wires would have to go round the keep-out
+# Group items by square cells of the given size
 proc cluster { items size limit } {
   set cells [dict create]
   foreach item $items {
     lassign [lindex $item 1] x y
-    dict lappend cells "[expr { $x / $size }],[expr { $y / $size }],[wall_side $x $y]" $item
+    dict lappend cells "[expr { $x / $size }],[expr { $y / $size }]" $item
   }
   set groups {}
   dict for {key members} $cells {
