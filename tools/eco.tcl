@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 source $::env(LMF_SDC)
 set_propagated_clock [all_clocks]
 
+# Keep the delay cells for hold repair. The session reads no don't-use list,
+# and without this the setup and slew repairs take HB1xp67_SL as a small
+# buffer.
+set_dont_use {HB*xp67_ASAP7_75t_SL}
+set_hold_only $::env(LMF_HOLD_CELLS)
+
 # Extract the routed wires for both corners
 proc extract_corners { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
