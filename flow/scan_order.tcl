@@ -213,6 +213,7 @@ proc group_centre { units } {
 
 # Order units nearest first from a point
 proc order_units { units point } {
+  set start $point
   set left {}
   foreach unit $units {
     lappend left [list $unit [centre_of [lindex $unit 0]] [centre_of [lindex $unit end]]]
@@ -232,7 +233,39 @@ proc order_units { units point } {
     set point [lindex $left $best 2]
     set left [lreplace $left $best $best]
   }
-  return $ordered
+  return [untangle $ordered $start]
+}
+
+# Reverse stretches of a path from a fixed start while that shortens it
+proc untangle { units start } {
+  set points [list $start]
+  foreach unit $units {
+    lappend points [centre_of [lindex $unit 0]]
+  }
+  set count [llength $points]
+  for { set pass 0 } { $pass < 8 } { incr pass } {
+    set better 0
+    for { set first 1 } { $first < $count - 1 } { incr first } {
+      for { set last [expr { $first + 1 }] } { $last < $count } { incr last } {
+        set before [lindex $points [expr { $first - 1 }]]
+        set gain [expr { [distance $before [lindex $points $first]] - [distance $before [lindex $points $last]] }]
+        if { $last < $count - 1 } {
+          set after [lindex $points [expr { $last + 1 }]]
+          set gain [expr { $gain + [distance [lindex $points $last] $after] - [distance [lindex $points $first] $after] }]
+        }
+        if { $gain > 0 } {
+          set points [lreplace $points $first $last {*}[lreverse [lrange $points $first $last]]]
+          set units [lreplace $units [expr { $first - 1 }] [expr { $last - 1 }] \
+            {*}[lreverse [lrange $units [expr { $first - 1 }] [expr { $last - 1 }]]]]
+          set better 1
+        }
+      }
+    }
+    if { !$better } {
+      break
+    }
+  }
+  return $units
 }
 
 # Units of a domain in depth-first order of the clock tree. At each branch
