@@ -24,11 +24,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL \
 
 # The xp pattern also bars the delay cells HB1xp67 to HB4xp67, which setup
 # repair and repair_design take as small buffers where they may. The hold
-# repair after the clock tree takes them back by name and keeps them for hold
-# alone, because they pad far more per area than a buffer (HB4xp67 gives
+# repair after the clock tree, which runs alone, takes them back by name,
+# because they pad far more per area than a buffer (HB4xp67 gives
 # 36 ps at FF against 15 ps of a BUFx2, for 1.4 times the area). The SLVT
-# ones stay barred with the rest of SLVT. Neither list is kept in the
-# database, so a stage that repairs hold must set both itself.
+# ones stay barred with the rest of SLVT. The list is not kept in the
+# database, so a stage that repairs hold must take them back itself.
 export LMF_HOLD_CELLS = $(foreach size,1 2 3 4,$(foreach vt,R L,HB$(size)xp67_ASAP7_75t_$(vt)))
 
 # SRAMs
@@ -84,6 +84,13 @@ export LMF_SDC = $(LMF_ROOT)/constraints/lmf_func.sdc
 export LMF_SETUP_MARGIN = 60
 export SETUP_SLACK_MARGIN = $(LMF_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = 10
+
+# The tree builder lends time to late paths by slowing their branches, and a
+# port register on such a branch breaks the port budgets. The tree stage
+# strengthens the slow buffers ahead of port registers more than 35 ps after
+# the mean before it repairs timing, 10 ps inside the ECO's aim, because the
+# placement estimate of the clock reads a little early.
+export LMF_TREE_PORT_SKEW_AIM = 35
 
 # Routing
 export MIN_ROUTING_LAYER = M2

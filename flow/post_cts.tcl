@@ -16,13 +16,16 @@ global_connect
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Bring late port registers back towards the mean
+source [file join [file dirname [info script]] port_skew.tcl]
+
 # Repair setup at both corners under the stage's don't-use list
 repair_timing -setup -setup_margin $::env(LMF_SETUP_MARGIN) -repair_tns 100 -verbose
 
-# Repair hold with the delay cells, kept for hold alone
+# Repair hold with the delay cells, and bar them again afterwards
 unset_dont_use $::env(LMF_HOLD_CELLS)
-set_hold_only $::env(LMF_HOLD_CELLS)
 repair_timing -hold -setup_margin $::env(LMF_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(LMF_HOLD_CELLS)
 
 # Legalize
 detailed_placement
