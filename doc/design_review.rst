@@ -260,3 +260,73 @@ Each was fixed at its cause.
        straps, as the trial's top grid does.
      - ``make four-copy`` (supply connectivity), LMF slice integration,
        section Placing the copies
+
+Review of release 1.1
+=====================
+
+The plan's changes for release 1.1 (the corridor on M4 alone, scan order
+after the tree, hold repair with delay cells and flip-flop polarity) were
+reviewed the same way before design work, which gave P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 15 rows under the 4 um monitor corridor touch no rail outside it,
+       so with M4 reserved for the card their rails would float, and
+       without the reservation about 400 supply pads on M4 would lie where
+       the abstract lets the card route.
+     - high
+     - The corridor keeps no rows, and no slice shape on M2, M4 or M6 and
+       no V3 or V4 cut lies in it. Rows with a rail within 0.1 um of it go
+       too, because the router keeps M4 pads 72 nm from the blockage.
+     - ``make check-floorplan`` and ``make check-final`` (seen to fail on
+       an M4 wire and a V4 via in the corridor, planted as fault
+       ``corridor_via``), grid and lvs
+   * - P2
+     - Taking out every hold buffer and every inverter behind a flip-flop
+       saves 760 um2, less than a 12,750 um2 target needs, and the plan's
+       own ceilings give about 81,300 cells against an 80,000 target.
+     - high
+     - Targets derived from the changes: 82,000 placed cells, 13,250 um2
+       of cell area and 8.1 mW of logic power, with the derivation in the
+       plan, section Release 1.1.
+     - goals of the whole sign-off run, ``make check-recovery``, and the
+       before-and-after table of its record
+   * - P3
+     - The four-copy trial counted obstructions on M1 to M7 between the
+       monitor's pins and the west edge, so every copy of the 1.1 abstract
+       would fail before routing.
+     - medium
+     - The trial requires M4 open and every other layer obstructed in each
+       copy's corridor, keeps the top's wires on M4 there, and keeps the
+       mirrored-copy fault.
+     - ``make four-copy`` on the 1.1 views, planted fault
+       ``four_copy_m4_closed``
+   * - P4
+     - A flip-flop that stores the complement of its register holds 1
+       after reset where the RTL holds 0, and a chain description that
+       marks only the inversions along the chain hides it.
+     - medium
+     - The chain description marks each flip-flop that stores the
+       complement, from synthesis's register record. The shift check
+       unloads the chains after reset and compares every reset flip-flop
+       with its register in a run of the RTL. In 1.1 no flip-flop stores
+       the complement (``runs/polarity-01.rst``).
+     - ``make scan-shift``, planted fault ``scan_description_complement``
+   * - P5
+     - With slice routing allowed in the corridor, M2 and M6 wires could
+       run beside a monitor wire for up to 77 um, about 4,000 times the
+       overlap of one crossing.
+     - medium
+     - The slice crosses the corridor only on vertical layers. The
+       integration notes give the number of crossings and an estimate of
+       their coupling.
+     - ``make check-final`` (no horizontal slice wire in the corridor, and
+       the crossings by layer), LMF slice integration

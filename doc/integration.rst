@@ -28,9 +28,9 @@ and ``make check-views`` checks them.
        empty cells that carry only their names, origins and orientations.
    * - LEF abstract
      - ``lmf.lef``
-     - Outline, pins and obstructions. The keep-out is a hole and the
-       monitor corridor is open on M1 to M7 and the implant layers. The
-       supply pins are the M9 straps and, inside the keep-out, the M8
+     - Outline, pins and obstructions. The keep-out is a hole. The
+       monitor corridor is open on M4 and obstructed on every other layer.
+       The supply pins are the M9 straps and, inside the keep-out, the M8
        straps for the monitor.
    * - Liberty
      - ``lmf_slow.lib``, ``lmf_typ.lib``, ``lmf_fast.lib``
@@ -48,8 +48,8 @@ and ``make check-views`` checks them.
        reference flip-flops written in, so that they source no other file
    * - Scan chains
      - ``lmf_scan.txt``, ``lmf_scan.json``
-     - Ports, shift clock, flop order and inversions of every chain, traced
-       from the netlist view
+     - Ports, shift clock, flop order, inversions and complement marks of
+       every chain, traced from the netlist view
 
 The Makefile builds every view from the project's own checkout. The SRAM
 macros have only a typical timing view, which the constraints derate, so
@@ -100,10 +100,23 @@ monitor, which the card places at the same spot in all four copies. The
 slice puts no cells there and no wiring on M1 to M7.
 
 The monitor corridor, 4 um wide, runs from the keep-out's west side to the
-west edge along the keep-out's south edge. It is left open on M1 to M7 so
-that you can route the monitor's wires through it, at most 16 of them at
-the M4 and M5 pitch. The slice's ``in_*`` pins lie below it, and the
-slice's M8 and M9 power straps pass over it.
+west edge along the keep-out's south edge (y = 76.95 to 80.95 um). M4 in
+the corridor is yours, for the monitor's wires (at most 16, of about 83 M4
+tracks). The slice keeps M2, M4 and M6 and every V3 and V4 cut out of it
+and crosses it on M1, M3, M5 and M7, so the abstract obstructs every layer
+but M4 there. Route the monitor's wires on M4 alone inside the corridor.
+The slice's ``in_*`` pins lie below it, and the slice's M8 and M9 power
+straps pass over it.
+
+Each slice wire that crosses the corridor on M3 or M5 crosses every
+monitor wire once, at right angles, and no slice wire runs beside one. The
+final layout of run @RUN@ has @M3@ signal wires across the corridor on M3,
+@M5@ on M5 and @M7@ on M7 (none on M1), and supply straps on M5 and M7.
+One crossing couples about 2.6 aF (M3) or 3.0 aF (M5) to the monitor wire,
+an estimate from the platform's extraction rules for wires of the kit's
+minimum width, so a monitor wire along the whole corridor sees about @TOTAL@
+fF from the M3 and M5 crossings together. The M7 crossings lie three
+layers above M4, and their coupling is left out of the estimate.
 
 Monitor supply
 --------------
@@ -314,8 +327,10 @@ Scan
 ``scan_en`` selects shift and is also the test enable of every clock gate.
 It must be 0 in functional operation.
 
-The chains are stitched by placement and balanced in length, and no chain
-ends on the first stage of a synchronizer. The scan flip-flop (SDFH) shifts
+The chains are balanced in length and follow the clock tree: once the tree
+is built, each chain takes the flops of one clock leaf after another, so
+that shift hold needs few delay cells. No chain ends on the first stage of
+a synchronizer. The scan flip-flop (SDFH) shifts
 through its inverting QN output, so the pattern at a chain's output carries
 the inversions of that chain. The order and inversions are those of the
 scan-inserted netlist. The RTL ties ``scan_out`` to 0, so you need the
@@ -326,10 +341,15 @@ scan-inserted netlist for any test pattern work.
 shift clock and length, then its flops from ``scan_in`` to ``scan_out`` by
 instance name. Each flop is marked where the bit at its ``SI`` pin is the
 complement of the bit applied at ``scan_in``, and the entry says whether
-``scan_out`` returns the bits inverted. To load a value into a flop, you
-apply it at ``scan_in`` inverted where the flop is marked. Both files are
+``scan_out`` returns the bits inverted. A second mark says where the flop
+stores the complement of its RTL register; synthesis keeps every
+register's polarity, so no flop carries it. To load a value into a flop,
+you apply it at ``scan_in`` inverted where the flop is marked, and
+inverted once more where it stores the complement. Both files are
 generated from ``lmf.v`` by ``make views``, and ``make scan-shift`` checks
-them against the netlist and a shift simulation of it.
+them against the netlist and a shift simulation of it. That check also
+unloads the chains after both resets and compares every flop that the RTL
+resets with its register in a run of the RTL through the same reset.
 
 Power and IR drop
 =================

@@ -663,8 +663,13 @@ levels, each through ``lmf_sync``, with the address, write data, read data
 and error held in registers of the sending side while the level is up.
 
 Every flip-flop becomes a scan flip-flop (SDFH, whose QN output inverts along
-the chain). The chains are stitched by placement and described in the LMF
-slice integration, section Scan.
+the chain). The chains are first stitched by placement, so that placement
+sees their wires, and are ordered again once the clock tree is built: each
+chain takes the flip-flops of one clock leaf after another, in the tree's
+own order, so that neighbours in a chain share a leaf or a nearby branch.
+Two flip-flops on one leaf need no hold cell, because SDFHx1 at FF gives 37
+to 47 ps from clock to QN against an SI hold of 4 to 11 ps. The chains are
+described in the LMF slice integration, section Scan.
 
 Floorplan
 =========
@@ -745,10 +750,15 @@ west core edge (x = 90 um with the estimated outline) and at mid-height
 cells and no slice wiring on M1 to M7, and the abstract shows it as a hole.
 
 A corridor 4 um wide runs from the keep-out's west side to the west edge.
-It contains no cells and no slice signal wiring on M1 to M7 and is left open
-in the abstract, so the card can route the monitor's wires through it. The
-card needs at most 16 wires, under 1 um of the width at the 48 nm pitch of
-M4 and M5. The M8 and M9 power straps pass over it.
+It is reserved for the card's monitor wires on M4, which gives about 83
+tracks at the 48 nm pitch against the 16 wires that the monitor needs. The
+corridor contains no rows and no cells, because rows there could reach the
+grid only through M4. No slice shape on M2, M4 or M6 and no V3 or V4 cut
+lies in it, the grid's M6 strap included. Slice wires cross it on M1, M3,
+M5 and M7 only, so every coupling between a slice wire and a monitor wire is
+a crossing, and no slice wire runs beside a monitor wire. The abstract
+leaves the corridor open on M4 and obstructed on every other layer. The
+rows north of the corridor are placed like the rest of the core.
 
 The corridor runs along the keep-out's south edge rather than at mid-height
 (y = 76.95 to 80.95 um in the frozen outline, where the keep-out spans

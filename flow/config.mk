@@ -74,14 +74,15 @@ export SCAN_CHAINS = 16
 
 # Clock tree
 # Timing repair runs in the post hook, after the SRAMs are hung on the tree
-# and the constraints have been read again. Repair before routing aims 60 ps
-# past the period, because global routes read about that much slower than the
-# placement estimate.
+# and the constraints have been read again. Repair before routing aims 80 ps
+# past the period, because global routes read about 60 ps slower than the
+# placement estimate and the release 1.1 goal keeps 1.0's setup slack at SS.
+# With 60 ps the first 1.1 layouts ended at +52 and +55 ps.
 export PRE_CTS_TCL = $(LMF_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(LMF_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LMF_SDC = $(LMF_ROOT)/constraints/lmf_func.sdc
-export LMF_SETUP_MARGIN = 60
+export LMF_SETUP_MARGIN = 80
 export SETUP_SLACK_MARGIN = $(LMF_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = 10
 
