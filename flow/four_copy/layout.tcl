@@ -109,8 +109,8 @@ proc overlap {a b} {
 }
 
 # Check that each monitor sits in its copy's keep-out
-# Neither the monitor nor the corridor from its signal pins to the copy's
-# west edge may touch an obstruction of the copy on M1 to M7.
+# The monitor may touch no obstruction of the copy on M1 to M7, and the
+# band from its signal pins to the copy's west edge none on M4.
 set cut_layers {M1 M2 M3 M4 M5 M6 M7}
 for {set copy 0} {$copy < $copies} {incr copy} {
   set host [$block findInst u_copy$copy]
@@ -129,21 +129,111 @@ for {set copy 0} {$copy < $copies} {incr copy} {
     }
   }
   set host_x [lindex [bounds $host] 0]
-  set corridor [list $host_x $pin_low [lindex $monitor_box 0] $pin_high]
+  set band [list $host_x $pin_low [lindex $monitor_box 0] $pin_high]
   set in_hole 0
   set in_corridor 0
   foreach box [[$host getMaster] getObstructions] {
     if {[[$box getTechLayer] getName] ni $cut_layers} continue
     set shape [placed $host $box]
     incr in_hole [overlap $shape $monitor_box]
-    incr in_corridor [overlap $shape $corridor]
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      incr in_corridor [overlap $shape $band]
+    }
   }
   if {$in_hole == 0 && $in_corridor == 0} {
-    puts "four-copy: monitor of copy $copy in the keep-out, corridor open [verdict 1]"
+    puts "four-copy: monitor of copy $copy in the keep-out, corridor open on M4 [verdict 1]"
   } else {
     puts "four-copy: monitor of copy $copy lies on $in_hole obstructions of its copy, corridor on $in_corridor\
       [verdict 0]"
   }
+}
+
+# Monitor corridor of the slice, in slice coordinates (integration notes,
+# section Abstract). Its M4 belongs to the card's monitor wires, and the
+# slice's own wires cross it on every other layer.
+set corridor {0 76.95 83.592 80.95}
+
+# Corridor of a copy in top coordinates
+proc corridor_of {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rect [odb::Rect]
+  $rect init {*}[lmap value $::corridor { expr {round($value * $dbu)} }]
+  placed $inst $rect
+}
+
+# Area of a rectangle that a list of rectangles covers
+proc covered {rect boxes} {
+  lassign $rect left bottom right top
+  set clipped {}
+  set edges [list $left $right]
+  foreach box $boxes {
+    set x1 [expr {max($left, [lindex $box 0])}]
+    set y1 [expr {max($bottom, [lindex $box 1])}]
+    set x2 [expr {min($right, [lindex $box 2])}]
+    set y2 [expr {min($top, [lindex $box 3])}]
+    if {$x1 >= $x2 || $y1 >= $y2} continue
+    lappend clipped [list $x1 $y1 $x2 $y2]
+    lappend edges $x1 $x2
+  }
+  set edges [lsort -integer -unique $edges]
+  set area 0
+  foreach x1 [lrange $edges 0 end-1] x2 [lrange $edges 1 end] {
+    set spans [lsort -integer -index 0 [lmap box $clipped {
+      if {[lindex $box 0] > $x1 || [lindex $box 2] < $x2} continue
+      list [lindex $box 1] [lindex $box 3]
+    }]]
+    set length 0
+    set reach $bottom
+    foreach span $spans {
+      lassign $span low high
+      set low [expr {max($low, $reach)}]
+      if {$high > $low} {
+        incr length [expr {$high - $low}]
+        set reach $high
+      }
+    }
+    incr area [expr {($x2 - $x1) * $length}]
+  }
+  return $area
+}
+
+# Check that each corridor is open on M4 and closed on every other layer
+# The other layers are the routing layers M1 to M9 and every implant layer
+# that the abstract obstructs. The obstructions are read from each copy as
+# placed.
+set closed_layers {M1 M2 M3 M5 M6 M7 M8 M9}
+foreach box [$slice getObstructions] {
+  set layer [$box getTechLayer]
+  if {[$layer getType] eq "IMPLANT" && [$layer getName] ni $closed_layers} {
+    lappend closed_layers [$layer getName]
+  }
+}
+proc um2 {area} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  format %.1f [expr {double($area) / $dbu / $dbu}]
+}
+for {set copy 0} {$copy < $copies} {incr copy} {
+  set host [$block findInst u_copy$copy]
+  set passage [corridor_of $host]
+  lassign $passage x1 y1 x2 y2
+  set whole [expr {($x2 - $x1) * ($y2 - $y1)}]
+  set shapes [dict create]
+  foreach box [[$host getMaster] getObstructions] {
+    dict lappend shapes [[$box getTechLayer] getName] [placed $host $box]
+  }
+  set on_m4 [covered $passage [expr {[dict exists $shapes M4] ? [dict get $shapes M4] : {}}]]
+  set open {}
+  foreach layer $closed_layers {
+    set gap [expr {$whole - [covered $passage [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}]]}]
+    if {$gap > 0} {
+      lappend open "$layer [um2 $gap]"
+    }
+  }
+  set m4_text [expr {$on_m4 ? "obstructed on M4 over [um2 $on_m4] of [um2 $whole] um2" : "open on M4"}]
+  set rest_text [expr {[llength $open] ? "open on [llength $open] of [llength $closed_layers] other layers\
+    (um2: [join $open {, }])" : "closed on [llength $closed_layers] other layers"}]
+  puts "four-copy: corridor of copy $copy $m4_text, $rest_text\
+    [verdict [expr {$on_m4 == 0 && ![llength $open]}]]"
 }
 stop_on_failure "placing the monitors"
 
@@ -262,6 +352,19 @@ foreach net {VDD VSS} {
 }
 stop_on_failure "the supply"
 
+# Block the corridors on every signal layer but M4
+# A blockage of the top holds the rule in the corridor alone, whereas a
+# layer range would hold for the whole net, and the monitor nets leave the
+# corridor down the channel on M3 and M5.
+set corridor_blockages 0
+for {set copy 0} {$copy < $copies} {incr copy} {
+  foreach layer {M2 M3 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[corridor_of [$block findInst u_copy$copy]]
+    incr corridor_blockages
+  }
+}
+puts "four-copy: $corridor_blockages blockages keep the top's signal wires in the corridors on M4"
+
 # Route the signals on M2 to M7
 set_routing_layers -signal M2-M7
 tee -variable global_log {global_route -congestion_report_file $out/congestion.rpt -verbose}
@@ -277,6 +380,78 @@ set drc_file [open $out/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 puts "four-copy: detailed route leaves $violations violations [verdict [expr {$violations == 0}]]"
+
+# Routing layers of a wire or via shape
+proc shape_layers {shape} {
+  if {![$shape isVia]} {
+    return [list [[$shape getTechLayer] getName]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [expr {[string match *dbSBox* $shape] ? [$shape getBlockVia] : [$shape getVia]}]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+# Note the corridors that a shape lies in, by net and layer
+proc note_shape {net shape} {
+  set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  set layers [shape_layers $shape]
+  set supply [expr {[$net getSigType] ne "SIGNAL"}]
+  if {$supply && [lindex $layers 0] in {M9 Pad}} return
+  set kind [expr {$layers eq "M4" && !$supply ? "on" : "off"}]
+  set copy 0
+  foreach passage $::passages {
+    if {[overlap $box $passage]} {
+      dict lappend ::found "$copy $kind [$net getName]" {*}$layers
+    }
+    incr copy
+  }
+}
+
+# Check the routed corridors
+# Every monitor net must cross its corridor on M4 alone, and no other top
+# wire may lie there off M4. The top's supply reaches the slice's M9 pins
+# from Pad, so its V9 arrays may stand over a corridor, and nothing of it
+# lower down.
+set passages {}
+for {set copy 0} {$copy < $copies} {incr copy} {
+  lappend passages [corridor_of [$block findInst u_copy$copy]]
+}
+set found [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      note_shape $net $shape
+    }
+  } else {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        note_shape $net $shape
+      }
+    }
+  }
+}
+for {set copy 0} {$copy < $copies} {incr copy} {
+  set on [lmap key [dict keys $found "$copy on *"] { lindex $key 2 }]
+  set off [lmap key [dict keys $found "$copy off *"] {
+    format "%s on %s" [lindex $key 2] [join [lsort -unique [dict get $found $key]] /]
+  }]
+  set monitor_nets [llength [lsearch -all $on m${copy}_*]]
+  set wanted [llength [lsearch -all [lmap term [[[$block findInst u_monitor$copy] getMaster] getMTerms] {
+    $term getSigType
+  }] SIGNAL]]
+  set off_text [expr {[llength $off] ? "[llength $off] nets off M4 ([join [lrange $off 0 3] {, }])" :\
+    "no wire off M4"}]
+  puts "four-copy: corridor of copy $copy carries $monitor_nets of $wanted monitor nets on M4,\
+    [expr {[llength $on] - $monitor_nets}] other nets on M4, $off_text\
+    [verdict [expr {$monitor_nets == $wanted && ![llength $off]}]]"
+}
 
 # Save the layout and its parasitics
 # The platform's layer values give the vias their resistance, which the
