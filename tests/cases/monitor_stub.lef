@@ -2,6 +2,7 @@
 # It stands in for the real monitor, whose abstract the card supplies later. Each copy of the
 # slice takes one inside its keep-out at (84.672, 78.336), so its M7 supply pins lie under the
 # slice's M8 supply pins of the keep-out and its signal pins face the monitor corridor.
+# The signal pins are on M4, the only layer that the corridor leaves open to the card.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
