@@ -252,3 +252,12 @@ patch = "tests/faults/four_copy_mirrored.patch"
 command = "make four-copy"
 says = "monitor of copy 1 lies on"
 release = true
+
+# Four-copy trial: an abstract that obstructs M4 in the monitor corridor
+# leaves the monitor no way out, and the trial stops before it routes
+[[fault]]
+name = "four_copy_m4_closed"
+build = "python3 tests/faults/four_copy_m4_closed.py"
+command = "make four-copy"
+says = "corridor of copy 0 obstructed on M4"
+release = true
