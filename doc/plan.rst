@@ -920,3 +920,102 @@ The grid has M1 and M2 rails, M5 and M6 straps (M5 across every macro's M4
 supply pins), sparse M7 straps, and an M8 and M9 mesh whose M9 straps are the
 supply pins. Cells use RVT and LVT, and SLVT is held to at most 35% of
 cells.
+
+Release 1.1
+===========
+
+Release 1.1 keeps the function at the ports cycle by cycle, the outline,
+pins, keep-out and its monitor supply, the SRAMs and their places, the
+clocks, modes and limits of release 1.0. It takes back the cells, area and
+power that the 1.0 layout spent without function. The 1.0 figures below
+are those of run signoff-05, counted on its final layout by ``make
+check-recovery``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item of 1.0
+     - Cause
+     - Change in 1.1
+   * - 5,105 um2 of core without rows north of the corridor and west of
+       the keep-out's east edge (10% of the core)
+     - The corridor was blocked on M1 to M7, so that region reached the
+       rest of the die only round the keep-out.
+     - The corridor is blocked on M2, M4 and M6 alone (section Keep-out
+       and corridor). It keeps no rows, nor the rows whose rail lies within
+       0.1 um of it, because the router keeps its M4 pads 72 nm from the
+       blockage. The rows north of it are placed again.
+   * - 13,098 hold-repair cells (9,218 BUFx2 and 3,822 BUFx4, 1,066 um2),
+       11,546 of them in front of a scan input
+     - The chains were stitched by placement before the tree, so that
+       neighbours sat on different leaves, and the stock don't-use pattern
+       also barred the delay cells HB1xp67 to HB4xp67.
+     - The chains are ordered again after the tree, leaf by leaf in the
+       tree's order (section Clocks). Hold repair after the tree may take
+       the delay cells, which pad up to 36 ps at FF against 15 ps of a
+       BUFx2 for 1.4 times its area. Setup repair keeps them barred.
+   * - 5,711 inverters directly behind a flip-flop output
+     - Every scan flip-flop of the kit has only an inverted output.
+     - Unchanged. Folding the inversion into the data logic closed neither
+       the equivalence check nor sign-off's RTL comparison, and 3,976 of
+       these registers are read in both polarities
+       (``runs/polarity-01.rst``).
+
+Targets
+-------
+
+The targets of the job are goals of the whole sign-off run where the
+command measures the figure, and limits of ``make check-recovery`` where it
+does not. Hold-repair cells are counted by instance name (``hold*``), the
+inverters by the net between a flip-flop's QN and an inverter's input, and
+the core without rows on a grid of sites, leaving out the SRAMs, the
+keep-out and the corridor with their halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Figure
+     - 1.0
+     - 1.1 at most
+     - Derivation
+   * - Hold-repair cells
+     - 13,098
+     - 2,500
+     - Only chain links between leaves that split high in the tree need
+       padding: a trial at global route left 2,206.
+   * - Inverters directly behind a flip-flop output
+     - 5,711
+     - 1,500
+     - The plan's figure for a fold into the data logic, which did not
+       close (open in ``signoff/pending``)
+   * - Placed standard cells
+     - 88,277
+     - 82,000
+     - 88,277 less about 10,600 hold cells, plus about 1,740 end caps
+       and taps of the restored rows, is about 79,400.
+   * - Standard cell area
+     - 13,726 um2
+     - 13,250 um2
+     - The hold cells' 1,066 um2 fall to about 150 um2, against about
+       50 um2 of end caps and taps and the repair of the larger setup
+       margin.
+   * - Logic power, workload, SS (all but the SRAMs)
+     - 8.73 mW
+     - 8.1 mW
+     - The plan's estimate of the removed cells' switching on flip-flop
+       outputs, 0.8 to 1.0 mW
+   * - Core without rows outside the corridor
+     - 5,105 um2
+     - 100 um2
+     - Only slivers of rows that end at SRAM halos may stay.
+   * - Setup WNS, func, SS
+     - +84.2 ps
+     - at least +84 ps
+     - No margin is given away. Placement and tree repair aim 80 ps past
+       the period instead of 60.
+   * - Hold WNS at every corner
+     - +8.2 ps (FF)
+     - at least +8 ps
+     - The flow's hold margin, as in 1.0
