@@ -163,6 +163,15 @@ proc worst_output_slew {} {
   }
   return $worst
 }
+# Trade spare setup slack for leakage. Only thresholds change, never sizes,
+# pins or buffers, so every cell keeps its footprint and its wires.
+repair_timing -recover_power 100 -setup_margin $::env(LMF_POWER_SETUP_MARGIN) -skip_size_down \
+  -skip_buffer_removal -skip_pin_swap -skip_remap -match_cell_footprint -verbose
+foreach corner {slow fast} {
+  puts [format "Corner %s after the threshold swaps: setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
 set output_slew_aim $::env(LMF_OUTPUT_SLEW_AIM)
 puts [format "Worst output slew before the ECO: %s %.1f ps (aim %s ps)" {*}[worst_output_slew] $output_slew_aim]
 set_max_transition $output_slew_aim [switching_outputs]
