@@ -117,8 +117,9 @@ export LMF_OUTPUT_SLEW_AIM = 250
 export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # SLVT and LVT cells drew 0.54 of the 0.66 mW of logic leakage at SS in the
-# first 1.1 layout. The ECO turns cells to a slower threshold wherever the
-# setup slack at SS stays above 95 ps, 11 ps above the release goal.
+# first 1.1 layout, and an LVT SDFHx1 draws four times the power of an RVT
+# one. The ECO turns cells to a slower threshold wherever the setup slack at
+# SS stays at 95 ps or more, 11 ps above the release goal.
 export LMF_POWER_SETUP_MARGIN = 95
 
 # Runs
