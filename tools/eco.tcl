@@ -163,10 +163,11 @@ proc worst_output_slew {} {
   }
   return $worst
 }
-# Trade spare setup slack for leakage. Only thresholds change, never sizes,
-# pins or buffers, so every cell keeps its footprint and its wires.
-repair_timing -recover_power 100 -setup_margin $::env(LMF_POWER_SETUP_MARGIN) -skip_size_down \
-  -skip_buffer_removal -skip_pin_swap -skip_remap -match_cell_footprint -verbose
+# Trade spare setup slack for power by thresholds alone. The repair's own
+# power recovery (repair_timing -recover_power 100 with the same margin, with
+# and without its skip options) changed no cell on this layout.
+source $::env(LMF_FLOW)/vt_recovery.tcl
+recover_thresholds $::env(LMF_POWER_SETUP_MARGIN)
 foreach corner {slow fast} {
   puts [format "Corner %s after the threshold swaps: setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
