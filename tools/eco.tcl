@@ -166,7 +166,7 @@ proc worst_output_slew {} {
 # Trade spare setup slack for power by thresholds alone. The repair's own
 # power recovery (repair_timing -recover_power 100 with the same margin, with
 # and without its skip options) changed no cell on this layout.
-source $::env(LMF_FLOW)/vt_recovery.tcl
+source [file join [file dirname [info script]] .. flow vt_recovery.tcl]
 recover_thresholds $::env(LMF_POWER_SETUP_MARGIN)
 foreach corner {slow fast} {
   puts [format "Corner %s after the threshold swaps: setup %.1f ps, hold %.1f ps" $corner \
