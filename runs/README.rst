@@ -66,6 +66,10 @@ eco-02        64,175    clock ECO     +80.3      0          +10.1     n/a       
 four-copy-02  64,175    four copies   +131.6     0          +20.0     0         0      n/a
 signoff-05    64,175    sign-off      +84.2      0          +8.2      n/a       0      58.6%
 signoff-06    64,175    release       +84.2      0          +8.2      n/a       0      58.6%
+layout-11a    64,175    clock ECO     +52.1      0          +10.3     n/a       0      n/a
+layout-11b    64,175    clock ECO     +55.2      0          +10.1     n/a       0      n/a
+layout-11c    64,175    clock ECO     +119.2     0          +10.1     n/a       0      56.9%
+eco-03        64,175    clock ECO     +96.4      0          +10.1     n/a       0      56.9%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -128,3 +132,12 @@ Records:
 * ``four-copy-02.rst``: the same trial on the views rebuilt after the
   output slew ECO. Every switching copy output is within its Liberty slew
   limit at every corner, which the trial now judges.
+* ``polarity-01.rst``: three attempts to store the complement in the
+  flip-flops behind which an inverter stands; none closed, and the target
+  is open.
+* ``layout-11.rst``: the first layouts of release 1.1, the port registers
+  on slowed tree branches, and the setup margin raised from 60 to 80 ps.
+* ``eco-03.rst``: power recovery in the clock ECO, by thresholds alone.
+* ``four-copy-03.rst``: the four-copy trial on the 1.1 views, with the
+  corridor open on M4 alone.
+

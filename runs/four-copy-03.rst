@@ -1,11 +1,5 @@
-four-copy-03: monitor corridor open on M4 only (draft, stand-in abstract)
-=========================================================================
-
-.. note::
-
-   This is a draft. Every figure below comes from a stand-in abstract, not
-   from the views of release 1.1. The figures will be replaced after the
-   trial has run on the real 1.1 views.
+four-copy-03: monitor corridor open on M4 only
+==============================================
 
 In release 1.1 the slice gives the card's monitor wires M4 alone in the
 monitor corridor (x 0 to 83.592 um, y 76.95 to 80.95 um in slice
@@ -52,11 +46,12 @@ monitor nets of its copy on M4, or that holds any signal wire or via off M4.
 Supply shapes count too, except on M9 and Pad, where the top's V9 arrays
 reach the slice's M9 straps over the corridor by design.
 
-Results on the stand-in
------------------------
+Results on the 1.1 views
+------------------------
 
-The run on commit ``6df246d`` passed every check in 18 s on four threads.
-The corridor lines read::
+``make four-copy`` on the views committed with ``ed07088`` (abstract sha256
+``6a76042c7898a242``, from the layout of ``eco-03.rst``) passed every check
+in 22 s on four threads::
 
     four-copy: monitor of copy 0 in the keep-out, corridor open on M4 PASS
     four-copy: corridor of copy 0 open on M4, closed on 14 other layers PASS
@@ -65,30 +60,28 @@ The corridor lines read::
     four-copy: detailed route leaves 0 violations PASS
     four-copy: corridor of copy 0 carries 16 of 16 monitor nets on M4, 0 other nets on M4, no wire off M4 PASS
 
-Copies 1 to 3 printed the same. The table compares the trial as it stood in
-``b22dac3`` on the 1.0 abstract with this run. Slack is the worst of the four
-copies and the card side the longest, in ps.
+Copies 1 to 3 printed the same. Worst port-path slack of the four copies and
+the longest card side, in ps, against four-copy-02 on the 1.0 views:
 
-=================================  ======================  ======================
-Figure                             1.0 abstract, b22dac3   Stand-in, 6df246d
-=================================  ======================  ======================
-Signal wiring                      106.3 mm               106.4 mm
-Wiring on M4 and M6                9.2 mm and 2.4 mm       10.4 mm and 1.2 mm
-Vias                               10,036                  9,948
-Router violations                  0                       0
-SS setup, input stream             230.6                   229.1
-SS setup, match stream             172.6                   172.9
-SS hold, worst interface           47.0 (input stream)     47.0 (input stream)
-SS card side, input stream         101.6 of 500            95.6 of 500
-FF hold, input stream              20.0                    20.1
-=================================  ======================  ======================
+=========================  ===================  ===================
+Figure                     1.0 views            1.1 views
+=========================  ===================  ===================
+SS setup, worst interface  +131.6               +98.6 (match)
+FF hold, worst interface   +20.0 (input)        +11.8 (register)
+SS card side, match        n/a                  52.8 of 440
+Router violations          0                    0
+Outputs over their slew    0 of 1,936           0 of 1,936
+limit at SS
+=========================  ===================  ===================
 
-The AXI and register port slacks are unchanged at every corner, and no other
-worst slack moved by more than 3.9 ps (TT setup, input stream, 368.4 to
-364.5). On the 1.0 abstract some monitor wires crossed the corridor on M6
-(last row of the table below). In this run M6 carries 1.2 mm less and M4
-1.3 mm more, which fits those wires moving to M4, though the run does not
-trace them.
+Every port path of every copy meets its budget at SS, TT and FF. The worst
+switching copy output at SS is ``match_valid`` of copy 1 at 250.7 ps of its
+320 ps limit.
+
+The stand-in abstract that the trial was first written against was made
+from the 1.0 abstract by closing the corridor on every layer but M4. On it
+the trial passed the same checks, with the AXI and register slacks of 1.0
+and no other worst slack moved by more than 3.9 ps.
 
 Seen to fail
 ------------
@@ -115,11 +108,6 @@ check, and the patch of that fault applies unchanged.
 Left unchecked
 --------------
 
-* The stand-in is not the 1.1 abstract. Its corridor obstructions are exact
-  rectangles of the corridor, and the real views may cut them otherwise.
-* While ``views/`` holds the 1.0 abstract, ``make four-copy`` fails at the
-  corridor check, so the release faults of the trial can't be judged on a
-  clean copy until the 1.1 views are committed.
 * The supply part of the routed-corridor check was not seen to fail. No run
   put a supply shape below M9 in a corridor.
 * The coupling between the monitor wires and the slice's wires that cross the
