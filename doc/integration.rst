@@ -110,11 +110,12 @@ straps pass over it.
 
 Each slice wire that crosses the corridor on M3 or M5 crosses every
 monitor wire once, at right angles, and no slice wire runs beside one. The
-final layout of run @RUN@ has @M3@ signal wires across the corridor on M3,
-@M5@ on M5 and @M7@ on M7 (none on M1), and supply straps on M5 and M7.
+final layout of run signoff-07 has 511 signal wires across the corridor on
+M3, 410 on M5 and 267 on M7 (none on M1), and supply straps on M5 (60) and
+M7 (16), as ``make check-final`` counts them.
 One crossing couples about 2.6 aF (M3) or 3.0 aF (M5) to the monitor wire,
 an estimate from the platform's extraction rules for wires of the kit's
-minimum width, so a monitor wire along the whole corridor sees about @TOTAL@
+minimum width, so a monitor wire along the whole corridor sees about 2.6
 fF from the M3 and M5 crossings together. The M7 crossings lie three
 layers above M4, and their coupling is left out of the estimate.
 
@@ -241,7 +242,7 @@ chains 0 to 15 on ``clk``, 5 ns for chain 16 on ``clk_reg``).
 The figures below come from ``make port-timing``, which times mode ``func``
 on the final netlist and parasitics with one corner loaded at a time, the
 budgets counted from each corner's own mean. They are those of run
-signoff-05's layout (commit ``4d1f01b``). Clock insertion delay is the
+signoff-07's layout (commit ``ed07088``). Clock insertion delay is the
 arrival at the flip-flops, midway between early and late, in ps:
 
 .. list-table::
@@ -252,14 +253,14 @@ arrival at the flip-flops, midway between early and late, in ps:
      - ``clk``: mean (min to max)
      - ``clk_reg``: mean (min to max)
    * - SS
-     - 324.4 (305.7 to 381.6)
-     - 274.5 (273.2 to 275.8)
+     - 334.8 (312.2 to 387.2)
+     - 145.0 (139.7 to 146.4)
    * - TT
-     - 228.1 (215.5 to 260.0)
-     - 197.7 (196.1 to 198.9)
+     - 234.7 (215.5 to 266.0)
+     - 99.4 (94.9 to 100.6)
    * - FF
-     - 174.5 (162.5 to 193.2)
-     - 154.6 (152.4 to 155.8)
+     - 179.1 (161.9 to 202.5)
+     - 74.2 (70.1 to 75.4)
 
 The worst slack of the paths from the slice's inputs and to its outputs,
 the resets aside, in ps and at the port named:
@@ -274,37 +275,36 @@ the resets aside, in ps and at the port named:
      - Hold, inputs
      - Hold, outputs
    * - SS
-     - 118.8 (``axi_rvalid``)
-     - 335.4 (``scan_out[1]``)
-     - 30.4 (``in_data[15]``)
-     - 121.0 (``axi_wdata[64]``)
+     - 93.4 (``axi_bvalid``)
+     - 333.4 (``axi_araddr[5]``)
+     - 26.4 (``reg_wdata[4]``)
+     - 126.3 (``axi_wdata[94]``)
    * - TT
-     - 276.8 (``axi_rvalid``)
-     - 447.8 (``scan_out[1]``)
-     - 20.1 (``in_data[30]``)
-     - 78.9 (``axi_wdata[64]``)
+     - 264.0 (``axi_arready``)
+     - 449.0 (``axi_araddr[5]``)
+     - 17.6 (``reg_wdata[4]``)
+     - 80.4 (``axi_wdata[141]``)
    * - FF
-     - 362.4 (``axi_rvalid``)
-     - 506.9 (``scan_out[1]``)
-     - 10.7 (``in_data[30]``)
-     - 54.6 (``axi_wdata[155]``)
+     - 352.1 (``axi_arready``)
+     - 513.0 (``axi_araddr[5]``)
+     - 10.2 (``reg_wdata[4]``)
+     - 53.8 (``axi_wdata[141]``)
 
 Hold is met at every corner with the budgets' minimum delay of 0, so your
 paths to and from the slice need no minimum delay. The views' constraints
-name one flip-flop for every corner, and at TT and FF it is clocked 1.1 ps
-and 2.1 ps before that corner's mean arrival of ``clk``. Timed with the
+name one flip-flop for every corner, and at TT and FF it is clocked 0.7 ps
+and 1.0 ps before that corner's mean arrival of ``clk``. Timed with the
 views' constraints at FF (``make port-timing
 PORT_TIMING_SDC=build/flow/views/lmf_func.sdc
 PORT_TIMING_DIR=build/flow/reports/port_timing_handoff``), hold slack is
-9.8 ps at the inputs and 55.5 ps at the outputs, and setup slack 365.6 ps
-and 503.6 ps.
+10.0 ps at the inputs and 54.1 ps at the outputs, and setup slack 353.7 ps
+and 511.4 ps.
 
 Every switching output leaves the slice within 250 ps at SS with the 10 fF
 load of the constraints, the aim of the slice's last ECO, so the Liberty
 views keep every output within its own 320 ps limit. The four-copy trial
-(``runs/four-copy-02.rst``) read at most 263 ps at SS with its top wiring
-added. The register-port and scan outputs on the north edge run round the
-keep-out from below the corridor and carry the ECO's buffers on the way.
+(``runs/four-copy-03.rst``) read at most 250.7 ps at SS with its top wiring
+added.
 
 Scan
 ====
