@@ -1019,3 +1019,17 @@ keep-out and the corridor with their halos.
      - +8.2 ps (FF)
      - at least +8 ps
      - The flow's hold margin, as in 1.0
+
+Results
+-------
+
+Run signoff-07 (commit ``ed07088``) met every target of the specification
+and every 1.1 target but two. Hold-repair cells fell from 13,098 to 1,693,
+placed cells from 88,277 to 76,601 and cell area from 13,726 to 12,824 um2.
+The core without rows outside the corridor fell from 5,105 to 16.7 um2,
+slivers where rows end at SRAM halos. Setup at SS is +94.5 ps and hold at FF
++9.4 ps. Logic power is 8.38 mW against 8.1 mW: the hold cells that went
+drew only 0.09 mW, because they sat on scan inputs, and the ECO's threshold
+recovery gave 0.4 mW, while registers and clock tree draw 5.9 mW. 5,678
+inverters stand behind flip-flop outputs against 1,500. Both are open in
+``signoff/pending`` with their causes, so release 1.1 is not made.

@@ -70,6 +70,7 @@ layout-11a    64,175    clock ECO     +52.1      0          +10.3     n/a       
 layout-11b    64,175    clock ECO     +55.2      0          +10.1     n/a       0      n/a
 layout-11c    64,175    clock ECO     +119.2     0          +10.1     n/a       0      56.9%
 eco-03        64,175    clock ECO     +96.4      0          +10.1     n/a       0      56.9%
+signoff-07    64,175    sign-off      +94.5      0          +9.4      n/a       0      56.9%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -140,4 +141,7 @@ Records:
 * ``eco-03.rst``: power recovery in the clock ECO, by thresholds alone.
 * ``four-copy-03.rst``: the four-copy trial on the 1.1 views, with the
   corridor open on M4 alone.
+* ``signoff-07.rst``: ``make signoff SIGNOFF_ARGS=--record`` on release
+  1.1 from a clean checkout beside the lock; SIGNOFF OPEN, with the logic
+  power goal open.
 

@@ -1,48 +1,5 @@
 # LMF slice
 
-## Release 1.0
-
-Release 1.0 of the LMF slice is commit `3dd89fe`. `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of that commit, beside the
-specification's lock and with an empty build folder, ended in SIGNOFF PASS
-with the release bars (run signoff-06, `runs/signoff-06.rst`), and the
-project's own checks and the views check passed in the same run. Signed off
-are the full-size slice at every target of the specification below, the
-outline fixed at RTL freeze (die 284.688 x 177.930 um, 50,655 um2), and the
-hand-off views: GDS, scan-inserted netlist with its chain description, SDC
-of both modes that stand alone, SPEF, Liberty at SS, TT and FF, and the LEF
-abstract with the keep-out, corridor and monitor supply. The committed
-abstract and Liberty views (`views/`) equal the ones rebuilt from the
-layout, and four copies of them route and meet every port budget at a
-trial top (`make four-copy`, `runs/four-copy-02.rst`).
-
-Open or estimated, none failing a check:
-
-- The SRAM views are typical only, so SRAM power, IR drop and every timing
-  path through an SRAM are estimates.
-- 304 of 55,613 compare points of the RTL equivalence (the anchor's check
-  value) rest on 20,000 random cycles; the rest is proved.
-- The DRC deck ran on 105 of the die's 522 windows, the command's sample.
-  DRC and LVS took the SRAMs as black boxes with their LEF pins, because
-  the kit ships no SRAM layout, and the GDS holds them as empty cells.
-- Mutants 93 and 97 survive. Each changes a value only while the interface
-  does not show it (reasons in `runs/signoff-04.rst`).
-- The cell count is 64,175 synthesized against the specification's
-  50,000, at the smallest accepted fetch table. The plan, section Cell
-  count, gives where the cells go. Nothing is padded or cut.
-- A plain OpenSTA session leaves the flip-flops behind the clock gates
-  untimed in mode shift, so the views' shift SDC counts the budgets from
-  flip-flops outside the gates, within 4.4 ps of the mean at SS.
-- The bench's `held_entry` case is timed to the dense run's 180-cycle read
-  latency, and can stop catching mutant 27 if that timing changes.
-- The monitor's allowance of 5 mA a rail is worked out by hand from the
-  kit's M8 and V8 resistances (plan, section Monitor supply), not by a drop
-  analysis with the monitor's current. The slice's own drop is judged with
-  its M9 pins as ideal supplies.
-- The four-copy trial places its card clock at the midpoint of the views'
-  clock tree arcs, about 18 ps after the slice's mean at SS, and has no
-  merged GDS, so no DRC or LVS of the trial top ran.
-
 The long-range match finder (LMF) is one of the four identical slices of the
 archive compressor card. It takes the input stream at 8 bytes per cycle on a
 64-bit valid/ready port, marks anchor positions with a windowed CRC-32C
@@ -51,63 +8,109 @@ fingerprint, keeps each anchor in a bucket table in card DRAM through a
 256-bit AXI4 manager port for every earlier position whose checksum tag
 matches, and sends the longest match of each anchor to the LZ encoder as a
 128-bit record. It is one flat level, `lmf`, on ASAP7 at 800 MHz, with 22
-SRAMs (16 + 1 `fakeram_256x64`, 1 `fakeram7_64x256`, 4 `fakeregfile_128x64`).
+SRAMs (16 + 1 `fakeram_256x64`, 1 `fakeram7_64x256`, 4 `fakeregfile_128x64`),
+in a die of 284.688 x 177.930 um fixed at RTL freeze.
 
 ![Routed slice](doc/layout.png)
 
-The picture shows the routed slice of run signoff-05 without its signal
-wires (`make picture PICTURE_DEF=build/flow/results/6_final.def
-PICTURE_PNG=doc/layout.png PICTURE_WIRES=0`): the cache SRAMs in a band
-along the north edge with the tag SRAM over the monitor keep-out, the return
-buffer and lookahead by the scorer in the east, and the rows north of the
-corridor wall in the north-west left empty (`runs/route-08.rst`).
-
-The RTL is frozen at commit `b55bab6`, with one later change (eight
-write-buffer entries, commit `8f0c52c`) whose reason, a gate-level run that
-dropped an anchor, is in its commit. The outline, fixed at freeze for 52%
-utilization at 1.6:1: die 284.688 x 177.930 um (50,655 um2), core 280.368 x
-173.610 um (48,675 um2). Since signoff-04 the clock ECO
-also holds every switching output to 250 ps (`runs/eco-02.rst`).
+The routed slice of run signoff-07 without its signal wires (`make picture
+PICTURE_DEF=build/flow/results/6_final.def PICTURE_PNG=doc/layout.png
+PICTURE_WIRES=0`): the cache SRAMs in a band along the north edge with the
+tag SRAM over the monitor keep-out, the monitor corridor along the
+keep-out's south side, the return buffer and lookahead by the scorer in the
+east, and cells in the north-west again.
 
 ## Targets and results
 
-Figures come from run signoff-05, the whole `signoff run signoff/lmf.toml
--j 8 --record` that `make signoff SIGNOFF_ARGS=--record` ran from a clean
-clone of commit `4d1f01b` beside the lock, recorded in `runs/signoff.csv`
-(`runs/signoff-05.rst`). The release run signoff-06 rebuilt the same layout
-with every recorded figure the same (`runs/signoff-06.rst`).
+Figures come from run signoff-07, `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of commit `ed07088` beside the specification's lock, recorded
+in `runs/signoff.csv` (`runs/signoff-07.rst`). The run ended in SIGNOFF OPEN: every check passed
+but the goal on logic power, which is open in `signoff/pending`, and the
+project's own checks passed with the inverter target open there too. The
+slice is therefore not signed off as release 1.1; release 1.0 stands.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +84.2 ps, TT +275.3 ps, FF +361.5 ps | slack, signoff-05 |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +326.4 ps, TT +616.1 ps, FF +776.0 ps | slack, signoff-05 |
-| TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack, signoff-05 |
-| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +19.3 ps, TT +15.3 ps, FF +8.2 ps | slack, signoff-05 |
-| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; output setup >= +343.5 ps, output hold >= +53.8 ps | sdc, constrained, slack, signoff-05 |
-| Port skew at port registers | at most 62.5 ps | 38.9 ps at SS, 0 of 1,368 registers over | clocks, signoff-05 |
-| Clock skew, latency, slew | slew at most 60 ps | 78.4 ps, 323.0 ps (SS), 34.9 ps (TT) | clocks, signoff-05 |
-| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc, signoff-05 |
-| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins, no device deck for the kit) | lvs, signoff-05 |
-| Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir, signoff-05 |
-| Power | | 132.4 mW at SS on the workload, of which SRAMs 123.6 mW, estimate | power, signoff-05 |
-| SLVT share | at most 35% of cells | 3.3% of the final netlist (2,904 of 88,277) | `make slvt-share`, signoff-05 |
-| Utilization | 52% at the start | 51.9% at the start, 58.6% final | `make check-final`, signoff-05 |
-| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, the goal's limit | goals, signoff-05 |
-| Cells | about 50,000 | 64,175 synthesized (63,863 without buffers and ties; FETCH_ENTRIES 16), 88,277 placed with scan, tree, hold and output buffers and taps | size, placement, signoff-05 |
-| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim, signoff-05 |
-| Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim, signoff-05 |
-| Equivalence | final netlist equals synthesis and RTL | proved, but for 304 of 55,613 RTL compare points that rest on 20,000 random cycles | equiv, rtl, signoff-05 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | coverage, signoff-05 |
-| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20 | mutants, signoff-05 |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts, as the chain description says | `make scan-shift`, signoff-05 |
-| Reset X check | no unknown control output after reset | none in 1,381 `clk` and 173 `clk_reg` cycles | `make xcheck`, signoff-05 |
-| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn`, signoff-05 |
-| Hand-off views | abstract with holes and monitor supply, Liberty per corner, SDC that stands alone | pass; committed views equal the rebuilt ones | `make check-views`, rebuilt, signoff-05 |
-| Four copies | all four slices take the abstract unchanged | four R0 copies routed with 0 violations; every port path meets its budget at SS, TT and FF (worst +131.6 ps setup, +20.0 ps hold) | `make four-copy`, four-copy-02 |
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +94.5 ps, TT +266.4 ps, FF +353.3 ps | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +228.1 ps, TT +562.7 ps, FF +751.6 ps | slack |
+| TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack |
+| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +24.7 ps, TT +16.4 ps, FF +9.4 ps | slack |
+| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; input setup >= +93.4 ps, input hold >= +10.2 ps at FF | sdc, constrained, slack, `make port-timing` |
+| Port skew at port registers | at most 62.5 ps | 29.4 ps at SS, 0 of 1,370 registers over | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 73.5 ps, 334.1 ps (SS), 32.4 ps (TT) | clocks |
+| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc |
+| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins) | lvs |
+| Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir |
+| Power | | 131.8 mW at SS on the workload, of which SRAMs 123.4 mW, estimate | power |
+| SLVT share | at most 35% of cells | 2.6% of the final netlist (2,028 of 76,601) | `make slvt-share` |
+| Utilization | 52% at the start | 51.9% at the start, 56.9% final | `make check-final` |
+| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, the goal's limit | goals |
+| Cells | about 50,000 | 64,175 synthesized (63,863 without buffers and ties; FETCH_ENTRIES 16), 76,601 placed with scan, tree, hold and output buffers and taps | size, placement |
+| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim |
+| Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim |
+| Equivalence | final netlist equals synthesis and RTL | proved, but for 302 of 55,613 RTL compare points that rest on 20,000 random cycles | equiv, rtl |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | coverage |
+| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20 | mutants |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts as the chain description says, and 1,650 reset flops unload their RTL reset values | `make scan-shift` |
+| Reset X check | no unknown control output after reset | none in 1,381 `clk` and 173 `clk_reg` cycles | `make xcheck` |
+| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn` |
+| Hand-off views | abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; committed views equal the rebuilt ones | `make check-views`, rebuilt |
+| Four copies | all four slices take the abstract unchanged | four R0 copies routed with 0 violations, monitor wires on M4 in every corridor; every port path meets its budget at SS, TT and FF (worst +98.6 ps setup, +11.8 ps hold) | `make four-copy`, four-copy-03 |
+
+The targets of release 1.1 (`doc/plan.rst`, section Release 1.1) against
+release 1.0 (signoff-05):
+
+| Figure | 1.0 | 1.1 target | 1.1 result | Source |
+|---|---|---|---|---|
+| Hold-repair cells | 13,098 | at most 2,500 | 1,693 | `make check-recovery` |
+| Inverters directly behind a flip-flop output | 5,711 | at most 1,500 | 5,678, open | `make check-recovery` |
+| Placed standard cells | 88,277 | at most 82,000 | 76,601 | goals |
+| Standard cell area | 13,726 um2 | at most 13,250 um2 | 12,824 um2 | goals |
+| Logic power (all but the SRAMs), workload, SS | 8.73 mW | at most 8.1 mW | 8.38 mW, open | goals |
+| Core without rows outside the corridor | 5,105 um2 | the corridor only (at most 100 um2) | 16.7 um2 | `make check-recovery` |
+| Setup WNS, func, SS | +84.2 ps | at least +84 ps | +94.5 ps | goals |
+| Hold WNS at every corner | +8.2 ps (FF) | at least +8 ps | +9.4 ps (FF) | goals |
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
 are typical only. The slice is one flat level, so there is no flat timing
 across a hierarchy to run.
+
+## Releases
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | `3dd89fe` | signoff-06 | the slice signed off at every target of the specification, with its hand-off views |
+| 1.1 (not made) | `ed07088` | signoff-07 (SIGNOFF OPEN) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, threshold recovery in the ECO; two targets open |
+
+Open, estimated or unchecked:
+
+- Logic power is 8.38 mW against the 1.1 goal of 8.1 mW, after three
+  attempts (`runs/signoff-07.rst`, `runs/eco-03.rst`). The hold cells that
+  went drew only 0.09 mW, and registers and clock tree draw 5.9 mW.
+- 5,678 inverters stand behind flip-flop outputs against 1,500. The kit's
+  scan flip-flops have no true output, 3,976 registers are read in both
+  polarities, and folding the inversion into the data logic closed neither
+  equivalence proof (`runs/polarity-01.rst`).
+- With these two open, a run with the release bars can't pass, so release
+  1.1 is not made.
+- The SRAM views are typical only, so SRAM power, IR drop and every timing
+  path through an SRAM are estimates.
+- 302 of 55,613 RTL compare points (the anchor's check value) rest on 20,000
+  random cycles; the rest is proved.
+- The DRC deck ran on 105 of the die's 522 windows, the command's sample,
+  with the SRAMs as black boxes, and the GDS holds them as empty cells.
+- Mutants 93 and 97 survive (`runs/signoff-04.rst`).
+- The cell count is 64,175 synthesized against the specification's 50,000,
+  at the smallest accepted fetch table (plan, section Cell count).
+- The views' shift SDC counts budgets from flip-flops outside the clock
+  gates, within 4.4 ps of the mean at SS, because plain OpenSTA leaves those
+  behind the gates untimed in mode shift.
+- The bench's `held_entry` case is timed to the dense run's read latency.
+- The monitor's 5 mA a rail is a hand calculation (plan, section Monitor
+  supply), and the coupling of the monitor wires to the slice wires that
+  cross the corridor is an estimate from the extraction rules.
+- The four-copy trial places its card clock at the midpoint of the views'
+  clock arcs and merges no GDS, so no DRC or LVS of the trial top ran.
 
 ## Former way banks
 
@@ -139,11 +142,11 @@ equivalence tools, which `tools/README.rst` names and describes.
 | `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proof; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 14 to 20 minutes. |
 | `make model` | the two Murphi models of the cache protocol and pipeline (outside CI) |
 | `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow`; `make final` ends with the clock ECO and copies its DEF, netlist and GDS to `build/flow/results` |
-| `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, buffers outputs over the output slew aim, pads hold to the flow's margin, and fails if a port register is late or an output slow |
+| `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, turns cells to slower thresholds where setup slack allows, buffers outputs over the output slew aim, pads hold to the flow's margin, and fails if a port register is late or an output slow |
 | `make views`, `make check-views` | the hand-off views in `build/flow/views` (abstract with the keep-out and corridor holes and the monitor's M8 supply pins, Liberty and SPEF at SS, TT and FF, netlist, GDS, an SDC per mode that stands alone, scan chain description) and their check |
 | `make views-commit` | copies the built abstract and Liberty views into `views/`, which sign-off holds to the rebuilt ones |
 | `make four-copy` | the four-copy trial of the views at a card top (outside CI, about half a minute): routes four copies with their monitors and times every port path at SS, TT and FF |
-| `make xcheck`, `make scan-shift`, `make slvt-share`, `make check-final` | the project's own checks that sign-off does not make |
+| `make xcheck`, `make scan-shift`, `make slvt-share`, `make check-final`, `make check-recovery` | the project's own checks that sign-off does not make |
 | `make check-handoff-sdc`, `make port-timing` | the views' SDC against the project's own in plain OpenSTA sessions at SS (part of `make check-views`); clock insertion delay and worst port slack at SS, TT and FF in `build/flow/reports/port_timing` |
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml -j 8`, then the own checks and the views check; fails if any fails. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. About 60 to 70 minutes from an empty build folder. Add `--release` for the release bars. |
 
@@ -158,9 +161,3 @@ equivalence tools, which `tools/README.rst` names and describes.
 - `views/`: the released abstract and Liberty views, generated by `make views` and held to the rebuilt ones at sign-off.
 - `tools/README.rst`: the tools, their versions and steps, and the own checks seen to fail.
 - `runs/README.rst`: the table of layout runs and their records; `runs/signoff.csv` the recorded sign-off figures.
-
-## Open items
-
-Nothing is on the pending list (`signoff/pending` is empty), and no limit of
-the lock was found to misstate the specification. The open and estimated
-items are those listed under Release 1.0.
