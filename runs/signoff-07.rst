@@ -90,3 +90,9 @@ Open and unchecked
   black boxes, and surviving mutants 93 and 97.
 - The record check wrote ``runs/signoff.csv`` and compared nothing; the
   next whole run compares with it.
+- No run with the release bars was made, so the two faults that only such
+  a run plants were not judged by sign-off. By hand on the 1.1 views both
+  stop the four-copy trial before it routes: ``corridor of copy 0
+  obstructed on M4 over 334.4 of 334.4 um2, closed on 14 other layers FAIL``
+  (``four_copy_m4_closed``) and ``monitor of copy 1 lies on 7 obstructions
+  of its copy, corridor on 1 FAIL`` (``four_copy_mirrored``).
