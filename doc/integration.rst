@@ -356,7 +356,7 @@ Power and IR drop
 
 The slice holds its static IR drop within the whole 3% of the SS supply
 (18.9 mV), counted from its M9 supply pins with those pins taken as ideal
-supplies. Run signoff-05 gave these figures, estimates because the SRAM
+supplies. Run signoff-07 gave these figures, estimates because the SRAM
 power comes from the specification's figures:
 
 .. list-table::
@@ -376,7 +376,7 @@ power comes from the specification's figures:
 The drop of your grid from its bumps to the M9 pins adds to these, so plan
 your own grid for the rest of the 3% or whatever share your budget gives
 the slice. One copy draws about 132 mW at SS on the workload (run
-signoff-05, estimate), about 210 mA a rail at 0.63 V. Connect every M9
+signoff-07, estimate), about 210 mA a rail at 0.63 V. Connect every M9
 supply strap of each copy (26 of each rail), from above as described in
 Placing the copies. A monitor in the keep-out adds its own current through
 the slice's M8 straps (Monitor supply).
