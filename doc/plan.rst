@@ -1009,7 +1009,7 @@ keep-out and the corridor with their halos.
    * - Core without rows outside the corridor
      - 5,105 um2
      - 100 um2
-     - Only slivers of rows that end at SRAM halos may stay.
+     - Only rows cut short next to the keep-out's halo may stay.
    * - Setup WNS, func, SS
      - +84.2 ps
      - at least +84 ps
@@ -1026,8 +1026,10 @@ Results
 Run signoff-07 (commit ``ed07088``) met every target of the specification
 and every 1.1 target but two. Hold-repair cells fell from 13,098 to 1,693,
 placed cells from 88,277 to 76,601 and cell area from 13,726 to 12,824 um2.
-The core without rows outside the corridor fell from 5,105 to 16.7 um2,
-slivers where rows end at SRAM halos. Setup at SS is +94.5 ps and hold at FF
+The core without rows outside the corridor fell from 5,105 to 16.7 um2:
+the row just above and the row just below the keep-out's halo, which the
+keep-out script drops as in 1.0 because the grid can't reach their outer
+rails. Setup at SS is +94.5 ps and hold at FF
 +9.4 ps. Logic power is 8.38 mW against 8.1 mW: the hold cells that went
 drew only 0.09 mW, because they sat on scan inputs, and the ECO's threshold
 recovery gave 0.4 mW, while registers and clock tree draw 5.9 mW. 5,678
