@@ -77,6 +77,21 @@ TIMING_STAGE ?= 3_place
 timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl LMF_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
 
+# Power of a sign-off run by group, threshold, size, module and clock level
+POWER_RUN ?= build/signoff/lmf
+POWER_WORK ?= build/power
+.PHONY: power-tables
+power-tables:
+	@test -s $(POWER_RUN)/power/instances.tsv || { echo "power-tables: no power check in $(POWER_RUN)"; exit 1; }
+	@mkdir -p $(POWER_WORK)
+	LMF_SIGNOFF_RUN=$(abspath $(POWER_RUN)) LMF_POWER_TABLES=$(abspath $(POWER_WORK)) LMF_SDC=constraints/lmf_func.sdc \
+	    openroad -no_init -exit scripts/power_read.tcl > $(POWER_WORK)/read.log 2>&1 || { tail -5 $(POWER_WORK)/read.log; exit 1; }
+	@grep "power-read:" $(POWER_WORK)/read.log
+	$(PYTHON) scripts/power_tables.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl --tree $(POWER_WORK)/tree.tsv --flops $(POWER_WORK)/flops.tsv \
+	    > $(POWER_WORK)/tables.rst
+	@echo "power-tables: $(POWER_WORK)/tables.rst"
+
 include flow/views.mk
 include flow/handoff.mk
 
