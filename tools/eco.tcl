@@ -167,6 +167,18 @@ proc worst_output_slew {} {
 # power recovery (repair_timing -recover_power 100 with the same margin, with
 # and without its skip options) changed no cell on this layout.
 source [file join [file dirname [info script]] .. flow vt_recovery.tcl]
+
+# Flops above x1 first, since each one that can go saves the most. Their
+# pins move, so the changed cells are placed and routed again.
+follow_edits
+set resized_flops [recover_flop_sizes $::env(LMF_POWER_SETUP_MARGIN)]
+if { [llength $resized_flops] > 0 } {
+  set result [follow_edits -detailed -route_args [list -droute_end_iter 64] \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+  puts "Resized flops placed and routed: $result"
+} else {
+  global_route -end_incremental
+}
 recover_thresholds $::env(LMF_POWER_SETUP_MARGIN)
 foreach corner {slow fast} {
   puts [format "Corner %s after the threshold swaps: setup %.1f ps, hold %.1f ps" $corner \
