@@ -184,6 +184,7 @@ module lmf #(
     lmf_input u_input (
         .clk         (clk),
         .reset       (reset),
+        .scan_en     (scan_en),
         .in_valid    (in_valid),
         .in_data     (in_data),
         .in_ready    (in_ready),

@@ -97,10 +97,17 @@ module lmf_axi (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fill_taken) begin
-            fill_address <= fill_addr;
-        end
+    logic fill_clock;
+
+    lmf_clock_gate u_fill_gate (
+        .clk       (clk),
+        .enable    (fill_taken),
+        .scan_en   (scan_en),
+        .gated_clk (fill_clock)
+    );
+
+    always_ff @(posedge fill_clock) begin
+        fill_address <= fill_addr;
     end
 
     // Read address register, history ahead of fills
@@ -216,12 +223,6 @@ module lmf_axi (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_taken) begin
-            axi_awaddr <= {wb_addr, 5'd0};
-        end
-    end
-
     lmf_clock_gate u_write_gate (
         .clk       (clk),
         .enable    (write_taken),
@@ -230,6 +231,7 @@ module lmf_axi (
     );
 
     always_ff @(posedge write_clock) begin
+        axi_awaddr <= {wb_addr, 5'd0};
         axi_wdata <= wb_data;
     end
 

@@ -1127,6 +1127,21 @@ module lmf_bucket_cache #(
 
         assign write_row[index] = row_register;
 
+        // Reset holds the address, so the gate opens on an allocation alone
+        logic address_clock;
+
+        lmf_clock_gate u_address_gate (
+            .clk       (clk),
+            .enable    (!reset && write_allocate[index]),
+            .scan_en   (scan_en),
+            .gated_clk (address_clock)
+        );
+
+        always_ff @(posedge address_clock) begin
+            write_set[index] <= update_set;
+            write_way[index] <= update_way;
+        end
+
         always_ff @(posedge clk) begin
             if (reset) begin
                 write_valid[index] <= 1'b0;
@@ -1134,8 +1149,6 @@ module lmf_bucket_cache #(
                 write_row_write[index] <= 1'b0;
             end else if (write_allocate[index]) begin
                 write_valid[index] <= 1'b1;
-                write_set[index] <= update_set;
-                write_way[index] <= update_way;
                 write_mask[index] <= update_mask;
                 write_row_write[index] <= update_row_write;
             end else begin
@@ -1393,11 +1406,18 @@ module lmf_bucket_cache #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fill_advance) begin
-            fill_addr <= bucket_address(table_base, bucket_mask, fill_staged_tag, fill_staged_set);
-            fill_request_entry <= fill_staged_entry;
-        end
+    logic request_clock;
+
+    lmf_clock_gate u_request_gate (
+        .clk       (clk),
+        .enable    (fill_advance),
+        .scan_en   (scan_en),
+        .gated_clk (request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
+        fill_addr <= bucket_address(table_base, bucket_mask, fill_staged_tag, fill_staged_set);
+        fill_request_entry <= fill_staged_entry;
     end
 
     always_ff @(posedge clk) begin
@@ -1417,9 +1437,18 @@ module lmf_bucket_cache #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fill_accept) begin
-            fill_order[fill_order_tail] <= fill_request_entry;
+    for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : gen_fill_order
+        logic order_clock;
+
+        lmf_clock_gate u_order_gate (
+            .clk       (clk),
+            .enable    (fill_accept && fill_order_tail == ENTRY_BITS'(entry)),
+            .scan_en   (scan_en),
+            .gated_clk (order_clock)
+        );
+
+        always_ff @(posedge order_clock) begin
+            fill_order[entry] <= fill_request_entry;
         end
     end
 
@@ -1576,9 +1605,19 @@ module lmf_bucket_cache #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (writeback_send) begin
-            pending_bucket[pending_tail] <= {writeback_tag[writeback_head], writeback_set[writeback_head]};
+    // Gate each bucket entry on its own write
+    for (genvar index = 0; index < PENDING_WRITES; index++) begin : gen_pending
+        logic bucket_clock;
+
+        lmf_clock_gate u_bucket_gate (
+            .clk       (clk),
+            .enable    (writeback_send && pending_tail == 4'(index)),
+            .scan_en   (scan_en),
+            .gated_clk (bucket_clock)
+        );
+
+        always_ff @(posedge bucket_clock) begin
+            pending_bucket[index] <= {writeback_tag[writeback_head], writeback_set[writeback_head]};
         end
     end
 

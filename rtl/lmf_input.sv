@@ -3,6 +3,7 @@
 module lmf_input (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [63:0] in_data,
     output logic        in_ready,
@@ -40,11 +41,20 @@ module lmf_input (
     end
 
     // Number beats from the last enable
-    always_ff @(posedge clk) begin
+    logic count_clock;
+
+    lmf_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (reset | restart | beat_taken),
+        .scan_en   (scan_en),
+        .gated_clk (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
         if (reset || restart) begin
             beats_taken <= '0;
             beat_number <= '0;
-        end else if (beat_taken) begin
+        end else begin
             beats_taken <= beats_taken + 38'd1;
             beat_number <= beats_taken[36:0];
         end

@@ -293,19 +293,32 @@ module lmf_regs #(
     end
 
     // Apply CTRL, MASK and TABLE_SIZE
+    logic mask_clk;
+
+    lmf_clock_gate u_mask_gate (
+        .clk       (clk),
+        .enable    (reset | write_mask),
+        .scan_en   (scan_en),
+        .gated_clk (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+        if (reset) begin
+            mask <= '0;
+        end else begin
+            mask <= command_wdata[11:0];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             enable <= 1'b0;
             flush_start <= 1'b0;
-            mask <= '0;
             table_size <= 5'd10;
         end else begin
             flush_start <= write_ctrl & command_wdata[1];
             if (write_ctrl & ~command_wdata[1]) begin
                 enable <= command_wdata[0];
-            end
-            if (write_mask) begin
-                mask <= command_wdata[11:0];
             end
             if (write_size) begin
                 table_size <= command_wdata[4:0];

@@ -368,18 +368,33 @@ module lmf_scorer (
     assign final_source = better ? select_source : best_source;
     assign record_push = select_valid & select_last & (final_length >= 7'd32);
 
-    always_ff @(posedge clk) begin
+    logic length_clock;
+    logic source_clock;
+
+    lmf_clock_gate u_length_gate (
+        .clk       (clk),
+        .enable    (reset | select_valid),
+        .scan_en   (scan_en),
+        .gated_clk (length_clock)
+    );
+
+    always_ff @(posedge length_clock) begin
         if (reset) begin
             best_length <= 7'd0;
-        end else if (select_valid) begin
+        end else begin
             best_length <= select_last ? 7'd0 : final_length;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (select_valid) begin
-            best_source <= final_source;
-        end
+    lmf_clock_gate u_source_gate (
+        .clk       (clk),
+        .enable    (select_valid),
+        .scan_en   (scan_en),
+        .gated_clk (source_clock)
+    );
+
+    always_ff @(posedge source_clock) begin
+        best_source <= final_source;
     end
 
     // Queue the records, slot 0 drives the match port
