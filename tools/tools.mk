@@ -31,7 +31,7 @@ space := $(empty) $(empty)
 comma := ,
 LIBERTY_LIST := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))]
 
-.PHONY: synth synth-flavors synth-units equiv-synth equiv-place
+.PHONY: synth synth-flavors synth-units equiv-synth equiv-place equiv-rtl10
 
 synth: $(SYNTH_DIR)/lmf.v
 
@@ -109,6 +109,24 @@ equiv-synth: $(SYNTH_DIR)/lmf.v
 	    --findings $$work/in/ref.findings -o $$work/in/ref.v $(RTL_FILES) > $$work/ref.log 2>&1 && \
 	cp $< $$work/in/lmf.v && cp -r $(SYNTH_DIR)/stages $$work/in/stages && \
 	sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck_synth.yaml > $$work/job.yaml && \
+	cd $$work && timeout 1500 $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; grep -h "Verdict" $$work/eqcheck.out || tail -5 $$work/*.log; exit $$status
+
+# Synthesized netlist against the 1.0 RTL, clock gates taken as enables.
+# The 1.0 sources come from git, so a clone without that commit fails here.
+RTL10_COMMIT := 3dd89fe
+
+equiv-rtl10: $(SYNTH_DIR)/lmf.v
+	@echo "equiv-rtl10: 1.0 RTL of $(RTL10_COMMIT) against $< in $(SYNTH_DIR)/eqcheck-rtl10"
+	@git cat-file -e $(RTL10_COMMIT)^{commit} 2>/dev/null || \
+	    { echo "equiv-rtl10: commit $(RTL10_COMMIT) of release 1.0 is not in this clone; fetch it and run again"; exit 1; }
+	@work=$$(readlink -f $(SYNTH_DIR))/eqcheck-rtl10 && rm -rf $$work && mkdir -p $$work/in $$work/rtl10 && \
+	files=$$(git show $(RTL10_COMMIT):design.json | python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])') && \
+	test -n "$$files" && git archive $(RTL10_COMMIT) $$files | tar -x -C $$work/rtl10 && \
+	( cd $$work/rtl10 && $(GATESYN) ref --top lmf $(addprefix --lib ,$(SYNTH_LIBS)) -G FETCH_ENTRIES=$(FETCH_ENTRIES) \
+	    --findings $$work/in/ref.findings -o $$work/in/ref.v $$files ) > $$work/ref.log 2>&1 && \
+	cp $< $$work/in/lmf.v && cp -r $(SYNTH_DIR)/stages $$work/in/stages && \
+	sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck_rtl10.yaml > $$work/job.yaml && \
 	cd $$work && timeout 1500 $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -h "Verdict" $$work/eqcheck.out || tail -5 $$work/*.log; exit $$status
 
