@@ -102,22 +102,18 @@ held because in scan shift a new gate opens the clock where the 1.0 enable
 multiplexer still holds the register.
 
 The job was first written with registers paired by name. On the unchanged
-netlist it ended without an answer after 12.8 minutes:
-
-.. code-block:: text
-
-   diagnosis: 33236 registers have no partner
-   Verdict: INCONCLUSIVE (exit 2): unmatched-registers ...
-
-A paired job also tries states that reset never reaches. The fetch table,
-proved alone against its own reference in the same way, ended with
-"golden-x a difference at history_request_address[0] rests on an open bit of
-the golden". The 1.0 fetch table reads past the end of its 16 entries with a
-5-bit pointer, and a paired job cannot take that x as don't-care. The rule
-therefore compares from reset with free registers, as ``equiv-synth`` does.
+netlist it ended without an answer after 12.8 minutes (exit 2), with 33,236
+register bits left without a partner. A paired job also tries states that
+reset never reaches. The fetch table, proved alone against its own reference
+in the same way, ended without an answer on a difference at
+``history_request_address[0]`` that rests on an unknown value of the
+reference. The 1.0 fetch table reads past the end of its 16 entries with a
+5-bit pointer, and a paired job cannot take that unknown as don't-care. The
+rule therefore compares from reset with free registers, as ``equiv-synth``
+does. The exact verdict lines are in the tools README.
 
 =======================================  ========================  ==========
-Netlist                                  Verdict                   eqcheck
+Netlist                                  Verdict                   Check time
 =======================================  ========================  ==========
 Unchanged RTL (HEAD of main)             EQUIVALENT (exit 0)       31 s
 Gated RTL                                EQUIVALENT (exit 0)       121 s
@@ -137,15 +133,14 @@ with ``make synth SYNTH_DIR=... RTL_FILES=...`` and proved with
 
 1. The gate of ``pending_bucket`` entry 3 lost its index match
    (``writeback_send && (pending_tail == 4'(index) || index == 3)``). The rule
-   exited 2 after 17 minutes: "Verdict: INCONCLUSIVE (exit 2):
-   budget-exhausted the search for a relation used up its share at 1016 s".
+   exited 2 after 17 minutes, with no answer when the search for a relation
+   between the registers used up its budget at 1,016 s.
    The fault shows at the ports only through a later lookup of the
    overwritten bucket.
 
 2. The write gate of ``u_axi`` took a stray term
-   (``write_taken | axi_awready``). The rule exited 2 when the wall budget
-   ran out: "Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget
-   ran out".
+   (``write_taken | axi_awready``). The rule exited 2, with no answer when the
+   wall budget of 1,200 s ran out.
 
 Neither fault was shown as a difference (exit 1), because each needs a long
 sequence from reset before a port differs. The rule fails on both, since
