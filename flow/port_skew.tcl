@@ -65,8 +65,9 @@ proc port_offsets { pins } {
 # paths, and a port register on such a branch would break the port budgets,
 # which count from the mean. Doing it here lets the repair below see the
 # clock as it will be.
-set stronger {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set stronger {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set aim $::env(LMF_TREE_PORT_SKEW_AIM)
 set pins [port_clock_pins]
 set offsets [port_offsets $pins]
@@ -85,6 +86,13 @@ foreach item $offsets {
     }
     set buffer [get_property $driver instance]
     set master [get_property $buffer ref_name]
+
+    # Follow a clock gate up to the trunk that feeds it, since a weak trunk
+    # buffer ahead of a gate delays every register behind the gate
+    if { [string match ICG* $master] } {
+      set pin [get_pins -of_objects $buffer -filter "name == CLK"]
+      continue
+    }
     set position [lsearch $stronger $master]
     if { $position < 0 } {
       break
