@@ -93,8 +93,9 @@ foreach item [lrange $spread 0 9] {
 # same family that brings it under the aim.
 set skew_aim $::env(LMF_PORT_SKEW_AIM)
 set slew_aim $::env(LMF_CLOCK_SLEW_AIM)
-set stronger {BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
-  BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set stronger {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 follow_edits
 set resized {}
 foreach item $spread {
@@ -110,6 +111,10 @@ foreach item $spread {
     }
     set buffer [get_property $driver instance]
     set master [get_property $buffer ref_name]
+    if { [string match ICG* $master] } {
+      set pin [get_pins -of_objects $buffer -filter "name == CLK"]
+      continue
+    }
     if { ![string match BUF* $master] } {
       break
     }
