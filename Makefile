@@ -154,7 +154,7 @@ signoff: final
 	exit $$status
 
 # Checks of every landing
-ci: test-model bench-check synth equiv-synth place check-floorplan equiv-place early check-withdrawn
+ci: test-model bench-check synth equiv-synth equiv-rtl10 place check-floorplan equiv-place early check-withdrawn
 
 clean:
 	rm -rf build/*

@@ -139,7 +139,7 @@ equivalence tools, which `tools/README.rst` names and describes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proof; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 14 to 20 minutes. |
+| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proofs against the RTL and against the 1.0 RTL; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 14 to 20 minutes. |
 | `make model` | the two Murphi models of the cache protocol and pipeline (outside CI) |
 | `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow`; `make final` ends with the clock ECO and copies its DEF, netlist and GDS to `build/flow/results` |
 | `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, turns cells to slower thresholds where setup slack allows, buffers outputs over the output slew aim, pads hold to the flow's margin, and fails if a port register is late or an output slow |
