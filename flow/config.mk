@@ -119,10 +119,10 @@ export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # SLVT and LVT cells drew 0.54 of the 0.66 mW of logic leakage at SS in the
 # first 1.1 layout, and an LVT SDFHx1 draws four times the power of an RVT
 # one. The ECO turns flops to x1 and cells to a slower threshold wherever the
-# setup slack at SS stays at 92 ps or more: the release goal of 84 ps, and
-# 8 ps for the router's slack against sign-off's, which moved by 5.8 ps
-# between the 1.0 and 1.1 layouts.
-export LMF_POWER_SETUP_MARGIN = 92
+# setup slack at SS stays at 88 ps or more: the release goal of 84 ps, and
+# the router's slack over sign-off's on a recovered layout, which was 3.6 ps
+# at a margin of 92 ps (run power-03).
+export LMF_POWER_SETUP_MARGIN = 88
 
 # Runs
 export NUM_CORES = 4
