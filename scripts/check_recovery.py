@@ -123,10 +123,12 @@ def main():
                 pending[words[0][len("recovery-"):]] = words[1] if len(words) > 1 else ""
 
     failed = 0
+    listed = 0
     for key, label, value, limit, detail in results:
         verdict = "pass" if value <= limit else "FAIL"
         if verdict == "FAIL" and key in pending:
             verdict = f"FAIL, open in {args.pending} as recovery-{key}"
+            listed += 1
         elif verdict == "FAIL":
             failed += 1
         elif key in pending:
@@ -137,7 +139,9 @@ def main():
         args.json.write_text(json.dumps({"instances": instances, "hold_cells": hold_total,
                                          "inverters_behind_flops": behind,
                                          "rowless_um2": round(area, 1)}, indent=1) + "\n")
-    print(f"recovery: {'FAIL' if failed else 'pass'}")
+    # A listed miss leaves the check open, not passed, as sign-off's own
+    # verdict does for its pending items
+    print(f"recovery: {'FAIL' if failed else f'OPEN, {listed} miss listed' if listed else 'pass'}")
     sys.exit(1 if failed else 0)
 
 
