@@ -71,6 +71,9 @@ layout-11b    64,175    clock ECO     +55.2      0          +10.1     n/a       
 layout-11c    64,175    clock ECO     +119.2     0          +10.1     n/a       0      56.9%
 eco-03        64,175    clock ECO     +96.4      0          +10.1     n/a       0      56.9%
 signoff-07    64,175    sign-off      +94.5      0          +9.4      n/a       0      56.9%
+power-02      64,175    routed        +114.4     0          +6.7      n/a       n/a    n/a
+power-03      64,175    sign-off      +88.7      0          +9.4      n/a       0      n/a
+power-04      62,690    sign-off      +88.2      0          +8.4      n/a       0      n/a
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -145,3 +148,14 @@ Records:
   1.1 from a clean checkout beside the lock; SIGNOFF OPEN, with the logic
   power goal open.
 
+* ``power-01.rst``: where the logic power of signoff-07 goes, by group,
+  threshold, size, module and clock level, with each flop's slack.
+* ``power-02.rst``: the clock tree aimed at a slower edge; a deeper tree
+  and a late port register, not kept.
+* ``power-03.rst``: flops back to x1 and RVT in the ECO, and the recovery's
+  margin from the router-to-sign-off gap.
+* ``rtl-gates-01.rst``: 809 flops behind 62 new clock gates, proved equal
+  to the 1.0 RTL.
+* ``power-04.rst``: the layout with the new clock gates, and the skew
+  repairs that follow a clock gate up to the trunk.
+* ``four-copy-04.rst``: the four-copy trial on the views of that layout.
