@@ -330,3 +330,95 @@ reviewed the same way before design work, which gave P1 to P5.
        their coupling.
      - ``make check-final`` (no horizontal slice wire in the corridor, and
        the crossings by layer), LMF slice integration
+
+Review of the logic power work
+==============================
+
+The first 1.1 layouts met every target but logic power and the inverters
+behind flip-flops. Both misses came from faults in the derivation, found by
+measurement (P6 and P7), and the plan's section on logic power was reviewed
+before the work on it, which gave L1 to L5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P6
+     - The plan took 0.8 to 1.0 mW for the 1.0 hold cells, but they sat on
+       scan inputs, which the workload doesn't toggle, and removing 11,405
+       of them saved 0.09 mW (8.73 to 8.38 mW with the threshold recovery).
+     - high
+     - Logic power was read again by group, threshold, size, module and
+       clock level. The registers on the free clock drew 2.56 mW, and three
+       directions followed from that: the tree (not kept), flops back to
+       x1 and RVT (-0.07 mW) and clock gates on the banks that load under
+       a condition (-0.55 mW), to 7.76 mW.
+     - runs power-01 to power-04, the logic power goal of the whole run
+   * - P7
+     - 3,976 registers are read in both polarities, so each keeps one
+       inverter whatever it stores, and the kit has no scan flip-flop with
+       a true output. The floor is near 4,000, not 1,500.
+     - medium
+     - Not pursued. The target stays listed in ``signoff/pending`` as the
+       project's own row with its best figure.
+     - ``make check-recovery``, which ends OPEN on the listed miss, and the
+       README's open items
+   * - L1
+     - A gate pulled up the tree, or an RTL gate whose enable is timed at
+       its own clock pin, loses common clock path and can take the 10 ps
+       that setup at SS had above the +84 ps goal.
+     - high
+     - Each direction was judged by sign-off's power and slack checks on
+       the routed database after the ECO and its recovery. New gates were
+       put only where the load condition comes from a few registers.
+     - runs power-02 to power-04 (setup at SS +88.2 ps at the end), the
+       setup goal of the whole run
+   * - L2
+     - Both skew repairs only strengthen a slow buffer, so a tree sized to
+       the slew limit leaves a late port register with nothing to
+       strengthen.
+     - high
+     - The slower tree was tried with the port-register branches kept at
+       the libraries' slew, and it still left a port register 81 ps late,
+       so it was not kept. Both repairs now follow a clock gate up to the
+       trunk and may strengthen every buffer that the tree uses, which a
+       late port register behind a gate needed in power-04.
+     - runs power-01 and power-02 (tree slew at SS), the port-register
+       skew of the whole run
+   * - L3
+     - The recovery's margin rested on one sample of the gap between the
+       router's slack and sign-off's, which had changed sign between 1.0
+       and 1.1.
+     - medium
+     - The gap was measured on a recovered layout with sign-off's slack
+       check: 3.6 ps at a margin of 92 ps, so the margin became 88 ps and
+       the recovery was run again. On the final layout the gap was 1.1 ps.
+     - ``--only slack`` runs of power-03 and power-04
+   * - L4
+     - Both equivalence checks compare a netlist with the RTL it was built
+       from, so a clock gate with a wrong enable passes them, and mutants
+       in such logic change nothing at the ports of the sustained workload.
+     - medium
+     - Every new gate's enable is the register's existing load condition.
+       ``make equiv-rtl10`` proves the synthesized netlist of the new RTL
+       equal to the 1.0 RTL from reset, with clock gates taken as enables
+       and ``scan_en`` at 0, and ``make equiv-synth`` proves that netlist
+       equal to the new RTL. Registers are not paired by name in the first
+       proof, because the 1.0 fetch table reads x in states that reset
+       never reaches and a paired proof does not take that x as free.
+     - ``make equiv-rtl10`` in CI, seen to fail on two wrong enables (run
+       rtl-gates-01)
+   * - L5
+     - The card balances its tree against the slice's clock insertion in
+       the Liberty views, and any tree change moves it.
+     - medium
+     - The integration notes give the new insertion at SS, TT and FF as a
+       change on the card's side, and the four-copy trial was run again on
+       the new views.
+     - ``make four-copy`` on the final views (run four-copy-04), LMF slice
+       integration

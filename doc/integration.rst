@@ -241,8 +241,8 @@ chains 0 to 15 on ``clk``, 5 ns for chain 16 on ``clk_reg``).
 
 The figures below come from ``make port-timing``, which times mode ``func``
 on the final netlist and parasitics with one corner loaded at a time, the
-budgets counted from each corner's own mean. They are those of run
-signoff-07's layout (commit ``ed07088``). Clock insertion delay is the
+budgets counted from each corner's own mean. They are those of the layout
+of run power-04, which the release run builds again. Clock insertion delay is the
 arrival at the flip-flops, midway between early and late, in ps:
 
 .. list-table::
@@ -253,14 +253,22 @@ arrival at the flip-flops, midway between early and late, in ps:
      - ``clk``: mean (min to max)
      - ``clk_reg``: mean (min to max)
    * - SS
-     - 334.8 (312.2 to 387.2)
-     - 145.0 (139.7 to 146.4)
+     - 331.9 (312.8 to 404.7)
+     - 145.8 (144.6 to 146.8)
    * - TT
-     - 234.7 (215.5 to 266.0)
-     - 99.4 (94.9 to 100.6)
+     - 231.0 (216.3 to 276.6)
+     - 101.7 (100.0 to 102.9)
    * - FF
-     - 179.1 (161.9 to 202.5)
-     - 74.2 (70.1 to 75.4)
+     - 174.9 (159.5 to 205.6)
+     - 77.2 (74.3 to 78.4)
+
+Release 1.1 moves these insertions, and the card must balance its tree
+against the new ones, which the Liberty views carry. Against release 1.0
+the mean of ``clk`` is 7.5 ps later at SS, 2.9 ps at TT and 0.4 ps at FF,
+and the mean of ``clk_reg`` is 128.8 ps, 96.1 ps and 77.5 ps earlier, since
+the register port's tree was built anew with the first 1.1 layouts. The
+card's paths to and from the slice must be timed again with the new views,
+as the four-copy trial did (``runs/four-copy-04.rst``).
 
 The worst slack of the paths from the slice's inputs and to its outputs,
 the resets aside, in ps and at the port named:
@@ -275,36 +283,36 @@ the resets aside, in ps and at the port named:
      - Hold, inputs
      - Hold, outputs
    * - SS
-     - 93.4 (``axi_bvalid``)
-     - 333.4 (``axi_araddr[5]``)
-     - 26.4 (``reg_wdata[4]``)
-     - 126.3 (``axi_wdata[94]``)
+     - 85.5 (``axi_bvalid``)
+     - 250.8 (``axi_araddr[39]``)
+     - 32.3 (``reg_wdata[30]``)
+     - 124.3 (``scan_out[3]``)
    * - TT
-     - 264.0 (``axi_arready``)
-     - 449.0 (``axi_araddr[5]``)
-     - 17.6 (``reg_wdata[4]``)
-     - 80.4 (``axi_wdata[141]``)
+     - 262.6 (``axi_bvalid``)
+     - 395.3 (``axi_araddr[39]``)
+     - 14.6 (``reg_wdata[30]``)
+     - 82.7 (``scan_out[3]``)
    * - FF
-     - 352.1 (``axi_arready``)
-     - 513.0 (``axi_araddr[5]``)
-     - 10.2 (``reg_wdata[4]``)
-     - 53.8 (``axi_wdata[141]``)
+     - 356.9 (``axi_bvalid``)
+     - 474.6 (``axi_araddr[39]``)
+     - 8.7 (``reg_we``)
+     - 55.9 (``axi_wdata[79]``)
 
 Hold is met at every corner with the budgets' minimum delay of 0, so your
 paths to and from the slice need no minimum delay. The views' constraints
-name one flip-flop for every corner, and at TT and FF it is clocked 0.7 ps
-and 1.0 ps before that corner's mean arrival of ``clk``. Timed with the
+name one flip-flop for every corner, and at TT and FF it is clocked 0.9 ps
+and 1.0 ps after that corner's mean arrival of ``clk``. Timed with the
 views' constraints at FF (``make port-timing
 PORT_TIMING_SDC=build/flow/views/lmf_func.sdc
 PORT_TIMING_DIR=build/flow/reports/port_timing_handoff``), hold slack is
-10.0 ps at the inputs and 54.1 ps at the outputs, and setup slack 353.7 ps
-and 511.4 ps.
+7.2 ps at the inputs (``reg_we``) and 55.3 ps at the outputs, and setup
+slack 355.5 ps and 476.0 ps.
 
 Every switching output leaves the slice within 250 ps at SS with the 10 fF
 load of the constraints, the aim of the slice's last ECO, so the Liberty
 views keep every output within its own 320 ps limit. The four-copy trial
-(``runs/four-copy-03.rst``) read at most 250.7 ps at SS with its top wiring
-added.
+(``runs/four-copy-04.rst``) read at most 305.1 ps at SS with its top wiring
+added, on ``match_valid``.
 
 Scan
 ====

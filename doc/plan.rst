@@ -1035,3 +1035,58 @@ drew only 0.09 mW, because they sat on scan inputs, and the ECO's threshold
 recovery gave 0.4 mW, while registers and clock tree draw 5.9 mW. 5,678
 inverters stand behind flip-flop outputs against 1,500. Both are open in
 ``signoff/pending`` with their causes, so release 1.1 is not made.
+
+Logic power
+-----------
+
+Logic power is all of the slice's power at SS on the workload but that of
+the SRAMs. Sign-off's power check of signoff-07 read 8.38 mW, by group:
+
+==========  =======  =====================================================
+Group       Power    Drawn by
+==========  =======  =====================================================
+Clock tree  2.23 mW  1.92 mW in the free trunk, 0.31 mW behind clock gates
+Registers   3.70 mW  2.56 mW in the 3,100 flops on the free clock
+Logic       2.45 mW  1.55 mW of it switching
+==========  =======  =====================================================
+
+A flop whose clock pin runs every cycle draws about 780 nW as an RVT x1,
+and one behind a mostly closed gate about 70 nW. The free trunk feeds those
+3,100 flops and the 22 SRAMs, and the 111 clock gates already branch off it
+at levels 2 to 7 of 9, so the registers on the free clock are the cause of
+most of the clock and register power (``runs/power-01.rst``). Three
+directions were tried in turn, each judged by sign-off's power and slack
+checks after the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Direction
+     - Change
+     - Logic power
+     - Setup at SS
+   * - Clock tree (power-02)
+     - Leaves aimed at a slower edge, port-register branches kept at the
+       libraries' pace. The tree came out deeper, with 225 more buffers,
+       and a port register 81 ps late, so nothing was kept.
+     - 9.01 mW by the router before the ECO, against 8.92
+     - n/a
+   * - Registers (power-03)
+     - Flops above x1 turned back to x1, both sides of a flop judged by
+       the threshold recovery, flops first, margin 88 ps
+     - 8.31 mW
+     - +88.7 ps
+   * - RTL (power-04)
+     - 809 flops of banks that load under a condition behind 62 new clock
+       gates, with the registers of power-03
+     - 7.76 mW
+     - +88.2 ps
+
+The clock gates take 0.52 mW from the registers and 0.11 mW from the tree,
+and the combinational cells give back 0.08 mW, because the recovery has
+less slack to spend on them. The layout of power-04 has 2,291 flops on the
+free clock, 130 LVT and 30 SLVT flops and 42 above x1, against 3,100, 326,
+65 and 1,538 in signoff-07. The banks left on the free clock load under a
+condition that is deep (a search over the miss entries, the fetch table's
+issue multiplexer) or covers one or two bits.
