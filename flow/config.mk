@@ -114,6 +114,11 @@ export LMF_CLOCK_SLEW_AIM = 60
 # switching output to 250 ps with the 10 fF load of the constraints, so that
 # the slice's timing views stay within that limit with margin.
 export LMF_OUTPUT_SLEW_AIM = 250
+
+# The scan enable leaves are built over a 10.8 um grid, and 99% of their pins
+# lie within 10 um of the buffer. The ECO moves a pin more than 40 um away to
+# the nearest leaf.
+export LMF_SCAN_ENABLE_REACH = 40
 export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # SLVT and LVT cells drew 0.54 of the 0.66 mW of logic leakage at SS in the
