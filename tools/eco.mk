@@ -2,7 +2,7 @@
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb tools/eco.tcl flow/vt_recovery.tcl flow/config.mk
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb tools/eco.tcl flow/vt_recovery.tcl flow/scan_enable.tcl flow/config.mk
 	mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(@D)/6_0_routed.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(@D)/6_0_routed.sdc

@@ -138,6 +138,10 @@ if { [llength $resized] == 0 } {
   puts "No tree buffer ahead of a late port register is over the slew aim"
 }
 
+# Move scan enable pins that the tree builder carried far from their leaf
+source [file join [file dirname [info script]] .. flow scan_enable.tcl]
+regroup_scan_enable_pins $::env(LMF_SCAN_ENABLE_REACH)
+
 # Place and route the changed cells, then fill the rows again
 set result [follow_edits -detailed -route_args [list -droute_end_iter 64] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]]
