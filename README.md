@@ -22,54 +22,55 @@ east, and cells in the north-west again.
 
 ## Targets and results
 
-Figures come from run signoff-07, `make signoff SIGNOFF_ARGS=--record` from a
-clean clone of commit `ed07088` beside the specification's lock, recorded
-in `runs/signoff.csv` (`runs/signoff-07.rst`). The run ended in SIGNOFF OPEN: every check passed
-but the goal on logic power, which is open in `signoff/pending`, and the
-project's own checks passed with the inverter target open there too. The
-slice is therefore not signed off as release 1.1; release 1.0 stands.
+Figures come from the first whole run of signoff-08, `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit `2425d33` beside the
+specification's lock (`runs/signoff-08.rst`). It passed every check but the
+slew limit at one scan enable pin (337 ps against 320 ps). The ECO now
+regroups those pins, sign-off's electrical and slack checks pass on the
+mended layout, and the recorded run from `c2b5a37` is in progress, so
+`runs/signoff.csv` still holds signoff-07.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +94.5 ps, TT +266.4 ps, FF +353.3 ps | slack |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +228.1 ps, TT +562.7 ps, FF +751.6 ps | slack |
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +88.2 ps, TT +264.1 ps, FF +357.6 ps | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +161.9 ps, TT +492.3 ps, FF +671.4 ps | slack |
 | TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack |
-| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +24.7 ps, TT +16.4 ps, FF +9.4 ps | slack |
-| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; input setup >= +93.4 ps, input hold >= +10.2 ps at FF | sdc, constrained, slack, `make port-timing` |
-| Port skew at port registers | at most 62.5 ps | 29.4 ps at SS, 0 of 1,370 registers over | clocks |
-| Clock skew, latency, slew | slew at most 60 ps | 73.5 ps, 334.1 ps (SS), 32.4 ps (TT) | clocks |
+| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +31.1 ps, TT +14.4 ps, FF +8.4 ps | slack |
+| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; input setup >= +85.5 ps, input hold >= +8.7 ps at FF | sdc, constrained, slack, `make port-timing` |
+| Port skew at port registers | at most 62.5 ps | 31.9 ps at SS, 0 of 1,295 registers over | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 94.3 ps, 331.1 ps (SS), 34.1 ps (TT) | clocks |
 | DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc |
 | LVS | clean | pass (0 opens, 0 shorts; metal traced to pins) | lvs |
 | Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir |
-| Power | | 131.8 mW at SS on the workload, of which SRAMs 123.4 mW, estimate | power |
-| SLVT share | at most 35% of cells | 2.6% of the final netlist (2,028 of 76,601) | `make slvt-share` |
-| Utilization | 52% at the start | 51.9% at the start, 56.9% final | `make check-final` |
+| Power | | 131.2 mW at SS on the workload, of which SRAMs 123.4 mW, estimate | power |
+| SLVT share | at most 35% of cells | 3.0% of the final netlist (2,276 of 75,944) | `make slvt-share` |
+| Utilization | 52% at the start | 51.9% at the start, 56.8% final | `make check-final` |
 | Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, the goal's limit | goals |
-| Cells | about 50,000 | 64,175 synthesized (63,863 without buffers and ties; FETCH_ENTRIES 16), 76,601 placed with scan, tree, hold and output buffers and taps | size, placement |
+| Cells | about 50,000 | 62,668 synthesized (FETCH_ENTRIES 16), 75,944 placed with scan, tree, hold and output buffers and taps | size, placement |
 | Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim |
 | Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim |
-| Equivalence | final netlist equals synthesis and RTL | proved, but for 302 of 55,613 RTL compare points that rest on 20,000 random cycles | equiv, rtl |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | coverage |
+| Equivalence | final netlist equals synthesis and RTL | proved, but for 299 of 55,613 RTL compare points that rest on 20,000 random cycles; the RTL proved equal to the 1.0 RTL with clock gates as enables | equiv, rtl, `make equiv-rtl10` |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | coverage |
 | Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20 | mutants |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts as the chain description says, and 1,650 reset flops unload their RTL reset values | `make scan-shift` |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts as the chain description says, and 1,655 reset flops unload their RTL reset values | `make scan-shift` |
 | Reset X check | no unknown control output after reset | none in 1,381 `clk` and 173 `clk_reg` cycles | `make xcheck` |
 | Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn` |
 | Hand-off views | abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; committed views equal the rebuilt ones | `make check-views`, rebuilt |
-| Four copies | all four slices take the abstract unchanged | four R0 copies routed with 0 violations, monitor wires on M4 in every corridor; every port path meets its budget at SS, TT and FF (worst +98.6 ps setup, +11.8 ps hold) | `make four-copy`, four-copy-03 |
+| Four copies | all four slices take the abstract unchanged | four R0 copies routed with 0 violations, monitor wires on M4 in every corridor; every port path meets its budget at SS, TT and FF (worst +90.7 ps setup, +13.3 ps hold) | `make four-copy`, four-copy-04 |
 
 The targets of release 1.1 (`doc/plan.rst`, section Release 1.1) against
 release 1.0 (signoff-05):
 
 | Figure | 1.0 | 1.1 target | 1.1 result | Source |
 |---|---|---|---|---|
-| Hold-repair cells | 13,098 | at most 2,500 | 1,693 | `make check-recovery` |
-| Inverters directly behind a flip-flop output | 5,711 | at most 1,500 | 5,678, open | `make check-recovery` |
-| Placed standard cells | 88,277 | at most 82,000 | 76,601 | goals |
-| Standard cell area | 13,726 um2 | at most 13,250 um2 | 12,824 um2 | goals |
-| Logic power (all but the SRAMs), workload, SS | 8.73 mW | at most 8.1 mW | 8.38 mW, open | goals |
+| Hold-repair cells | 13,098 | at most 2,500 | 1,987 | `make check-recovery` |
+| Inverters directly behind a flip-flop output | 5,711 | at most 1,500 | 5,109, open (not pursued) | `make check-recovery` |
+| Placed standard cells | 88,277 | at most 82,000 | 75,944 | goals |
+| Standard cell area | 13,726 um2 | at most 13,250 um2 | 12,772 um2 | goals |
+| Logic power (all but the SRAMs), workload, SS | 8.73 mW | at most 8.1 mW | 7.76 mW | goals |
 | Core without rows outside the corridor | 5,105 um2 | the corridor only (at most 100 um2) | 16.7 um2 | `make check-recovery` |
-| Setup WNS, func, SS | +84.2 ps | at least +84 ps | +94.5 ps | goals |
-| Hold WNS at every corner | +8.2 ps (FF) | at least +8 ps | +9.4 ps (FF) | goals |
+| Setup WNS, func, SS | +84.2 ps | at least +84 ps | +88.2 ps | goals |
+| Hold WNS at every corner | +8.2 ps (FF) | at least +8 ps | +8.4 ps (FF) | goals |
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
 are typical only. The slice is one flat level, so there is no flat timing
@@ -80,31 +81,35 @@ across a hierarchy to run.
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | `3dd89fe` | signoff-06 | the slice signed off at every target of the specification, with its hand-off views |
-| 1.1 (not made) | `ed07088` | signoff-07 (SIGNOFF OPEN) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, threshold recovery in the ECO; two targets open |
+| 1.1 (not made yet) | `c2b5a37` | signoff-08, in progress | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO; the inverter target open |
 
 Open, estimated or unchecked:
 
-- Logic power is 8.38 mW against the 1.1 goal of 8.1 mW, after three
-  attempts (`runs/signoff-07.rst`, `runs/eco-03.rst`). The hold cells that
-  went drew only 0.09 mW, and registers and clock tree draw 5.9 mW.
-- 5,678 inverters stand behind flip-flop outputs against 1,500. The kit's
-  scan flip-flops have no true output, 3,976 registers are read in both
-  polarities, and folding the inversion into the data logic closed neither
-  equivalence proof (`runs/polarity-01.rst`).
-- With these two open, a run with the release bars can't pass, so release
-  1.1 is not made.
+- 5,109 inverters stand behind flip-flop outputs against the 1.1 target of
+  1,500. The kit's scan flip-flops have no true output, 3,976 registers are
+  read in both polarities, and folding the inversion into the data logic
+  closed neither equivalence proof (`runs/polarity-01.rst`). The target is
+  not pursued further, and `make check-recovery` ends OPEN on it.
+- The proof against the 1.0 RTL (`make equiv-rtl10`) compares from reset
+  at the ports with `scan_en` at 0. It does not pair registers by name,
+  because the 1.0 fetch table reads x in states that reset never reaches.
+- Hold at FF is +8.4 ps against the 1.1 goal of +8 ps, and the worst
+  switching output of the four-copy trial is 305.1 of 320 ps at SS.
+- Release 1.1 is not made yet: the recorded run and then the run with the
+  release bars follow, and release 1.0 (`3dd89fe`) stands until then.
 - The SRAM views are typical only, so SRAM power, IR drop and every timing
   path through an SRAM are estimates.
-- 302 of 55,613 RTL compare points (the anchor's check value) rest on 20,000
+- 299 of 55,613 RTL compare points (the anchor's check value) rest on 20,000
   random cycles; the rest is proved.
 - The DRC deck ran on 105 of the die's 522 windows, the command's sample,
   with the SRAMs as black boxes, and the GDS holds them as empty cells.
-- Mutants 93 and 97 survive (`runs/signoff-04.rst`).
-- The cell count is 64,175 synthesized against the specification's 50,000,
+- Mutants 93 and 96 of the run's draw survive (`runs/signoff-08.rst`).
+- The cell count is 62,668 synthesized against the specification's 50,000,
   at the smallest accepted fetch table (plan, section Cell count).
 - The views' shift SDC counts budgets from flip-flops outside the clock
-  gates, within 4.4 ps of the mean at SS, because plain OpenSTA leaves those
-  behind the gates untimed in mode shift.
+  gates, because plain OpenSTA leaves those behind the gates untimed in mode
+  shift. Their offset from the mean (4.4 ps at SS) was measured on the layout
+  of signoff-07 and not again.
 - The bench's `held_entry` case is timed to the dense run's read latency.
 - The monitor's 5 mA a rail is a hand calculation (plan, section Monitor
   supply), and the coupling of the monitor wires to the slice wires that
