@@ -358,7 +358,8 @@ before the work on it, which gave L1 to L5.
        directions followed from that: the tree (not kept), flops back to
        x1 and RVT (-0.07 mW) and clock gates on the banks that load under
        a condition (-0.55 mW), to 7.76 mW.
-     - runs power-01 to power-04, the logic power goal of the whole run
+     - runs power-01 to power-04, and the logic power goal of the whole
+       run signoff-08 (7.75 mW)
    * - P7
      - 3,976 registers are read in both polarities, so each keeps one
        inverter whatever it stores, and the kit has no scan flip-flop with
@@ -376,8 +377,8 @@ before the work on it, which gave L1 to L5.
      - Each direction was judged by sign-off's power and slack checks on
        the routed database after the ECO and its recovery. New gates were
        put only where the load condition comes from a few registers.
-     - runs power-02 to power-04 (setup at SS +88.2 ps at the end), the
-       setup goal of the whole run
+     - runs power-02 to power-04 (setup at SS +88.2 ps at the end), and
+       the setup goal of the whole run signoff-08 (+88.1 ps)
    * - L2
      - Both skew repairs only strengthen a slow buffer, so a tree sized to
        the slew limit leaves a late port register with nothing to
@@ -388,8 +389,8 @@ before the work on it, which gave L1 to L5.
        so it was not kept. Both repairs now follow a clock gate up to the
        trunk and may strengthen every buffer that the tree uses, which a
        late port register behind a gate needed in power-04.
-     - runs power-01 and power-02 (tree slew at SS), the port-register
-       skew of the whole run
+     - runs power-01 and power-02 (tree slew at SS), and the
+       port-register skew of the whole run signoff-08 (32.1 ps of 62.5)
    * - L3
      - The recovery's margin rested on one sample of the gap between the
        router's slack and sign-off's, which had changed sign between 1.0

@@ -110,12 +110,12 @@ straps pass over it.
 
 Each slice wire that crosses the corridor on M3 or M5 crosses every
 monitor wire once, at right angles, and no slice wire runs beside one. The
-final layout of run signoff-07 has 511 signal wires across the corridor on
-M3, 410 on M5 and 267 on M7 (none on M1), and supply straps on M5 (60) and
-M7 (16), as ``make check-final`` counts them.
+final layout of release 1.1 (run signoff-08) has 239 signal wires across
+the corridor on M3, 244 on M5 and 171 on M7 (none on M1), and supply straps
+on M5 (60) and M7 (16), as ``make check-final`` counts them.
 One crossing couples about 2.6 aF (M3) or 3.0 aF (M5) to the monitor wire,
 an estimate from the platform's extraction rules for wires of the kit's
-minimum width, so a monitor wire along the whole corridor sees about 2.6
+minimum width, so a monitor wire along the whole corridor sees about 1.4
 fF from the M3 and M5 crossings together. The M7 crossings lie three
 layers above M4, and their coupling is left out of the estimate.
 
@@ -242,7 +242,7 @@ chains 0 to 15 on ``clk``, 5 ns for chain 16 on ``clk_reg``).
 The figures below come from ``make port-timing``, which times mode ``func``
 on the final netlist and parasitics with one corner loaded at a time, the
 budgets counted from each corner's own mean. They are those of the layout
-of run power-04, which the release run builds again. Clock insertion delay is the
+of run signoff-08 (release 1.1). Clock insertion delay is the
 arrival at the flip-flops, midway between early and late, in ps:
 
 .. list-table::
@@ -253,22 +253,22 @@ arrival at the flip-flops, midway between early and late, in ps:
      - ``clk``: mean (min to max)
      - ``clk_reg``: mean (min to max)
    * - SS
-     - 331.9 (312.8 to 404.7)
+     - 331.7 (312.7 to 404.6)
      - 145.8 (144.6 to 146.8)
    * - TT
-     - 231.0 (216.3 to 276.6)
+     - 230.9 (216.2 to 276.6)
      - 101.7 (100.0 to 102.9)
    * - FF
-     - 174.9 (159.5 to 205.6)
+     - 174.8 (159.4 to 205.5)
      - 77.2 (74.3 to 78.4)
 
 Release 1.1 moves these insertions, and the card must balance its tree
 against the new ones, which the Liberty views carry. Against release 1.0
-the mean of ``clk`` is 7.5 ps later at SS, 2.9 ps at TT and 0.4 ps at FF,
+the mean of ``clk`` is 7.3 ps later at SS, 2.8 ps at TT and 0.3 ps at FF,
 and the mean of ``clk_reg`` is 128.8 ps, 96.1 ps and 77.5 ps earlier, since
 the register port's tree was built anew with the first 1.1 layouts. The
 card's paths to and from the slice must be timed again with the new views,
-as the four-copy trial did (``runs/four-copy-04.rst``).
+as the four-copy trial did (``runs/four-copy-05.rst``).
 
 The worst slack of the paths from the slice's inputs and to its outputs,
 the resets aside, in ps and at the port named:
@@ -283,35 +283,35 @@ the resets aside, in ps and at the port named:
      - Hold, inputs
      - Hold, outputs
    * - SS
-     - 85.5 (``axi_bvalid``)
-     - 250.8 (``axi_araddr[39]``)
+     - 83.1 (``axi_bvalid``)
+     - 252.1 (``axi_araddr[39]``)
      - 32.3 (``reg_wdata[30]``)
-     - 124.3 (``scan_out[3]``)
+     - 125.4 (``scan_out[3]``)
    * - TT
-     - 262.6 (``axi_bvalid``)
-     - 395.3 (``axi_araddr[39]``)
+     - 260.6 (``axi_bvalid``)
+     - 396.0 (``axi_araddr[39]``)
      - 14.6 (``reg_wdata[30]``)
-     - 82.7 (``scan_out[3]``)
+     - 83.4 (``axi_wdata[79]``)
    * - FF
-     - 356.9 (``axi_bvalid``)
-     - 474.6 (``axi_araddr[39]``)
+     - 355.3 (``axi_bvalid``)
+     - 475.5 (``axi_araddr[39]``)
      - 8.7 (``reg_we``)
-     - 55.9 (``axi_wdata[79]``)
+     - 56.8 (``axi_wdata[79]``)
 
 Hold is met at every corner with the budgets' minimum delay of 0, so your
 paths to and from the slice need no minimum delay. The views' constraints
-name one flip-flop for every corner, and at TT and FF it is clocked 0.9 ps
-and 1.0 ps after that corner's mean arrival of ``clk``. Timed with the
+name one flip-flop for every corner, and at TT and FF it is clocked 6.3 ps
+and 9.1 ps after that corner's mean arrival of ``clk``. Timed with the
 views' constraints at FF (``make port-timing
 PORT_TIMING_SDC=build/flow/views/lmf_func.sdc
 PORT_TIMING_DIR=build/flow/reports/port_timing_handoff``), hold slack is
-7.2 ps at the inputs (``reg_we``) and 55.3 ps at the outputs, and setup
-slack 355.5 ps and 476.0 ps.
+7.2 ps at the inputs (``reg_we``) and 48.5 ps at the outputs, and setup
+slack 345.4 ps and 485.4 ps.
 
 Every switching output leaves the slice within 250 ps at SS with the 10 fF
 load of the constraints, the aim of the slice's last ECO, so the Liberty
 views keep every output within its own 320 ps limit. The four-copy trial
-(``runs/four-copy-04.rst``) read at most 305.1 ps at SS with its top wiring
+(``runs/four-copy-05.rst``) read at most 305.1 ps at SS with its top wiring
 added, on ``match_valid``.
 
 Scan

@@ -1090,3 +1090,8 @@ free clock, 130 LVT and 30 SLVT flops and 42 above x1, against 3,100, 326,
 65 and 1,538 in signoff-07. The banks left on the free clock load under a
 condition that is deep (a search over the miss entries, the fetch table's
 issue multiplexer) or covers one or two bits.
+
+The recorded whole run of release 1.1 (signoff-08), whose ECO also regroups
+the scan enable pins of the clock gates, read 7.75 mW of logic power: 2.12
+mW in the clock tree, 3.04 mW in the registers and 2.59 mW in the
+combinational cells, with setup at SS +88.1 ps.

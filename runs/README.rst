@@ -74,6 +74,8 @@ signoff-07    64,175    sign-off      +94.5      0          +9.4      n/a       
 power-02      64,175    routed        +114.4     0          +6.7      n/a       n/a    n/a
 power-03      64,175    sign-off      +88.7      0          +9.4      n/a       0      n/a
 power-04      62,690    sign-off      +88.2      0          +8.4      n/a       0      n/a
+signoff-08    62,668    sign-off      +88.1      0          +8.4      n/a       0      56.8%
+four-copy-05  62,668    four copies   +94.1      0          +13.3     0         0      n/a
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -159,3 +161,8 @@ Records:
 * ``power-04.rst``: the layout with the new clock gates, and the skew
   repairs that follow a clock gate up to the trunk.
 * ``four-copy-04.rst``: the four-copy trial on the views of that layout.
+* ``signoff-08.rst``: ``make signoff SIGNOFF_ARGS=--record`` on release
+  1.1 with the power work from a clean clone beside the lock; a first run
+  with one scan enable pin over its slew limit, its fix, and the recorded
+  run, SIGNOFF PASS with every goal met.
+* ``four-copy-05.rst``: the four-copy trial on the views of that run.

@@ -1,17 +1,17 @@
 name,figure,value
 lmf,bench_bytes_per_cycle,8
 lmf,bench_hit_latency_cycles,8
-lmf,cell_area_um2,12823.5
+lmf,cell_area_um2,12772.2
 lmf,core_area_um2,48674.7
 lmf,die_area_um2,50654.5
-lmf,excepted_endpoints,664
+lmf,excepted_endpoints,668
 lmf,exceptions,14
-lmf,hold_slack_ns,0.009358
-lmf,logic_power_mw,8.37661
+lmf,hold_slack_ns,0.008414
+lmf,logic_power_mw,7.75229
 lmf,max_delays_ns,1.25
 lmf,period_ns,1.25
-lmf,power_mw,131.807
-lmf,setup_slack_ns,0.094522
-lmf,synth_cells,64175
-lmf,timed_endpoints,75428
-lmf,wire_length_um,873395
+lmf,power_mw,131.175
+lmf,setup_slack_ns,0.088117
+lmf,synth_cells,62668
+lmf,timed_endpoints,75542
+lmf,wire_length_um,871125

@@ -13,7 +13,7 @@ in a die of 284.688 x 177.930 um fixed at RTL freeze.
 
 ![Routed slice](doc/layout.png)
 
-The routed slice of run signoff-07 without its signal wires (`make picture
+The routed slice of run signoff-08 (release 1.1) without its signal wires (`make picture
 PICTURE_DEF=build/flow/results/6_final.def PICTURE_PNG=doc/layout.png
 PICTURE_WIRES=0`): the cache SRAMs in a band along the north edge with the
 tag SRAM over the monitor keep-out, the monitor corridor along the
@@ -22,28 +22,25 @@ east, and cells in the north-west again.
 
 ## Targets and results
 
-Figures come from the first whole run of signoff-08, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit `2425d33` beside the
-specification's lock (`runs/signoff-08.rst`). It passed every check but the
-slew limit at one scan enable pin (337 ps against 320 ps). The ECO now
-regroups those pins, sign-off's electrical and slack checks pass on the
-mended layout, and the recorded run from `c2b5a37` is in progress, so
-`runs/signoff.csv` still holds signoff-07.
+Figures come from run signoff-08, `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit `fbf21b9` beside the specification's lock,
+which ended in SIGNOFF PASS with every goal met (`runs/signoff-08.rst`,
+`runs/signoff.csv`).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +88.2 ps, TT +264.1 ps, FF +357.6 ps | slack |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +161.9 ps, TT +492.3 ps, FF +671.4 ps | slack |
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +88.1 ps, TT +262.8 ps, FF +356.9 ps | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +162.4 ps, TT +492.2 ps, FF +671.3 ps | slack |
 | TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack |
 | Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +31.1 ps, TT +14.4 ps, FF +8.4 ps | slack |
-| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; input setup >= +85.5 ps, input hold >= +8.7 ps at FF | sdc, constrained, slack, `make port-timing` |
-| Port skew at port registers | at most 62.5 ps | 31.9 ps at SS, 0 of 1,295 registers over | clocks |
-| Clock skew, latency, slew | slew at most 60 ps | 94.3 ps, 331.1 ps (SS), 34.1 ps (TT) | clocks |
+| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; input setup >= +83.1 ps, input hold >= +8.7 ps at FF | sdc, constrained, slack, `make port-timing` |
+| Port skew at port registers | at most 62.5 ps | 32.1 ps at SS, 0 of 1,295 registers over | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 94.1 ps, 330.8 ps (SS), 34.1 ps (TT) | clocks |
 | DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc |
 | LVS | clean | pass (0 opens, 0 shorts; metal traced to pins) | lvs |
 | Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir |
 | Power | | 131.2 mW at SS on the workload, of which SRAMs 123.4 mW, estimate | power |
-| SLVT share | at most 35% of cells | 3.0% of the final netlist (2,276 of 75,944) | `make slvt-share` |
+| SLVT share | at most 35% of cells | 3.0% of the final netlist (2,265 of 75,944) | `make slvt-share` |
 | Utilization | 52% at the start | 51.9% at the start, 56.8% final | `make check-final` |
 | Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, the goal's limit | goals |
 | Cells | about 50,000 | 62,668 synthesized (FETCH_ENTRIES 16), 75,944 placed with scan, tree, hold and output buffers and taps | size, placement |
@@ -56,7 +53,7 @@ mended layout, and the recorded run from `c2b5a37` is in progress, so
 | Reset X check | no unknown control output after reset | none in 1,381 `clk` and 173 `clk_reg` cycles | `make xcheck` |
 | Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn` |
 | Hand-off views | abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; committed views equal the rebuilt ones | `make check-views`, rebuilt |
-| Four copies | all four slices take the abstract unchanged | four R0 copies routed with 0 violations, monitor wires on M4 in every corridor; every port path meets its budget at SS, TT and FF (worst +90.7 ps setup, +13.3 ps hold) | `make four-copy`, four-copy-04 |
+| Four copies | all four slices take the abstract unchanged | four R0 copies routed with 0 violations, monitor wires on M4 in every corridor; every port path meets its budget at SS, TT and FF (worst +94.1 ps setup, +13.3 ps hold) | `make four-copy`, four-copy-05 |
 
 The targets of release 1.1 (`doc/plan.rst`, section Release 1.1) against
 release 1.0 (signoff-05):
@@ -67,9 +64,9 @@ release 1.0 (signoff-05):
 | Inverters directly behind a flip-flop output | 5,711 | at most 1,500 | 5,109, open (not pursued) | `make check-recovery` |
 | Placed standard cells | 88,277 | at most 82,000 | 75,944 | goals |
 | Standard cell area | 13,726 um2 | at most 13,250 um2 | 12,772 um2 | goals |
-| Logic power (all but the SRAMs), workload, SS | 8.73 mW | at most 8.1 mW | 7.76 mW | goals |
+| Logic power (all but the SRAMs), workload, SS | 8.73 mW | at most 8.1 mW | 7.75 mW | goals |
 | Core without rows outside the corridor | 5,105 um2 | the corridor only (at most 100 um2) | 16.7 um2 | `make check-recovery` |
-| Setup WNS, func, SS | +84.2 ps | at least +84 ps | +88.2 ps | goals |
+| Setup WNS, func, SS | +84.2 ps | at least +84 ps | +88.1 ps | goals |
 | Hold WNS at every corner | +8.2 ps (FF) | at least +8 ps | +8.4 ps (FF) | goals |
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
@@ -81,7 +78,7 @@ across a hierarchy to run.
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | `3dd89fe` | signoff-06 | the slice signed off at every target of the specification, with its hand-off views |
-| 1.1 (not made yet) | `c2b5a37` | signoff-08, in progress | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO; the inverter target open |
+| 1.1 (not made yet) | `fbf21b9` | signoff-08 (recorded, SIGNOFF PASS); the release run follows | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO; the inverter target open |
 
 Open, estimated or unchecked:
 
@@ -95,15 +92,16 @@ Open, estimated or unchecked:
   because the 1.0 fetch table reads x in states that reset never reaches.
 - Hold at FF is +8.4 ps against the 1.1 goal of +8 ps, and the worst
   switching output of the four-copy trial is 305.1 of 320 ps at SS.
-- Release 1.1 is not made yet: the recorded run and then the run with the
-  release bars follow, and release 1.0 (`3dd89fe`) stands until then.
+- Release 1.1 is not made yet: the run with the release bars follows, and
+  release 1.0 (`3dd89fe`) stands until then.
 - The SRAM views are typical only, so SRAM power, IR drop and every timing
   path through an SRAM are estimates.
 - 299 of 55,613 RTL compare points (the anchor's check value) rest on 20,000
   random cycles; the rest is proved.
 - The DRC deck ran on 105 of the die's 522 windows, the command's sample,
   with the SRAMs as black boxes, and the GDS holds them as empty cells.
-- Mutants 93 and 96 of the run's draw survive (`runs/signoff-08.rst`).
+- Mutants 93 and 96 of the run's draw survive (`runs/signoff-08.rst`), and
+  2 lines and 3 branches of the RTL are not reached.
 - The cell count is 62,668 synthesized against the specification's 50,000,
   at the smallest accepted fetch table (plan, section Cell count).
 - The views' shift SDC counts budgets from flip-flops outside the clock
@@ -144,7 +142,7 @@ equivalence tools, which `tools/README.rst` names and describes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proofs against the RTL and against the 1.0 RTL; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 14 to 20 minutes. |
+| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proofs against the RTL and against the 1.0 RTL; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 10 to 20 minutes. |
 | `make model` | the two Murphi models of the cache protocol and pipeline (outside CI) |
 | `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow`; `make final` ends with the clock ECO and copies its DEF, netlist and GDS to `build/flow/results` |
 | `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, turns cells to slower thresholds where setup slack allows, buffers outputs over the output slew aim, pads hold to the flow's margin, and fails if a port register is late or an output slow |
@@ -153,7 +151,7 @@ equivalence tools, which `tools/README.rst` names and describes.
 | `make four-copy` | the four-copy trial of the views at a card top (outside CI, about half a minute): routes four copies with their monitors and times every port path at SS, TT and FF |
 | `make xcheck`, `make scan-shift`, `make slvt-share`, `make check-final`, `make check-recovery` | the project's own checks that sign-off does not make |
 | `make check-handoff-sdc`, `make port-timing` | the views' SDC against the project's own in plain OpenSTA sessions at SS (part of `make check-views`); clock insertion delay and worst port slack at SS, TT and FF in `build/flow/reports/port_timing` |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml -j 8`, then the own checks and the views check; fails if any fails. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. About 60 to 70 minutes from an empty build folder. Add `--release` for the release bars. |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml -j 8`, then the own checks and the views check; fails if any fails. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. About 40 minutes from an empty build folder (signoff-08). Add `--release` for the release bars. |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
 
