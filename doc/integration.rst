@@ -88,8 +88,10 @@ In mode ``shift`` ``scan_en`` holds the test enable of every clock gate at
 1, and OpenSTA then passes no rising edge through the gates, so it leaves
 the flip-flops behind them unclocked. The shift constraints therefore name
 flip-flops outside the gates, nearest the mean of the flip-flops that
-OpenSTA clocks there. At SS these are clocked 4.4 ps later (``clk``) and
-1.2 ps earlier (``clk_reg``) than the mean of all flip-flops.
+OpenSTA clocks there. On the layout of release 1.1 (run signoff-08) these
+are clocked at SS 1.5 ps (``clk``) and 0.5 ps (``clk_reg``) later than the
+mean of all flip-flops, taking each one's clock as the midpoint of the
+early and late arrival that ``make views`` prints for it.
 
 Abstract
 ========

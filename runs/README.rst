@@ -76,6 +76,7 @@ power-03      64,175    sign-off      +88.7      0          +9.4      n/a       
 power-04      62,690    sign-off      +88.2      0          +8.4      n/a       0      n/a
 signoff-08    62,668    sign-off      +88.1      0          +8.4      n/a       0      56.8%
 four-copy-05  62,668    four copies   +94.1      0          +13.3     0         0      n/a
+signoff-09    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -166,3 +167,5 @@ Records:
   with one scan enable pin over its slew limit, its fix, and the recorded
   run, SIGNOFF PASS with every goal met.
 * ``four-copy-05.rst``: the four-copy trial on the views of that run.
+* ``signoff-09.rst``: release 1.1, ``make signoff`` from a clean clone with
+  the release bars; SIGNOFF PASS, every recorded figure the same.

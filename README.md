@@ -22,10 +22,14 @@ east, and cells in the north-west again.
 
 ## Targets and results
 
-Figures come from run signoff-08, `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of commit `fbf21b9` beside the specification's lock,
-which ended in SIGNOFF PASS with every goal met (`runs/signoff-08.rst`,
-`runs/signoff.csv`).
+Release 1.1 is signed off: `make signoff SIGNOFF_ARGS=--release` from a
+clean clone of commit `9a0b842` beside the specification's lock ended in
+SIGNOFF PASS (run signoff-09, `runs/signoff-09.rst`), with the inverter
+target of 1.1 open as a listed miss of the project's own check. Figures
+come from the recorded run signoff-08 (`make signoff SIGNOFF_ARGS=--record`
+from a clean clone of `fbf21b9`, `runs/signoff-08.rst`,
+`runs/signoff.csv`), whose final layout the release run built again byte
+for byte.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -78,7 +82,7 @@ across a hierarchy to run.
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | `3dd89fe` | signoff-06 | the slice signed off at every target of the specification, with its hand-off views |
-| 1.1 (not made yet) | `fbf21b9` | signoff-08 (recorded, SIGNOFF PASS); the release run follows | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO; the inverter target open |
+| 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
 
 Open, estimated or unchecked:
 
@@ -86,14 +90,13 @@ Open, estimated or unchecked:
   1,500. The kit's scan flip-flops have no true output, 3,976 registers are
   read in both polarities, and folding the inversion into the data logic
   closed neither equivalence proof (`runs/polarity-01.rst`). The target is
-  not pursued further, and `make check-recovery` ends OPEN on it.
+  not pursued further. `make check-recovery` prints FAIL on it and ends
+  OPEN, with status 0 because the miss is listed in `signoff/pending`.
 - The proof against the 1.0 RTL (`make equiv-rtl10`) compares from reset
   at the ports with `scan_en` at 0. It does not pair registers by name,
   because the 1.0 fetch table reads x in states that reset never reaches.
 - Hold at FF is +8.4 ps against the 1.1 goal of +8 ps, and the worst
   switching output of the four-copy trial is 305.1 of 320 ps at SS.
-- Release 1.1 is not made yet: the run with the release bars follows, and
-  release 1.0 (`3dd89fe`) stands until then.
 - The SRAM views are typical only, so SRAM power, IR drop and every timing
   path through an SRAM are estimates.
 - 299 of 55,613 RTL compare points (the anchor's check value) rest on 20,000
@@ -106,8 +109,8 @@ Open, estimated or unchecked:
   at the smallest accepted fetch table (plan, section Cell count).
 - The views' shift SDC counts budgets from flip-flops outside the clock
   gates, because plain OpenSTA leaves those behind the gates untimed in mode
-  shift. Their offset from the mean (4.4 ps at SS) was measured on the layout
-  of signoff-07 and not again.
+  shift. Their offset from the mean at SS is 1.5 ps (`clk`) and 0.5 ps
+  (`clk_reg`) on the layout of signoff-08.
 - The bench's `held_entry` case is timed to the dense run's read latency.
 - The monitor's 5 mA a rail is a hand calculation (plan, section Monitor
   supply), and the coupling of the monitor wires to the slice wires that
