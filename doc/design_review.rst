@@ -412,6 +412,9 @@ before the work on it, which gave L1 to L5.
        equal to the new RTL. Registers are not paired by name in the first
        proof, because the 1.0 fetch table reads x in states that reset
        never reaches and a paired proof does not take that x as free.
+       Unit by unit, the 1.0 AXI unit passed a paired proof against its own
+       netlist, but the gated unit did not close against the 1.0 RTL,
+       because the added gate has no partner there.
      - ``make equiv-rtl10`` in CI, seen to fail on two wrong enables (run
        rtl-gates-01)
    * - L5

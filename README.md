@@ -93,8 +93,10 @@ Open, estimated or unchecked:
   not pursued further. `make check-recovery` prints FAIL on it and ends
   OPEN, with status 0 because the miss is listed in `signoff/pending`.
 - The proof against the 1.0 RTL (`make equiv-rtl10`) compares from reset
-  at the ports with `scan_en` at 0. It does not pair registers by name,
-  because the 1.0 fetch table reads x in states that reset never reaches.
+  at the ports with `scan_en` at 0. It does not pair registers by name: the
+  1.0 fetch table reads x in states that reset never reaches, and unit by
+  unit an added clock gate has no partner in the 1.0 design, so a paired
+  proof of a gated unit did not close (`tools/README.rst`).
 - Hold at FF is +8.4 ps against the 1.1 goal of +8 ps, and the worst
   switching output of the four-copy trial is 305.1 of 320 ps at SS.
 - The SRAM views are typical only, so SRAM power, IR drop and every timing
