@@ -6,13 +6,31 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 all: place
 
+# Speed grade
+# Each grade has its own sign-off configuration and build folder, so that
+# both layouts stand side by side. The constraints and the flow's aims read
+# LMF_GRADE.
+GRADE ?= 800
+ifeq ($(GRADE),800)
+BUILD := build
+SIGNOFF_NAME := lmf
+else ifeq ($(GRADE),900)
+BUILD := build/grade900
+SIGNOFF_NAME := lmf_900
+else
+$(error GRADE is 800 or 900, not $(GRADE))
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+export LMF_GRADE := $(GRADE)
+export LMF_BUILD := $(abspath $(BUILD))
+
 include tools/tools.mk
 -include model/murphi/model.mk
 
 # Layout run folders
-FLOW_WORK := $(abspath build/flow)
+FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lmf/base
-FLOORPLAN_WORK := $(abspath build/floorplan)
+FLOORPLAN_WORK := $(abspath $(BUILD)/floorplan)
 PLATFORM_COPY := build/platform/asap7/config.mk
 FLOW_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -78,8 +96,8 @@ timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl LMF_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)
 
 # Power of a sign-off run by group, threshold, size, module and clock level
-POWER_RUN ?= build/signoff/lmf
-POWER_WORK ?= build/power
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
+POWER_WORK ?= $(BUILD)/power
 .PHONY: power-tables
 power-tables:
 	@test -s $(POWER_RUN)/power/instances.tsv || { echo "power-tables: no power check in $(POWER_RUN)"; exit 1; }
@@ -120,11 +138,11 @@ test-model:
 
 # Sign-off groups that need only the sources
 bench-check:
-	signoff run signoff/lmf.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 6
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j 6
 
 # Constraints and taps on the placed database
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/lmf.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # The final layout against the floorplan and scan targets, with its utilization
 check-final: final
@@ -149,7 +167,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/lmf.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k xcheck scan-shift slvt-share check-final check-recovery check-withdrawn check-views || status=1; \
 	exit $$status
 
@@ -158,3 +176,22 @@ ci: test-model bench-check synth equiv-synth equiv-rtl10 place check-floorplan e
 
 clean:
 	rm -rf build/*
+
+# Setup paths of a layout under the grade's constraints at SS, with their
+# delay split into cells by threshold and wires, from sign-off's parasitics
+GRADE_PATHS_RUN ?= build/signoff/$(SIGNOFF_NAME)
+GRADE_PATHS_NETLIST ?= $(FLOW_WORK)/results/6_final.v
+GRADE_PATHS_LIMIT ?= 20
+GRADE_PATHS_DIR ?= $(BUILD)/grade_paths
+.PHONY: grade-paths
+grade-paths:
+	@test -s $(GRADE_PATHS_RUN)/parasitics/SS.spef || { echo "grade-paths: no SS parasitics in $(GRADE_PATHS_RUN)"; exit 1; }
+	@mkdir -p $(GRADE_PATHS_DIR)
+	LMF_LIBERTY="$(call kit_liberty,SS)" LMF_NETLIST=$(GRADE_PATHS_NETLIST) \
+	LMF_SPEF=$(GRADE_PATHS_RUN)/parasitics/SS.spef LMF_SDC=constraints/lmf_func.sdc \
+	LMF_SLACK_LIMIT=$(GRADE_PATHS_LIMIT) LMF_OUT=$(GRADE_PATHS_DIR)/paths.tsv \
+	    sta -no_init -no_splash -threads 1 -exit scripts/grade_paths.tcl > $(GRADE_PATHS_DIR)/sta.log 2>&1; \
+	    status=$$?; grep '^grade-paths:' $(GRADE_PATHS_DIR)/sta.log; \
+	    test $$status -eq 0 && grep -q '^grade-paths: done' $(GRADE_PATHS_DIR)/sta.log
+	$(PYTHON) scripts/grade_paths.py $(GRADE_PATHS_DIR)/paths.tsv > $(GRADE_PATHS_DIR)/summary.txt
+	@cat $(GRADE_PATHS_DIR)/summary.txt

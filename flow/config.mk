@@ -2,13 +2,19 @@
 
 LMF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LMF_FLOW := $(LMF_ROOT)/flow
+LMF_BUILD ?= $(LMF_ROOT)/build
+
+# Speed grade, set by the project's Makefile
+ifeq ($(filter 800 900,$(LMF_GRADE)),)
+$(error LMF_GRADE is 800 or 900, not '$(LMF_GRADE)')
+endif
 
 export DESIGN_NAME = lmf
 export PLATFORM = asap7
 export PLATFORM_DIR = $(LMF_ROOT)/build/platform/asap7
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(LMF_ROOT)/build/synth/lmf.v
+export SYNTH_NETLIST_FILES ?= $(LMF_BUILD)/synth/lmf.v
 export SDC_FILE = $(LMF_ROOT)/constraints/lmf_func.sdc
 export CORNER = WC
 
@@ -44,7 +50,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The outline is derived by floorplan.py until RTL freeze, then taken from outline.mk.
-export FLOORPLAN_DIR ?= $(LMF_ROOT)/build/floorplan
+export FLOORPLAN_DIR ?= $(LMF_BUILD)/floorplan
 ifneq ($(wildcard $(LMF_FLOW)/outline.mk),)
 include $(LMF_FLOW)/outline.mk
 else
@@ -77,12 +83,17 @@ export SCAN_CHAINS = 16
 # and the constraints have been read again. Repair before routing aims 80 ps
 # past the period, because global routes read about 60 ps slower than the
 # placement estimate and the release 1.1 goal keeps 1.0's setup slack at SS.
-# With 60 ps the first 1.1 layouts ended at +52 and +55 ps.
+# With 60 ps the first 1.1 layouts ended at +52 and +55 ps. The 900 MHz
+# grade aims at +20 ps after the ECO, so its repair aims 30 ps past that.
 export PRE_CTS_TCL = $(LMF_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(LMF_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LMF_SDC = $(LMF_ROOT)/constraints/lmf_func.sdc
+ifeq ($(LMF_GRADE),800)
 export LMF_SETUP_MARGIN = 80
+else
+export LMF_SETUP_MARGIN = 50
+endif
 export SETUP_SLACK_MARGIN = $(LMF_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = 10
 
@@ -127,7 +138,13 @@ export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # setup slack at SS stays at 88 ps or more: the release goal of 84 ps, and
 # the router's slack over sign-off's on a recovered layout, which was 3.6 ps
 # at a margin of 92 ps (run power-03).
+# The 900 MHz grade recovers down to its aim of 20 ps plus the router's
+# slack over sign-off's on its own layout.
+ifeq ($(LMF_GRADE),800)
 export LMF_POWER_SETUP_MARGIN = 88
+else
+export LMF_POWER_SETUP_MARGIN = 24
+endif
 
 # Runs
 export NUM_CORES = 4

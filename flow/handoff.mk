@@ -1,6 +1,6 @@
 # Hand-off constraints check and port timing
 
-HANDOFF_CHECK_DIR := build/checks/handoff_sdc
+HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff_sdc
 PORT_TIMING_DIR ?= $(FLOW_WORK)/reports/port_timing
 PORT_TIMING_CORNERS := SS TT FF
 PORT_TIMING_SDC ?= constraints/lmf_func.sdc

@@ -47,6 +47,7 @@ proc resolve {} {
   set output {}
   set sources 0
   set resolved 0
+  set graded 0
   foreach line $lines {
     if { [regexp $source_pattern $line] } {
       lappend output "# The budgets count from the built tree, so the clocks are propagated."
@@ -70,14 +71,17 @@ proc resolve {} {
       }
       lappend output "set $variable \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
       incr resolved
-    } elseif { [regexp {at_mean_arrival|mean_clock_arrival|^\s*source\s} $line] } {
+    } elseif { [regexp {^set\s+grade\s+\$::env\(LMF_GRADE\)\s*$} $line] } {
+      lappend output "set grade $::env(LMF_GRADE)"
+      incr graded
+    } elseif { [regexp {at_mean_arrival|mean_clock_arrival|^\s*source\s|::env} $line] } {
       error "can't resolve this line of $source_sdc: $line"
     } else {
       lappend output $line
     }
   }
-  if { $sources != 1 || $resolved == 0 } {
-    error "$source_sdc sources sdc.tcl $sources times and sets $resolved budget references"
+  if { $sources != 1 || $resolved == 0 || $graded != 1 } {
+    error "$source_sdc sources sdc.tcl $sources times, sets $resolved budget references and the grade $graded times"
   }
 
   # Write the hand-off file

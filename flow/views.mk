@@ -14,7 +14,11 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,lmf.lef lmf.v lmf.gds lmf_func.sdc lmf_s
 VIEW_FILES += $(VIEWS_DIR)/lmf_scan.txt $(VIEWS_DIR)/lmf_scan.json
 
 # Views that are committed in views/ and rebuilt at sign-off
+# Both grades share the abstract. The 900 MHz grade's Liberty views are
+# committed as lmf_900_CORNER.lib.
 COMMITTED_VIEWS := lmf.lef $(foreach corner,$(VIEW_CORNERS),lmf_$(corner).lib)
+COMMITTED_LIB_PREFIX := $(if $(filter 900,$(GRADE)),lmf_900,lmf)
+committed_view = $(if $(filter %.lib,$(1)),$(patsubst lmf_%,$(COMMITTED_LIB_PREFIX)_%,$(1)),$(1))
 
 VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	LMF_FINAL_RESULTS=$(FINAL_RESULTS) LMF_VIEWS=$(VIEWS_DIR)
@@ -57,7 +61,7 @@ check-built-views:
 
 # Copy the built abstract and timing views into views/ for the commit
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
-	cp $^ views/
+	$(foreach view,$(COMMITTED_VIEWS),cp $(VIEWS_DIR)/$(view) views/$(call committed_view,$(view));)
 
 # Netlist and layout as they are
 $(VIEWS_DIR)/lmf.v: $(FINAL_RESULTS)/6_final.v

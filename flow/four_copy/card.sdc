@@ -1,10 +1,20 @@
 # Four-copy trial constraints
 
+# Card clock of the grade under trial
+if {![info exists ::env(LMF_GRADE)]} {
+    error "LMF_GRADE is not set: give 800 or 900"
+}
+switch -- $::env(LMF_GRADE) {
+    800 { set card_period 1250 }
+    900 { set card_period 1111 }
+    default { error "LMF_GRADE is $::env(LMF_GRADE): give 800 or 900" }
+}
+
 # Clocks, one pair for each copy
 # Each copy has its own clock pins at the top, so every copy's launch and
 # capture edges can be placed at that copy's own mean register arrival.
 foreach copy {0 1 2 3} {
-    create_clock -name c${copy}_clk -period 1250 [get_ports c${copy}_clk]
+    create_clock -name c${copy}_clk -period $card_period [get_ports c${copy}_clk]
     create_clock -name c${copy}_clk_reg -period 10000 [get_ports c${copy}_clk_reg]
     set_clock_groups -asynchronous -group c${copy}_clk -group c${copy}_clk_reg
 }

@@ -58,12 +58,16 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 }
 
 # Port budgets in ps, counted from the mean register arrival
-set budgets {
-  axi   axi_*   clk     560
-  in    in_*    clk     500
-  match match_* clk     440
-  reg   reg_*   clk_reg 5000
+switch -- $::env(LMF_GRADE) {
+  800 { lassign {560 500 440} axi_budget stream_budget match_budget }
+  900 { lassign {498 445 392} axi_budget stream_budget match_budget }
+  default { error "four-copy: LMF_GRADE is $::env(LMF_GRADE), not 800 or 900" }
 }
+set budgets [list \
+  axi   axi_*   clk     $axi_budget \
+  in    in_*    clk     $stream_budget \
+  match match_* clk     $match_budget \
+  reg   reg_*   clk_reg 5000]
 
 proc finite {value} {
   expr {[string is double -strict $value] && $value == $value && abs($value) < 1e20}
