@@ -18,13 +18,13 @@ SYNTH_LIBS := $(CELL_LIBS) $(SRAM_LIBS)
 
 # Design inputs
 FETCH_ENTRIES ?= 16
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC := constraints/lmf_func.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SLVT_PERCENT_MAX := 35
 
 # Layout input of the placed equivalence check
-PLACED_DEF ?= build/flow/results/asap7/lmf/base/3_place.def
+PLACED_DEF ?= $(BUILD)/flow/results/asap7/lmf/base/3_place.def
 
 empty :=
 space := $(empty) $(empty)
@@ -41,6 +41,7 @@ $(SYNTH_DIR)/lmf.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
 	@SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FETCH_ENTRIES) $(SYNTH_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@! grep -h "SDC-002" $(SYNTH_DIR)/synth.log || { echo "synth: constraints not read in full"; rm -f $@; exit 1; }
 	@grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log
 	$(call list_complements,$(SYNTH_DIR)/registers.tsv,$(SYNTH_DIR)/complement.txt)
 	$(call count_units,$@)
@@ -148,7 +149,7 @@ equiv-place: $(SYNTH_DIR)/lmf.v
 # Short checks in the simulator
 POPPY := poppy
 POPPY_SIM := $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= $(BUILD)/checks
 SIM_MODELS := $(wildcard tb/models/*.v)
 
 .PHONY: xcheck scan-shift slvt-share
@@ -172,10 +173,10 @@ xcheck:
 # same reset. Its probe reads the registers as scan_en rises, so one shift cycle
 # is enough there. The RTL keeps its default FETCH_ENTRIES, that of the layout,
 # because poppy sets parameters of a top only.
-FINAL_NETLIST := build/flow/results/6_final.v
+FINAL_NETLIST := $(BUILD)/flow/results/6_final.v
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SCAN_DIR)/placed.v)
-SCAN_DESCRIPTION ?= $(if $(wildcard $(FINAL_NETLIST)),$(abspath build/flow/views/lmf_scan.txt))
+SCAN_DESCRIPTION ?= $(if $(wildcard $(FINAL_NETLIST)),$(abspath $(BUILD)/flow/views/lmf_scan.txt))
 
 $(SCAN_DIR)/placed.v: $(PLACED_DEF)
 	@echo "scan-shift: netlist of $<"
