@@ -18,6 +18,7 @@ report_clock_skew -hold
 
 # Bring late port registers back towards the mean
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] scan_heads.tcl]
 
 # Repair setup at both corners under the stage's don't-use list
 repair_timing -setup -setup_margin $::env(LMF_SETUP_MARGIN) -repair_tns 100 -verbose
