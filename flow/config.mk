@@ -139,7 +139,9 @@ export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # the router's slack over sign-off's on a recovered layout, which was 3.6 ps
 # at a margin of 92 ps (run power-03).
 # The 900 MHz grade recovers down to its aim of 20 ps plus the router's
-# slack over sign-off's on its own layout.
+# slack over sign-off's on its own layout. That gap was 1.1 ps after a
+# recovery to 24 ps and 3.7 ps after one to 22 ps (run grade900-02), so the
+# margin takes the larger, rounded up.
 ifeq ($(LMF_GRADE),800)
 export LMF_POWER_SETUP_MARGIN = 88
 else
