@@ -171,8 +171,11 @@ signoff: final
 	$(MAKE) --no-print-directory -k xcheck scan-shift slvt-share check-final check-recovery check-withdrawn check-views || status=1; \
 	exit $$status
 
-# Checks of every landing
+# Checks of every landing, the 900 MHz grade's lock, placement and early
+# constraints check last
 ci: test-model bench-check synth equiv-synth equiv-rtl10 place check-floorplan equiv-place early check-withdrawn
+	signoff run signoff/lmf_900.toml --only lock --out build/signoff/lock900
+	$(MAKE) --no-print-directory GRADE=900 place early
 
 clean:
 	rm -rf build/*
@@ -195,3 +198,10 @@ grade-paths:
 	    test $$status -eq 0 && grep -q '^grade-paths: done' $(GRADE_PATHS_DIR)/sta.log
 	$(PYTHON) scripts/grade_paths.py $(GRADE_PATHS_DIR)/paths.tsv > $(GRADE_PATHS_DIR)/summary.txt
 	@cat $(GRADE_PATHS_DIR)/summary.txt
+
+# Supply drop at the keep-out's M8 straps in a sign-off run's IR analysis,
+# where the card's monitor takes its supply
+KEEPOUT_DROP_RUN ?= build/signoff/$(SIGNOFF_NAME)
+.PHONY: keepout-drop
+keepout-drop:
+	$(PYTHON) scripts/keepout_drop.py --floorplan $(FLOORPLAN_WORK)/floorplan.json --ir $(KEEPOUT_DROP_RUN)/ir
