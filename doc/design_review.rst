@@ -426,3 +426,70 @@ before the work on it, which gave L1 to L5.
        the new views.
      - ``make four-copy`` on the final views (run four-copy-04), LMF slice
        integration
+
+Review of the 900 MHz grade
+===========================
+
+The plan's section on the 900 MHz speed grade was reviewed before the work
+on it, which gave S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The setup aim of +20 ps at SS was said to cover the router-to-sign-off
+       gap and the record check's 2% of the period, but 2% of 1,111 ps is
+       22.2 ps, and the record check compares reruns, which repeat exactly.
+       The port-register skew bound, 5% of 1,111 ps or 55.55 ps, was given
+       as 55.6 ps, rounded the loose way.
+     - medium
+     - The recovery margin is the +20 ps aim plus the gap measured on the
+       900 MHz layout with sign-off's slack check. The gap was 1.1 ps after
+       a recovery to 24 ps and 3.7 ps after one to 22 ps, so the margin
+       takes the larger and stays at 24 ps. The skew bound is given as
+       55.5 ps, and the flow's own aims (35 ps at the tree, 45 ps in the
+       ECO) stay below it.
+     - ``--only slack`` runs of grade900-02, and the clocks check of the
+       whole 900 MHz run
+   * - S2
+     - The card must make every stream byte readable in DRAM within 508
+       beats of entering the slice, about 635 ns at 800 MHz. At 900 MHz
+       508 beats are 564 ns, so a card whose history write lands after
+       600 ns meets the 800 MHz note, while at 900 MHz the fetch at beat
+       508 reads stale DRAM and the scorer compares wrong bytes, with no
+       counter to show it.
+     - high
+     - The plan and the integration notes give the deadline in time for
+       each grade.
+     - LMF slice integration, section History writes, read at release
+   * - S3
+     - The notes promised the card at most 2.8% on the monitor supply: the
+       slice's worst drop (10.6 mV) plus 6.9 mV of M8. Frequency alone makes
+       the slice's drop about 11.9 mV at 900 MHz, so the sum reaches 18.8 of
+       18.9 mV, and the levels that share the 3% leave the card nothing.
+     - high
+     - The figure is derived from the drop measured at the keep-out's M8
+       straps in sign-off's IR analysis (``make keepout-drop``), not from
+       the slice's worst point, which lies about 170 um away. The notes give
+       the card's share of the 3% for each grade.
+     - The IR runs of both grades, and LMF slice integration, section
+       Monitor supply
+   * - S4
+     - The commits of releases 1.0 and 1.1 differ from the new lock by the
+       900 MHz limits alone, so ``make signoff SIGNOFF_ARGS=--release`` on
+       ``9a0b842`` ends in SIGNOFF FAIL on the lock. If the 900 MHz grade
+       closed by the flow alone, no commit would show SIGNOFF PASS for the
+       800 MHz grade beside today's lock, and the grade variable changes
+       flow files that the 800 MHz build uses.
+     - high
+     - Release 1.2 runs ``--release`` for both configurations from one
+       clean clone of one commit, and the README names that commit for
+       both grades. The 800 MHz build of that commit gives the DEF and
+       netlist of signoff-08 byte for byte.
+     - The two release records of release 1.2

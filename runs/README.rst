@@ -31,7 +31,10 @@ Hold is read at the fast corner. From the clock tree on, clocks are
 propagated and the figures are those that the flow's own repair ends with.
 Overflow counts tracks of global routing beyond the reserve. Area is the
 placed utilization of the core (cells, taps and SRAMs), and the netlist column
-gives the instance count of synthesis.
+gives the instance count of synthesis. Runs up to signoff-09 are timed at
+the 800 MHz grade's period of 1,250 ps. Runs named grade900 and those that
+say so in their record are timed at the 900 MHz grade's 1,111 ps
+(``make ... GRADE=900``, build folder ``build/grade900``).
 
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 Run           Netlist   Stage         WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Area
@@ -77,6 +80,10 @@ power-04      62,690    sign-off      +88.2      0          +8.4      n/a       
 signoff-08    62,668    sign-off      +88.1      0          +8.4      n/a       0      56.8%
 four-copy-05  62,668    four copies   +94.1      0          +13.3     0         0      n/a
 signoff-09    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
+grade900-01   62,668    sign-off      -45.7      -40.2      +8.4      n/a       n/a    56.8%
+grade900-02a  62,847    clock ECO     +25.1      0          +10.3     n/a       0      n/a
+grade900-02b  62,847    sign-off      +24.1      0          +10.5     n/a       0      n/a
+grade900-02c  62,847    sign-off      +19.7      0          +10.5     n/a       0      n/a
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -169,3 +176,7 @@ Records:
 * ``four-copy-05.rst``: the four-copy trial on the views of that run.
 * ``signoff-09.rst``: release 1.1, ``make signoff`` from a clean clone with
   the release bars; SIGNOFF PASS, every recorded figure the same.
+* ``grade900-01.rst``: the layout of release 1.1 timed under the 900 MHz
+  grade's constraints (1,111 ps), failing endpoints by class and unit.
+* ``grade900-02.rst``: the flow at 1,111 ps, a late scan chain head and its
+  swap, and the recovery margin from the router-to-sign-off gap.
