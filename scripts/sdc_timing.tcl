@@ -31,6 +31,12 @@ proc run {} {
   # Write the constraints back as the timer holds them
   write_sdc -no_timestamp -digits 4 $out.written.sdc
 
+  # Keep warning 1010 out of the reports, which are parsed line by line. At
+  # 1,111 ps the timer finds no common period of clk and clk_reg, which
+  # does not matter, because every path between them is bounded by
+  # set_max_delay with -ignore_clock_latency.
+  suppress_msg 1010
+
   # Every endpoint, setup and hold
   foreach side {max min} {
     report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 3 \
