@@ -12,8 +12,16 @@ interface.
 Hand-off views
 ==============
 
-``make views`` writes the views of the final layout into ``build/flow/views``,
-and ``make check-views`` checks them.
+The slice comes in two speed grades, 800 MHz and 900 MHz, with one
+abstract, one set of pins and one cycle behaviour at every port. A card
+takes either grade without a floorplan change. ``make views`` writes the
+800 MHz grade's views into ``build/flow/views``, and ``make views
+GRADE=900`` the 900 MHz grade's into ``build/grade900/flow/views``. ``make
+check-views`` (with the same ``GRADE``) checks them. ``views/`` holds the
+abstract and the Liberty views of both grades, the 900 MHz ones as
+``lmf_900_slow.lib``, ``lmf_900_typ.lib`` and ``lmf_900_fast.lib``. The
+cell in every Liberty view is ``lmf``, and each grade's SDC sets its own
+period and port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +153,48 @@ through the corridor.
        101.36 um along the keep-out's north edge
      - 4
 
-The monitor may draw up to 5 mA from each rail. At that current the M8
-between your worst V7 landing point (halfway between two V8 arrays) and the
-nearer V8 array adds at most 5.9 mV, and the slice's worst drop plus that
-stays within 2.6% of the SS supply (2.8% with the sign-off command's M8
-resistance). The derivation is in the LMF slice plan, section Monitor
-supply. Land your vias as near the V8 arrays as your layout allows.
+The monitor may draw up to 5 mA from each rail. Its supply pins see three
+drops in series: your grid's from the bumps to the slice's M9 pins, the
+slice's own from M9 down to the M8 straps in the keep-out, and the
+monitor's own current along M8 to its V7 landing point. The slice's part is
+measured in sign-off's IR analysis of each grade, as the worst drop across
+the V8 vias inside the keep-out at one cut's resistance (``make
+keepout-drop``), and is small, because the slice's worst drop lies about
+170 um away by the lookahead SRAMs. The monitor's own part is a hand
+calculation: at 5 mA the M8 between your worst V7 landing point (halfway
+between two V8 arrays) and the nearer V8 array adds at most 5.9 mV, or
+6.9 mV with the sign-off command's M8 resistance (LMF slice plan, section
+Monitor supply).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Drop at SS, of the 18.9 mV (3%)
+     - 800 MHz grade (signoff-08)
+     - 900 MHz grade (signoff-10)
+   * - Slice, M9 to the keep-out's M8, worst rail
+     - 0.38 mV (``VDD``)
+     - 0.42 mV (``VDD``)
+   * - Monitor's own 5 mA along M8
+     - 6.9 mV
+     - 6.9 mV
+   * - Monitor supply pins, both together
+     - 7.3 mV (1.16%)
+     - 7.3 mV (1.16%)
+   * - Left to your grid at the monitor
+     - 11.6 mV (1.84%)
+     - 11.6 mV (1.84%)
+   * - Slice's worst point (section Power and IR drop)
+     - 10.6 mV (1.68%)
+     - 11.9 mV (1.88%)
+   * - Left to your grid above the slice
+     - 8.3 mV (1.32%)
+     - 7.0 mV (1.12%)
+
+Your grid above the slice is therefore bound by the slice's worst point,
+not by the monitor, in either grade. Land your vias as near the V8 arrays
+as your layout allows.
 
 Placing the copies
 ==================
@@ -204,8 +248,9 @@ Clocks and resets
    * - Pin
      - What the card supplies
    * - ``clk``
-     - The 1:4 DFI clock of the DDR5-6400 controllers, the same clock as
-       the slice's port on the DRAM interconnect. The slice divides
+     - The 1:4 DFI clock of the DDR controllers, the same clock as the
+       slice's port on the DRAM interconnect: 800 MHz with DDR5-6400, or
+       900 MHz with DDR5-7200 for the 900 MHz grade. The slice divides
        nothing.
    * - ``clk_reg``
      - The 100 MHz register clock, asynchronous to ``clk``
@@ -217,6 +262,16 @@ Clocks and resets
      - Register-port reset, active low, asynchronous
 
 In mode ``shift`` both clocks run at 10 ns.
+
+The register port's request crosses into ``clk`` through a two-flop
+synchronizer (``u_regs.u_request_sync``), whose first stage has one core
+period less the second stage's setup time to resolve. At SS that is
+1,250 - 41.7 = 1,208 ps at 800 MHz and 1,111 - 37.3 = 1,074 ps at
+900 MHz, and the path between the two stages keeps 1,033 ps and 916 ps of
+slack after the first stage's own clock-to-output and wire. The
+acknowledge and busy levels cross into ``clk_reg`` and have 10 ns less
+42 ps in either grade. The figures come from a plain OpenSTA session on
+each grade's views (netlist and SS parasitics) with its constraints.
 
 Every flip-flop of the slice resets synchronously behind a two-flop
 synchronizer. Keep the clock running while a reset is low, and hold each
@@ -241,70 +296,138 @@ maximum delay in the constraints. Scan ports have their budgets in mode
 ``shift``, and in mode ``func`` the constraints still bound them (500 ps for
 chains 0 to 15 on ``clk``, 5 ns for chain 16 on ``clk_reg``).
 
-The figures below come from ``make port-timing``, which times mode ``func``
-on the final netlist and parasitics with one corner loaded at a time, the
-budgets counted from each corner's own mean. They are those of the layout
-of run signoff-08 (release 1.1). Clock insertion delay is the
-arrival at the flip-flops, midway between early and late, in ps:
+Each grade has its own budgets (LMF slice plan, section Release 1.2):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 30 35 35
 
-   * - Corner
+   * - Interface
+     - 800 MHz grade
+     - 900 MHz grade
+   * - ``clk`` period
+     - 1,250 ps
+     - 1,111 ps
+   * - ``axi_*``
+     - 560 ps
+     - 498 ps
+   * - ``in_*``, and scan chains 0 to 15 in ``func``
+     - 500 ps
+     - 445 ps
+   * - ``match_*``
+     - 440 ps
+     - 392 ps
+   * - ``reg_*`` on ``clk_reg``
+     - 5 ns
+     - 5 ns
+
+The figures below come from ``make port-timing`` (with ``GRADE=900`` for
+the 900 MHz grade), which times mode ``func`` on the final netlist and
+parasitics with one corner loaded at a time, the budgets counted from each
+corner's own mean. The 800 MHz figures are those of the layout of run
+signoff-08 (releases 1.1 and 1.2), and the 900 MHz ones those of the layout
+of run signoff-10 (release 1.2). Clock insertion delay is the arrival at
+the flip-flops, midway between early and late, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - Grade
+     - Corner
      - ``clk``: mean (min to max)
      - ``clk_reg``: mean (min to max)
-   * - SS
+   * - 800 MHz
+     - SS
      - 331.7 (312.7 to 404.6)
      - 145.8 (144.6 to 146.8)
-   * - TT
+   * -
+     - TT
      - 230.9 (216.2 to 276.6)
      - 101.7 (100.0 to 102.9)
-   * - FF
+   * -
+     - FF
      - 174.8 (159.4 to 205.5)
      - 77.2 (74.3 to 78.4)
+   * - 900 MHz
+     - SS
+     - 324.8 (301.1 to 400.9)
+     - 176.2 (172.1 to 177.7)
+   * -
+     - TT
+     - 226.5 (211.6 to 273.3)
+     - 121.4 (118.9 to 122.8)
+   * -
+     - FF
+     - 171.9 (160.6 to 202.5)
+     - 90.9 (88.9 to 92.7)
 
-Release 1.1 moves these insertions, and the card must balance its tree
-against the new ones, which the Liberty views carry. Against release 1.0
-the mean of ``clk`` is 7.3 ps later at SS, 2.8 ps at TT and 0.3 ps at FF,
-and the mean of ``clk_reg`` is 128.8 ps, 96.1 ps and 77.5 ps earlier, since
-the register port's tree was built anew with the first 1.1 layouts. The
-card's paths to and from the slice must be timed again with the new views,
-as the four-copy trial did (``runs/four-copy-05.rst``).
+The two grades have trees of their own, so balance your tree against the
+grade that you place, whose Liberty views carry its insertion. Against the
+800 MHz grade, the 900 MHz grade's ``clk`` arrives 6.9 ps earlier at SS and
+its ``clk_reg`` 30.4 ps later. Against release 1.0, release 1.1 moved the
+mean of ``clk`` 7.3 ps later at SS, 2.8 ps at TT and 0.3 ps at FF, and the
+mean of ``clk_reg`` 128.8 ps, 96.1 ps and 77.5 ps earlier, since the
+register port's tree was built anew with the first 1.1 layouts.
 
 The worst slack of the paths from the slice's inputs and to its outputs,
 the resets aside, in ps and at the port named:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 10 20 20 19 19
 
-   * - Corner
+   * - Grade
+     - Corner
      - Setup, inputs
      - Setup, outputs
      - Hold, inputs
      - Hold, outputs
-   * - SS
+   * - 800 MHz
+     - SS
      - 83.1 (``axi_bvalid``)
      - 252.1 (``axi_araddr[39]``)
      - 32.3 (``reg_wdata[30]``)
      - 125.4 (``scan_out[3]``)
-   * - TT
+   * -
+     - TT
      - 260.6 (``axi_bvalid``)
      - 396.0 (``axi_araddr[39]``)
      - 14.6 (``reg_wdata[30]``)
      - 83.4 (``axi_wdata[79]``)
-   * - FF
+   * -
+     - FF
      - 355.3 (``axi_bvalid``)
      - 475.5 (``axi_araddr[39]``)
      - 8.7 (``reg_we``)
      - 56.8 (``axi_wdata[79]``)
+   * - 900 MHz
+     - SS
+     - 27.7 (``axi_rvalid``)
+     - 58.1 (``scan_out[9]``)
+     - 27.0 (``reg_wdata[20]``)
+     - 127.0 (``axi_awaddr[1]``)
+   * -
+     - TT
+     - 196.1 (``axi_rvalid``)
+     - 239.5 (``scan_out[9]``)
+     - 14.5 (``reg_wdata[20]``)
+     - 83.0 (``axi_wdata[14]``)
+   * -
+     - FF
+     - 285.7 (``axi_rvalid``)
+     - 341.4 (``scan_out[9]``)
+     - 10.2 (``reg_wdata[20]``)
+     - 55.4 (``axi_wdata[14]``)
 
-Hold is met at every corner with the budgets' minimum delay of 0, so your
-paths to and from the slice need no minimum delay. The views' constraints
-name one flip-flop for every corner, and at TT and FF it is clocked 6.3 ps
-and 9.1 ps after that corner's mean arrival of ``clk``. Timed with the
-views' constraints at FF (``make port-timing
+At 900 MHz the worst functional output is ``axi_araddr[16]`` at +239.6 ps
+at SS, and ``scan_out[9]`` is bounded to the input stream's share of the
+period in mode ``func`` only. Hold is met at every corner with the budgets'
+minimum delay of 0, so your paths to and from the slice need no minimum
+delay. The views' constraints name one flip-flop for every corner. At
+800 MHz it is clocked at TT and FF 6.3 ps and 9.1 ps after that corner's
+mean arrival of ``clk``, and at 900 MHz 1.3 ps and 1.9 ps. Timed with the
+800 MHz views' constraints at FF (``make port-timing
 PORT_TIMING_SDC=build/flow/views/lmf_func.sdc
 PORT_TIMING_DIR=build/flow/reports/port_timing_handoff``), hold slack is
 7.2 ps at the inputs (``reg_we``) and 48.5 ps at the outputs, and setup
@@ -312,9 +435,10 @@ slack 345.4 ps and 485.4 ps.
 
 Every switching output leaves the slice within 250 ps at SS with the 10 fF
 load of the constraints, the aim of the slice's last ECO, so the Liberty
-views keep every output within its own 320 ps limit. The four-copy trial
-(``runs/four-copy-05.rst``) read at most 305.1 ps at SS with its top wiring
-added, on ``match_valid``.
+views keep every output within its own 320 ps limit, in either grade. The
+four-copy trial (``runs/four-copy-06.rst``) read at most 305.1 ps at SS
+with its top wiring added at 800 MHz and 248.6 ps at 900 MHz, on
+``match_valid``.
 
 Scan
 ====
@@ -366,30 +490,35 @@ Power and IR drop
 
 The slice holds its static IR drop within the whole 3% of the SS supply
 (18.9 mV), counted from its M9 supply pins with those pins taken as ideal
-supplies. Run signoff-07 gave these figures, estimates because the SRAM
-power comes from the specification's figures:
+supplies. The figures are estimates, because the SRAM power comes from the
+specification's figures, scaled by 900/800 for the 900 MHz grade:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 14 22 22 42
 
    * - Rail
-     - Static drop at SS
-     - Worst point
+     - 800 MHz (signoff-08)
+     - 900 MHz (signoff-10)
+     - Worst point, both grades
    * - ``VDD``
      - 10.2 mV (1.63%)
+     - 11.5 mV (1.83%)
      - ``u_lookahead.u_bank1.u_macro`` at (278.3, 157.3) um
    * - ``VSS``
      - 10.6 mV (1.68%)
+     - 11.9 mV (1.88%)
      - ``u_lookahead.u_bank1.u_macro`` at (278.3, 157.0) um
 
 The drop of your grid from its bumps to the M9 pins adds to these, so plan
-your own grid for the rest of the 3% or whatever share your budget gives
-the slice. One copy draws about 132 mW at SS on the workload (run
-signoff-07, estimate), about 210 mA a rail at 0.63 V. Connect every M9
-supply strap of each copy (26 of each rail), from above as described in
-Placing the copies. A monitor in the keep-out adds its own current through
-the slice's M8 straps (Monitor supply).
+your own grid for the rest of the 3% (Monitor supply gives the share for
+each grade) or whatever share your budget gives the slice. One copy draws
+about 131 mW at 800 MHz and 147 mW at 900 MHz at SS on the workload
+(estimates), about 210 mA and 235 mA a rail at 0.63 V, of which the logic
+draws 7.75 mW and 8.56 mW. Connect every M9 supply strap of each copy (26
+of each rail), from above as described in Placing the copies. A monitor in
+the keep-out adds its own current through the slice's M8 straps (Monitor
+supply).
 
 Four copies
 ===========
@@ -407,5 +536,24 @@ The slice reads history but never writes it. The card writes each copy's
 input stream into its history region. A candidate lies at least 4,096
 bytes behind its anchor, so the last history byte that a fetch reads was
 taken at least 508 beats before the fetch is sent. Every stream byte must
-therefore be readable in DRAM within 508 beats of passing into the slice,
-about 635 ns at the full rate.
+therefore be readable in DRAM within 508 beats of passing into the slice.
+The DRAM does not get faster with the clock, so the deadline in time is
+shorter in the faster grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Grade
+     - ``clk`` period
+     - History write deadline at the full rate
+   * - 800 MHz
+     - 1,250 ps
+     - 635 ns
+   * - 900 MHz
+     - 1,111 ps
+     - 564 ns
+
+A card that meets the 800 MHz deadline does not meet the 900 MHz one by
+that alone. A late write makes the scorer compare stale bytes, and no
+counter of the slice shows it.

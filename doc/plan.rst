@@ -807,9 +807,11 @@ nearer one, and the path from there to the M9 strap is 1.17 Ohm (M8 at
 width, plus a V8 array of 196 cuts at 6.3 Ohm each). At 5 mA that adds
 5.9 mV, which with the slice's worst drop of signoff-04 (10.6 mV on VSS)
 gives 16.4 mV, 2.6% of the SS supply and within 90% of the limit. Sign-off's
-own M8 resistance (0.401 Ohm a square) gives 6.9 mV and 17.5 mV (2.8%). The
+own M8 resistance (0.401 Ohm a square) gives 6.9 mV and 17.5 mV (2.8%). That
 sum is pessimistic, because the slice's worst drop lies about 170 um from
-the keep-out. The floorplan check holds the layout to at least one strap of
+the keep-out, and at 900 MHz it would reach 18.8 of 18.9 mV. From release
+1.2 on, the slice's part is the drop measured at the keep-out's M8 straps
+in sign-off's IR analysis instead (section Release 1.2: 900 MHz grade). The floorplan check holds the layout to at least one strap of
 each rail across the keep-out with a V8 via inside it.
 
 Macro placement
@@ -1095,3 +1097,209 @@ The recorded whole run of release 1.1 (signoff-08), whose ECO also regroups
 the scan enable pins of the clock gates, read 7.75 mW of logic power: 2.12
 mW in the clock tree, 3.04 mW in the registers and 2.59 mW in the
 combinational cells, with setup at SS +88.1 ps.
+
+Release 1.2: 900 MHz grade
+==========================
+
+The card is also built with DDR5-7200 controllers, whose 1:4 DFI clock is
+900 MHz. Release 1.2 adds a second speed grade of the slice for that card:
+the same RTL, outline, pins, keep-out, corridor, SRAMs, modes and cycle
+behaviour at every port, closed at a core period of 1,111 ps. The 800 MHz
+grade stays as released in 1.1, and one repository builds both. You select
+the grade with ``GRADE=800`` (the default) or ``GRADE=900`` on make's
+command line. Each grade has its own sign-off configuration
+(``signoff/lmf.toml``, ``signoff/lmf_900.toml``), design description
+(``design.json``, ``design_900.json``) and build folder (``build``,
+``build/grade900``), and the constraints take the period and the port
+budgets from ``LMF_GRADE``, which make exports and each sign-off mode sets.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - 800 MHz
+     - 900 MHz
+     - Derivation
+   * - ``clk`` period in ``func``
+     - 1,250 ps
+     - 1,111 ps
+     - 1:4 DFI clock of the controllers
+   * - Setup and hold uncertainty
+     - 40 and 8 ps
+     - 40 and 8 ps
+     - The jitter and skew behind them don't shrink with the period.
+   * - AXI4 budget, left inside
+     - 560 ps, 650 ps
+     - 498 ps, 573 ps
+     - 44.8% of the period, rounded up, so the slice keeps the rounding
+   * - Input stream budget, left inside
+     - 500 ps, 710 ps
+     - 445 ps, 626 ps
+     - 40% of the period, rounded up
+   * - Match stream budget, left inside
+     - 440 ps, 770 ps
+     - 392 ps, 679 ps
+     - 35.2% of the period, rounded up
+   * - Scan ports in ``func``
+     - 500 ps
+     - 445 ps
+     - the input stream's share
+   * - Register port, scan shift
+     - 5 ns on ``clk_reg``, every clock at 10 ns
+     - unchanged
+     -
+   * - ``clk_reg`` crossings and reset inputs
+     - bounded to 1,250 ps
+     - bounded to 1,111 ps
+     - one core period, the bound's written reason being the same
+   * - Port-register skew (sign-off)
+     - 62.5 ps
+     - 55.5 ps
+     - 5% of the period, rounded down
+   * - SRAM power for IR
+     - the specification's figures
+     - scaled by 900/800
+     - the SRAMs' power follows their clock
+
+The port budgets keep their share of the cycle, because the card's side of
+each port is closed at 900 MHz too. The flow's own skew aims (35 ps at the
+tree stage, 45 ps in the ECO) are below both grades' bounds.
+
+Where the 139 ps come from
+--------------------------
+
+Release 1.1 closed at +88.1 ps at SS, and its power recovery turned every
+cell with more than 88 ps of slack to a slower threshold or a smaller size,
+so its slack histogram is piled up just above +88 ps. At 1,111 ps every
+path loses the 139 ps of the shorter period. Timed under the 900 MHz
+constraints, that layout failed 1,663 of 37,287 endpoints at SS, worst
+-45.7 ps, and passed everything else (``runs/grade900-01.rst``). The misses
+sit on the plan's known pressures: the hit path from the fingerprint into
+the tag lookup and the credit count of the cache (1,302 failing endpoints
+in ``u_cache``, 190 of them into the tag SRAM's address) and the entry
+address of the fetch table (216). Cells are 95% of their delay and wires 5%,
+so the floorplan was not a direction to take. The worst AXI port path
+(``axi_bvalid``) kept +10.4 ps, and the crossing bounds of one core period
++23.4 ps.
+
+Closure
+-------
+
+The plan gave three directions in order, the flow, the RTL and the
+floorplan, each an attempt with its own record. The flow closed the grade
+alone (``runs/grade900-02.rst``):
+
+* Synthesis at 1,111 ps, and repair after the tree to 50 ps past the period.
+* Power recovery in the ECO only down to the aim of +20 ps at SS plus the
+  router-to-sign-off gap measured on the 900 MHz layout with sign-off's
+  slack check. That gap was 1.1 ps after a recovery to 24 ps and 3.7 ps
+  after one to 22 ps, so the margin is 24 ps.
+* The head of a scan chain is a port register through its scan input. The
+  tree builder delayed the tag read registers' branch by 148 ps to lend
+  time to their SRAM paths, with the head of chain 5 on it, 64.7 ps late
+  after the tree stage's repair. A head still later than the ECO's aim now
+  changes places with the nearest flop of its chain near the mean. The
+  800 MHz build has no such head and is unchanged.
+
+No path was left that the flow could not close, so the RTL direction had
+nothing to act on, and the floorplan direction was not indicated by the
+read. The RTL of release 1.1 is unchanged.
+
+What else moves
+---------------
+
+The DRAM round trip is fixed in time, about 237 ns: 190 cycles at 800 MHz
+and about 214 at 900 MHz. A fetch entry is held for that long, so with the
+16 entries of the fetch table (section Fetch entries) the sustained
+candidate rate is the entry count over the round trip in cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Grade
+     - Round trip
+     - Sustained rate
+     - Per microsecond
+   * - 800 MHz
+     - 190 cycles
+     - one candidate every 11.9 cycles
+     - 67
+   * - 900 MHz
+     - 214 cycles
+     - one candidate every 13.4 cycles
+     - 67
+
+The rate in time is the same, but the workload's anchors come about 12%
+faster in time at 900 MHz, so the slice sustains about 0.63 candidates per
+anchor against 0.7 (8.4 cycles over 13.4). Throughput does not depend on
+it: a candidate that finds the table full is dropped and counted
+(DROP_FETCH_FULL), and the input keeps running. The testbench's DRAM model
+counts its delay in cycles, so its workload run at 1,111 ps stands for a
+shorter round trip in time than the card's. ``FETCH_ENTRIES`` stays 16
+(section Cell count).
+
+The card's history writes keep a deadline in beats: every stream byte must
+be readable in DRAM within 508 beats of entering the slice, 635 ns at
+800 MHz and 564 ns at 900 MHz. The register port's request synchronizer
+has one core period less the second stage's setup time to resolve, 1,208 ps
+and 1,074 ps at SS (LMF slice integration, section Clocks and resets).
+
+Power and IR drop at 900 MHz
+----------------------------
+
+Logic power rises with the clock: 7.75 mW at 800 MHz would be about
+8.7 mW from frequency alone. The recorded run of the 900 MHz grade
+(signoff-10) read 8.56 mW on the workload at SS (clock tree 2.37 mW,
+registers 3.38 mW, combinational cells 2.82 mW), and 147.0 mW with the
+SRAMs' scaled figures (138.5 mW). The grade has no power target.
+
+Static IR drop is judged with the SRAM power scaled by 900/800. The slice's
+worst drop rose from 10.6 mV to 11.9 mV (1.88%), as the plan estimated.
+The monitor's supply figure is derived again from the drop at the
+keep-out's M8 straps, measured as the worst drop across a V8 via inside the
+keep-out in sign-off's IR analysis (``make keepout-drop``): 0.38 mV at
+800 MHz and 0.42 mV at 900 MHz, both on VDD. With the monitor's own 6.9 mV
+the monitor's pins see 7.3 mV (1.16%) in either grade, which leaves the
+card 11.6 mV of the 3% there. Above the rest of the slice the card keeps
+8.3 mV (1.32%) at 800 MHz and 7.0 mV (1.12%) at 900 MHz, so the slice's
+worst point binds the card's grid, not the monitor (LMF slice integration,
+section Monitor supply).
+
+Figures reached
+---------------
+
+The recorded whole run of the 900 MHz grade (signoff-10) met every check,
+with the figures below. ``runs/signoff-10.rst`` compares them with the
+800 MHz grade's signoff-08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 800 MHz (signoff-08)
+     - 900 MHz (signoff-10)
+   * - Setup, func, SS / TT / FF
+     - +88.1 / +262.8 / +356.9 ps
+     - +24.1 / +196.2 / +284.6 ps
+   * - Hold, SS / TT / FF
+     - +31.1 / +14.4 / +8.4 ps
+     - +26.6 / +16.7 / +10.5 ps
+   * - Port skew at SS (bound)
+     - 32.1 ps (62.5 ps)
+     - 20.4 ps (55.5 ps)
+   * - Placed cells, cell area
+     - 75,944, 12,772 um2
+     - 75,476, 12,708 um2
+   * - SLVT share
+     - 3.0%
+     - 4.6%
+   * - Logic power, workload, SS
+     - 7.75 mW
+     - 8.56 mW
+

@@ -84,6 +84,9 @@ grade900-01   62,668    sign-off      -45.7      -40.2      +8.4      n/a       
 grade900-02a  62,847    clock ECO     +25.1      0          +10.3     n/a       0      n/a
 grade900-02b  62,847    sign-off      +24.1      0          +10.5     n/a       0      n/a
 grade900-02c  62,847    sign-off      +19.7      0          +10.5     n/a       0      n/a
+four-copy-06  62,668    four copies   +94.1      0          +13.3     0         0      n/a
+four-copy-06  62,825    four copies   +24.5      0          +14.8     0         0      n/a
+signoff-10    62,825    sign-off      +24.1      0          +10.5     n/a       0      56.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -180,3 +183,8 @@ Records:
   grade's constraints (1,111 ps), failing endpoints by class and unit.
 * ``grade900-02.rst``: the flow at 1,111 ps, a late scan chain head and its
   swap, and the recovery margin from the router-to-sign-off gap.
+* ``four-copy-06.rst``: the four-copy trial on each grade's views with the
+  card clock at that grade's period (first row 800 MHz, second 900 MHz).
+* ``signoff-10.rst``: ``make signoff GRADE=900 SIGNOFF_ARGS=--record`` from
+  a clean clone; SIGNOFF PASS, and one own check that could not read its
+  report at 1,111 ps, mended.

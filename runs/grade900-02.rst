@@ -82,8 +82,22 @@ Worst output slew, SS                  209.7 ps    202.4 ps    202.4 ps
 Router violations                      0           0           0
 =====================================  ==========  ==========  ==========
 
-Failing endpoints at SS went from 1,663 on the 1.1 layout (grade900-01) to
-none. The whole sign-off run of the final layout gives the rest of the
-figures (``signoff-10.rst``). The RTL and floorplan directions were not
+Before and after, at 1,111 ps: the 1.1 layout as read in grade900-01, and
+the layout of run b as the recorded whole run signoff-10 rebuilt and judged
+it (``signoff-10.rst``):
+
+==============================  =========================  =========================
+Figure                          1.1 layout (grade900-01)   grade900-02b (signoff-10)
+==============================  =========================  =========================
+Setup, func, SS / TT / FF       -45.7 / +185.8 / +279.9    +24.1 / +196.2 / +284.6
+Hold, SS / TT / FF              +31.1 / +14.4 / +8.4       +26.6 / +16.7 / +10.5
+Failing endpoints, SS           1,663 of 37,287            0
+Port skew, SS (bound 55.5)      32.1 ps                    20.4 ps
+Clock slew, TT                  34.1 ps                    28.4 ps
+Logic power, workload, SS       not run at 1,111 ps        8.56 mW
+SLVT share                      3.0%                       4.6%
+Placed cells, cell area         75,944, 12,772 um2         75,476, 12,708 um2
+==============================  =========================  =========================
+ The RTL and floorplan directions were not
 needed: the flow closed every path, and no failing path was left for the
 report to show.
