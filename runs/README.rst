@@ -87,6 +87,8 @@ grade900-02c  62,847    sign-off      +19.7      0          +10.5     n/a       
 four-copy-06  62,668    four copies   +94.1      0          +13.3     0         0      n/a
 four-copy-06  62,825    four copies   +24.5      0          +14.8     0         0      n/a
 signoff-10    62,825    sign-off      +24.1      0          +10.5     n/a       0      56.6%
+signoff-11    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
+signoff-12    62,825    release       +24.1      0          +10.5     n/a       0      56.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -188,3 +190,6 @@ Records:
 * ``signoff-10.rst``: ``make signoff GRADE=900 SIGNOFF_ARGS=--record`` from
   a clean clone; SIGNOFF PASS, and one own check that could not read its
   report at 1,111 ps, mended.
+* ``signoff-11.rst`` and ``signoff-12.rst``: release 1.2, ``make signoff``
+  with the release bars for each grade from one clean clone of ``30a9747``;
+  SIGNOFF PASS in both, every recorded figure the same.

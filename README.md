@@ -7,9 +7,11 @@ fingerprint, keeps each anchor in a bucket table in card DRAM through a
 1,024-bucket, four-way write-back cache, fetches 64 bytes of history over a
 256-bit AXI4 manager port for every earlier position whose checksum tag
 matches, and sends the longest match of each anchor to the LZ encoder as a
-128-bit record. It is one flat level, `lmf`, on ASAP7 at 800 MHz, with 22
-SRAMs (16 + 1 `fakeram_256x64`, 1 `fakeram7_64x256`, 4 `fakeregfile_128x64`),
-in a die of 284.688 x 177.930 um fixed at RTL freeze.
+128-bit record. It is one flat level, `lmf`, on ASAP7, with 22 SRAMs (16 + 1
+`fakeram_256x64`, 1 `fakeram7_64x256`, 4 `fakeregfile_128x64`), in a die of
+284.688 x 177.930 um fixed at RTL freeze. It comes in two speed grades from
+the same RTL, outline, pins and abstract: 800 MHz for cards with DDR5-6400
+controllers and 900 MHz for DDR5-7200 (`make ... GRADE=900`).
 
 ![Routed slice](doc/layout.png)
 
@@ -22,42 +24,44 @@ east, and cells in the north-west again.
 
 ## Targets and results
 
-Release 1.1 is signed off: `make signoff SIGNOFF_ARGS=--release` from a
-clean clone of commit `9a0b842` beside the specification's lock ended in
-SIGNOFF PASS (run signoff-09, `runs/signoff-09.rst`), with the inverter
-target of 1.1 open as a listed miss of the project's own check. Figures
-come from the recorded run signoff-08 (`make signoff SIGNOFF_ARGS=--record`
-from a clean clone of `fbf21b9`, `runs/signoff-08.rst`,
-`runs/signoff.csv`), whose final layout the release run built again byte
-for byte.
+Release 1.2 is signed off in both grades: from one clean clone of commit
+`30a9747` beside the specification's lock, `make signoff
+SIGNOFF_ARGS=--release` ended in SIGNOFF PASS for the 800 MHz grade (run
+signoff-11, `runs/signoff-11.rst`) and `make signoff GRADE=900
+SIGNOFF_ARGS=--release` for the 900 MHz grade (run signoff-12), each with
+the inverter target of 1.1 open as a listed miss of the project's own
+check. The figures come from the recorded runs signoff-08 (800 MHz,
+`runs/signoff-08.rst`) and signoff-10 (900 MHz, `runs/signoff-10.rst`),
+whose final layouts the release runs built again byte for byte, and from
+`runs/signoff.csv`.
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 ps | SS +88.1 ps, TT +262.8 ps, FF +356.9 ps | slack |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +162.4 ps, TT +492.2 ps, FF +671.3 ps | slack |
-| TNS, setup and hold, both modes, every corner | 0 | 0 (no path with negative slack) | slack |
-| Hold, 8 ps uncertainty | slack >= 0 | func and shift: SS +31.1 ps, TT +14.4 ps, FF +8.4 ps | slack |
-| Port budgets | AXI 560 ps, input 500 ps, match 440 ps, register 5 ns on `clk_reg` | held; input setup >= +83.1 ps, input hold >= +8.7 ps at FF | sdc, constrained, slack, `make port-timing` |
-| Port skew at port registers | at most 62.5 ps | 32.1 ps at SS, 0 of 1,295 registers over | clocks |
-| Clock skew, latency, slew | slew at most 60 ps | 94.1 ps, 330.8 ps (SS), 34.1 ps (TT) | clocks |
-| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | drc |
-| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins) | lvs |
-| Static IR drop, SS | at most 3% per rail (18.9 mV) | VDD 1.63% (10.2 mV), VSS 1.68% (10.6 mV), estimate | ir |
-| Power | | 131.2 mW at SS on the workload, of which SRAMs 123.4 mW, estimate | power |
-| SLVT share | at most 35% of cells | 3.0% of the final netlist (2,265 of 75,944) | `make slvt-share` |
-| Utilization | 52% at the start | 51.9% at the start, 56.8% final | `make check-final` |
-| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, the goal's limit | goals |
-| Cells | about 50,000 | 62,668 synthesized (FETCH_ENTRIES 16), 75,944 placed with scan, tree, hold and output buffers and taps | size, placement |
-| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | bench, gatesim |
-| Cache-hit latency | at most 8 cycles to AR | 8 | bench, gatesim |
-| Equivalence | final netlist equals synthesis and RTL | proved, but for 299 of 55,613 RTL compare points that rest on 20,000 random cycles; the RTL proved equal to the 1.0 RTL with clock gates as enables | equiv, rtl, `make equiv-rtl10` |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | coverage |
-| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20 | mutants |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 1,097 to 1,098 flops, and 81; every chain shifts as the chain description says, and 1,655 reset flops unload their RTL reset values | `make scan-shift` |
-| Reset X check | no unknown control output after reset | none in 1,381 `clk` and 173 `clk_reg` cycles | `make xcheck` |
-| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | `make check-withdrawn` |
-| Hand-off views | abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; committed views equal the rebuilt ones | `make check-views`, rebuilt |
-| Four copies | all four slices take the abstract unchanged | four R0 copies routed with 0 violations, monitor wires on M4 in every corridor; every port path meets its budget at SS, TT and FF (worst +94.1 ps setup, +13.3 ps hold) | `make four-copy`, four-copy-05 |
+| Target | Specification (800 / 900 MHz) | 800 MHz (signoff-08) | 900 MHz (signoff-10) | Source |
+|---|---|---|---|---|
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +88.1, TT +262.8, FF +356.9 ps | SS +24.1, TT +196.2, FF +284.6 ps | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +162.4, TT +492.2, FF +671.3 ps | SS +51.5, TT +380.5, FF +567.7 ps | slack |
+| TNS, setup and hold, both modes, every corner | 0 | 0 | 0 | slack |
+| Hold, 8 ps uncertainty | slack >= 0 | SS +31.1, TT +14.4, FF +8.4 ps | SS +26.6, TT +16.7, FF +10.5 ps | slack |
+| Port budgets | AXI 560 / 498 ps, input 500 / 445 ps, match 440 / 392 ps, register 5 ns on `clk_reg` | held; input setup >= +83.1 ps, input hold >= +8.7 ps at FF | held; input setup >= +27.7 ps, input hold >= +10.2 ps at FF | sdc, constrained, slack, `make port-timing` |
+| Port skew at port registers | at most 62.5 / 55.5 ps | 32.1 ps at SS | 20.4 ps at SS | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 94.1, 330.8 (SS), 34.1 ps (TT) | 100.0, 323.2 (SS), 28.4 ps (TT) | clocks |
+| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | 0 judged markers (105 of 522) | drc |
+| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins) | pass | lvs |
+| Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | VDD 1.63%, VSS 1.68% (10.6 mV), estimate | VDD 1.83%, VSS 1.88% (11.9 mV), estimate | ir |
+| Power, workload, SS | | 131.2 mW, SRAMs 123.4, logic 7.75, estimate | 147.0 mW, SRAMs 138.5, logic 8.56, estimate | power, goals |
+| SLVT share | at most 35% of cells | 3.0% (2,265 of 75,944) | 4.6% (of 75,476) | `make slvt-share` |
+| Utilization | 52% at the start | 51.9% at the start, 56.8% final | 51.9%, 56.6% | `make check-final` |
+| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, the goal's limit | the same die | goals |
+| Cells | about 50,000 | 62,668 synthesized, 75,944 placed | 62,825 synthesized, 75,476 placed | size, placement |
+| Throughput | 8 bytes per cycle | 8.00 (workload run, on the RTL and both netlists) | 8.00, bench at 1.111 ns | bench, gatesim |
+| Cache-hit latency | at most 8 cycles to AR | 8 | 8 | bench, gatesim |
+| Equivalence | final netlist equals synthesis and RTL | proved, but for 299 of 55,613 RTL compare points that rest on 20,000 random cycles; the RTL proved equal to the 1.0 RTL with clock gates as enables | proved, but for 307 compare points on random cycles; the same RTL | equiv, rtl, `make equiv-rtl10` |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | the same | coverage |
+| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | mutants |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | every chain shifts as the chain description says, and 1,655 reset flops unload their RTL reset values | 17 of 17 chains pass | `make scan-shift` |
+| Reset X check | no unknown control output after reset | none in 1,381 `clk` and 173 `clk_reg` cycles | the same RTL | `make xcheck` |
+| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | the same | `make check-withdrawn` |
+| Hand-off views | one abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; committed views equal the rebuilt ones | pass; the same abstract, byte for byte | `make check-views`, rebuilt |
+| Four copies | all four slices take the abstract unchanged | every port path meets its budget at SS, TT and FF (worst +94.1 ps setup, +13.3 ps hold), 0 router violations | worst +24.5 ps setup, +14.8 ps hold, 0 router violations | `make four-copy`, four-copy-06 |
 
 The targets of release 1.1 (`doc/plan.rst`, section Release 1.1) against
 release 1.0 (signoff-05):
@@ -73,6 +77,10 @@ release 1.0 (signoff-05):
 | Setup WNS, func, SS | +84.2 ps | at least +84 ps | +88.1 ps | goals |
 | Hold WNS at every corner | +8.2 ps (FF) | at least +8 ps | +8.4 ps (FF) | goals |
 
+The 900 MHz grade is held to the same recovery limits by `make
+check-recovery` (1,723 hold-repair cells, 5,321 inverters, open, and
+16.7 um2 of row-less core in signoff-10); its other 1.1 figures are above.
+
 Timing and power that touch the SRAMs are estimates, because the SRAM views
 are typical only. The slice is one flat level, so there is no flat timing
 across a hierarchy to run.
@@ -83,11 +91,17 @@ across a hierarchy to run.
 |---|---|---|---|
 | 1.0 | `3dd89fe` | signoff-06 | the slice signed off at every target of the specification, with its hand-off views |
 | 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
+| 1.2 | `30a9747` | 800 MHz: signoff-11 (figures of signoff-08); 900 MHz: signoff-12 (figures of signoff-10) | the 900 MHz grade beside the 800 MHz one from the same RTL and abstract (`GRADE=900`, `signoff/lmf_900.toml`); both grades signed off from one commit; the 800 MHz layout unchanged byte for byte; the inverter target open in both |
 
 Open, estimated or unchecked:
 
-- 5,109 inverters stand behind flip-flop outputs against the 1.1 target of
-  1,500. The kit's scan flip-flops have no true output, 3,976 registers are
+- The commits of releases 1.0 and 1.1 predate the 900 MHz limits, so beside
+  today's lock they fail `signoff lock` on that one missing file, and
+  `make signoff` on them ends in SIGNOFF FAIL. Release 1.2 signs off both
+  grades instead.
+
+- 5,109 inverters (5,321 at 900 MHz) stand behind flip-flop outputs
+  against the 1.1 target of 1,500. The kit's scan flip-flops have no true output, 3,976 registers are
   read in both polarities, and folding the inversion into the data logic
   closed neither equivalence proof (`runs/polarity-01.rst`). The target is
   not pursued further. `make check-recovery` prints FAIL on it and ends
@@ -97,16 +111,27 @@ Open, estimated or unchecked:
   1.0 fetch table reads x in states that reset never reaches, and unit by
   unit an added clock gate has no partner in the 1.0 design, so a paired
   proof of a gated unit did not close (`tools/README.rst`).
-- Hold at FF is +8.4 ps against the 1.1 goal of +8 ps, and the worst
-  switching output of the four-copy trial is 305.1 of 320 ps at SS.
+- Hold at FF is +8.4 ps against the 1.1 goal of +8 ps at 800 MHz (+10.5 ps
+  at 900 MHz), and the worst switching output of the four-copy trial is
+  305.1 of 320 ps at SS at 800 MHz (248.6 ps at 900 MHz).
+- At 900 MHz setup at SS is +24.1 ps and the four-copy trial's match
+  stream +24.5 ps, close to the flow's aim of +20 ps. The testbench's DRAM
+  model counts its delay in cycles, so the 900 MHz workload run stands for
+  a shorter round trip in time than the card's; the sustained candidate
+  rate at the card's round trip comes from the plan's sizing (one every
+  13.4 cycles), not from a simulation.
+- The 900 MHz netlist is proved equal to the RTL, and the RTL to the 1.0
+  RTL through the 800 MHz netlist (`make equiv-rtl10`); `make equiv-rtl10
+  GRADE=900` is not part of CI.
 - The SRAM views are typical only, so SRAM power, IR drop and every timing
   path through an SRAM are estimates.
-- 299 of 55,613 RTL compare points (the anchor's check value) rest on 20,000
-  random cycles; the rest is proved.
+- 299 (800 MHz) and 307 (900 MHz) of 55,613 RTL compare points (the
+  anchor's check value) rest on 20,000 random cycles; the rest is proved.
 - The DRC deck ran on 105 of the die's 522 windows, the command's sample,
   with the SRAMs as black boxes, and the GDS holds them as empty cells.
-- Mutants 93 and 96 of the run's draw survive (`runs/signoff-08.rst`), and
-  2 lines and 3 branches of the RTL are not reached.
+- Mutants 93 and 96 of the run's draw survive in both grades
+  (`runs/signoff-08.rst`, `runs/signoff-10.rst`), and 2 lines and 3
+  branches of the RTL are not reached.
 - The cell count is 62,668 synthesized against the specification's 50,000,
   at the smallest accepted fetch table (plan, section Cell count).
 - The views' shift SDC counts budgets from flip-flops outside the clock
@@ -114,8 +139,9 @@ Open, estimated or unchecked:
   shift. Their offset from the mean at SS is 1.5 ps (`clk`) and 0.5 ps
   (`clk_reg`) on the layout of signoff-08.
 - The bench's `held_entry` case is timed to the dense run's read latency.
-- The monitor's 5 mA a rail is a hand calculation (plan, section Monitor
-  supply), and the coupling of the monitor wires to the slice wires that
+- The monitor's own 5 mA drop is a hand calculation (plan, section Monitor
+  supply), the slice's drop at the keep-out's M8 straps takes one V8 cut's
+  resistance for each branch of sign-off's analysis (an upper bound), and the coupling of the monitor wires to the slice wires that
   cross the corridor is an estimate from the extraction rules.
 - The four-copy trial places its card clock at the midpoint of the views'
   clock arcs and merges no GDS, so no DRC or LVS of the trial top ran.
@@ -147,7 +173,7 @@ equivalence tools, which `tools/README.rst` names and describes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proofs against the RTL and against the 1.0 RTL; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check. About 10 to 20 minutes. |
+| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proofs against the RTL and against the 1.0 RTL; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check; then the 900 MHz grade's lock check, placement and `signoff --early`. About 10 to 20 minutes. |
 | `make model` | the two Murphi models of the cache protocol and pipeline (outside CI) |
 | `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow`; `make final` ends with the clock ECO and copies its DEF, netlist and GDS to `build/flow/results` |
 | `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, turns cells to slower thresholds where setup slack allows, buffers outputs over the output slew aim, pads hold to the flow's margin, and fails if a port register is late or an output slow |
@@ -156,6 +182,8 @@ equivalence tools, which `tools/README.rst` names and describes.
 | `make four-copy` | the four-copy trial of the views at a card top (outside CI, about half a minute): routes four copies with their monitors and times every port path at SS, TT and FF |
 | `make xcheck`, `make scan-shift`, `make slvt-share`, `make check-final`, `make check-recovery` | the project's own checks that sign-off does not make |
 | `make check-handoff-sdc`, `make port-timing` | the views' SDC against the project's own in plain OpenSTA sessions at SS (part of `make check-views`); clock insertion delay and worst port slack at SS, TT and FF in `build/flow/reports/port_timing` |
+| `GRADE=900` | on any command below, builds, checks and signs off the 900 MHz grade in `build/grade900` with `signoff/lmf_900.toml`; without it the 800 MHz grade in `build/flow` |
+| `make grade-paths`, `make keepout-drop` | setup paths of a layout by class, unit, threshold and wire at SS from a sign-off run's parasitics; the supply drop at the keep-out's M8 straps from a sign-off run's IR analysis |
 | `make signoff` | rebuilds to GDS, runs the whole `signoff run signoff/lmf.toml -j 8`, then the own checks and the views check; fails if any fails. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. About 40 minutes from an empty build folder (signoff-08). Add `--release` for the release bars. |
 
 `build/` may be a link to a cache folder; CI starts with it empty.
@@ -166,6 +194,6 @@ equivalence tools, which `tools/README.rst` names and describes.
 - `doc/interface.rst`: ports and registers, fully enough to verify from.
 - `doc/design_review.rst`: the review findings and the test or check that covers each.
 - `doc/integration.rst`: notes for the card's top.
-- `views/`: the released abstract and Liberty views, generated by `make views` and held to the rebuilt ones at sign-off.
+- `views/`: the released abstract of both grades and the Liberty views of each (`lmf_CORNER.lib` at 800 MHz, `lmf_900_CORNER.lib` at 900 MHz), generated by `make views` and held to the rebuilt ones at sign-off.
 - `tools/README.rst`: the tools, their versions and steps, and the own checks seen to fail.
 - `runs/README.rst`: the table of layout runs and their records; `runs/signoff.csv` the recorded sign-off figures.
