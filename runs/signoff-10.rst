@@ -94,3 +94,9 @@ IR are scaled. The keep-out figures are the worst V8 branch drop
 inside the keep-out at one cut's resistance (``make keepout-drop``). The
 worst IR point is the same SRAM, ``u_lookahead.u_bank1.u_macro``, in both
 grades.
+
+``runs/grade900-layout.png`` is that layout without its signal wires,
+drawn by ``PICTURE_WIRES=0 make picture GRADE=900
+PICTURE_DEF=build/grade900/flow/results/6_final.def
+PICTURE_PNG=runs/grade900-layout.png``. The SRAMs, keep-out and corridor
+lie where they lie in the 800 MHz layout (``doc/layout.png``).
