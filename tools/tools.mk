@@ -20,7 +20,7 @@ SYNTH_LIBS := $(CELL_LIBS) $(SRAM_LIBS)
 FETCH_ENTRIES ?= 16
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC := constraints/lmf_func.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL_FILES := $(addprefix $(SOURCE_ROOT),$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
 SLVT_PERCENT_MAX := 35
 
 # Layout input of the placed equivalence check
@@ -173,10 +173,10 @@ xcheck:
 # same reset. Its probe reads the registers as scan_en rises, so one shift cycle
 # is enough there. The RTL keeps its default FETCH_ENTRIES, that of the layout,
 # because poppy sets parameters of a top only.
-FINAL_NETLIST := $(BUILD)/flow/results/6_final.v
+FINAL_NETLIST := $(LAYOUT_WORK)/results/6_final.v
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SCAN_DIR)/placed.v)
-SCAN_DESCRIPTION ?= $(if $(wildcard $(FINAL_NETLIST)),$(abspath $(BUILD)/flow/views/lmf_scan.txt))
+SCAN_DESCRIPTION ?= $(if $(wildcard $(FINAL_NETLIST)),$(LAYOUT_WORK)/views/lmf_scan.txt)
 
 $(SCAN_DIR)/placed.v: $(PLACED_DEF)
 	@echo "scan-shift: netlist of $<"
