@@ -20,6 +20,29 @@ SIGNOFF_NAME := lmf_900
 else
 $(error GRADE is 800 or 900, not $(GRADE))
 endif
+
+# ECO 1
+# ECO=1 selects the grade's layout after ECO 1, its sign-off configuration
+# and the patched copy of the sources. The released layout of the grade is
+# built as before and stays the ECO's start.
+ECO ?=
+ECO_COPY := build/eco1/copy
+BASE_SYNTH_DIR := $(BUILD)/synth
+ifeq ($(ECO),1)
+SIGNOFF_NAME := $(SIGNOFF_NAME)_eco1
+SYNTH_DIR := $(BUILD)/eco1/synth
+SOURCE_ROOT := $(ECO_COPY)/
+LAYOUT_TARGET := eco1
+LAYOUT_WORK := $(abspath $(BUILD)/eco1/flow)
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/lmf/eco1
+else ifeq ($(ECO),)
+SOURCE_ROOT :=
+LAYOUT_TARGET := final
+LAYOUT_WORK := $(abspath $(BUILD)/flow)
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/lmf/eco
+else
+$(error ECO is 1 or empty, not $(ECO))
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 export LMF_GRADE := $(GRADE)
 export LMF_BUILD := $(abspath $(BUILD))
@@ -40,7 +63,7 @@ FLOW_SDC := $(FLOW_RESULTS)/1_2_yosys.sdc
 # redo synthesis, and every stage after it, on each call.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
 	-o $(FLOW_NETLIST) -o $(FLOW_SDC) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOORPLAN_WORK) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/lmf.v)
+	WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOORPLAN_WORK) SYNTH_NETLIST_FILES=$(abspath $(BASE_SYNTH_DIR)/lmf.v)
 
 .PHONY: all ci test-model bench-check platform floorplan-plan place route final timing picture \
 	check-floorplan check-withdrawn check-recovery early signoff signoff-only clean
@@ -55,11 +78,11 @@ $(PLATFORM_COPY): flow/platform.py
 # Outline and macro placement from the synthesized netlist
 floorplan-plan: $(FLOORPLAN_WORK)/floorplan.tcl
 
-$(FLOORPLAN_WORK)/floorplan.tcl: $(SYNTH_DIR)/lmf.v flow/floorplan.py $(wildcard flow/outline.mk) $(PLATFORM_COPY)
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/lmf.v --out $(FLOORPLAN_WORK)
+$(FLOORPLAN_WORK)/floorplan.tcl: $(BASE_SYNTH_DIR)/lmf.v flow/floorplan.py $(wildcard flow/outline.mk) $(PLATFORM_COPY)
+	$(PYTHON) flow/floorplan.py --netlist $(BASE_SYNTH_DIR)/lmf.v --out $(FLOORPLAN_WORK)
 
 # Hand the netlist and constraints to the flow, and restart it from its first step when either changes
-$(FLOW_NETLIST): $(SYNTH_DIR)/lmf.v
+$(FLOW_NETLIST): $(BASE_SYNTH_DIR)/lmf.v
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
@@ -89,6 +112,10 @@ final: route
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmf/eco
 FINAL_RESULTS := $(ECO_RESULTS)
 include tools/eco.mk
+
+# ECO 1 on the released layout
+include eco/eco.mk
+include tools/eco1.mk
 
 # Slack by unit at a saved stage
 TIMING_STAGE ?= 3_place
@@ -145,8 +172,8 @@ early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # The final layout against the floorplan and scan targets, with its utilization
-check-final: final
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(FLOW_WORK)/results/6_final.def
+check-final: $(LAYOUT_TARGET)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(LAYOUT_WORK)/results/6_final.def
 
 # Release 1.1 recovery targets on the final layout: hold-repair cells,
 # inverters behind flop outputs, and core without rows outside the corridor
@@ -154,17 +181,17 @@ RECOVERY_MAX_HOLD_CELLS := 2500
 RECOVERY_MAX_INVERTERS := 1500
 RECOVERY_MAX_ROWLESS_UM2 := 100
 RECOVERY_HALO := $(foreach axis,X Y,$(shell sed -n 's/^export MACRO_ROWS_HALO_$(axis) = //p' flow/config.mk))
-check-recovery: final
+check-recovery: $(LAYOUT_TARGET)
 	$(PYTHON) scripts/check_recovery.py --floorplan $(FLOORPLAN_WORK)/floorplan.json \
-	    --netlist $(FLOW_WORK)/results/6_final.v --halo $(RECOVERY_HALO) \
+	    --netlist $(LAYOUT_WORK)/results/6_final.v --halo $(RECOVERY_HALO) \
 	    --max-hold-cells $(RECOVERY_MAX_HOLD_CELLS) --max-inverters $(RECOVERY_MAX_INVERTERS) \
 	    --max-rowless-um2 $(RECOVERY_MAX_ROWLESS_UM2) --pending signoff/pending \
-	    --json $(FLOW_WORK)/recovery.json $(FLOW_WORK)/results/6_final.def
+	    --json $(LAYOUT_WORK)/recovery.json $(LAYOUT_WORK)/results/6_final.def
 
 # The whole sign-off run from a clean checkout, then the project's own checks.
 # The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: $(LAYOUT_TARGET) $(if $(ECO),eco-copy synth)
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \

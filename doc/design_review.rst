@@ -493,3 +493,67 @@ on it, which gave S1 to S4.
        both grades. The 800 MHz build of that commit gives the DEF and
        netlist of signoff-08 byte for byte.
      - The two release records of release 1.2
+
+Review of ECO 1
+===============
+
+The plan's section on ECO 1 and its two limits files were reviewed before
+the work on them, which gave E1 to E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released 800 MHz layout has +8.4 ps of hold at FF against the
+       +8 ps goal and +88.1 ps of setup against +84, and the 900 MHz one
+       +24.1 against +20. Seven new clock pins delay their leaf and cut
+       hold on every path into its flops, and rerouting moves neighbours
+       by a few ps. A repair of the new nets alone leaves an untouched
+       end under its aim, and no release run of 1.3 can pass the goals.
+     - high
+     - The ECO's last repair takes every end under the flow's aims (setup
+       at SS, hold at FF and SS), and its cells count in the ECO's cell
+       goal. The new flops' leaf is the nearby one whose registers have
+       the most hold slack.
+     - The timing goals of both ECO configurations, and the before and
+       after tables of the ECO run records
+   * - E2
+     - MIN_LENGTH lives in the register unit in the north-west and the
+       compare in the scorer at the east edge, about 200 um apart.
+       Wherever seven flops go, that wire lands on the compare into the
+       record slots, on the load from ``command_wdata`` or on the read-back
+       into ``rdata_hold``.
+     - medium
+     - The register stays in the register unit and a copy loaded every
+       cycle sits by the scorer, so that the long wire is a flop-to-flop
+       path with a whole period. The value changes only while the slice
+       is idle.
+     - The setup goal at 900 MHz and the slack check in both modes
+   * - E3
+     - No clock gate of the register unit opens on both a core reset and
+       the new write. The response-hold gate misses the reset, so a core
+       reset after writing 48 would keep 48, and adding the write to the
+       mask gate's enable would load MASK with the MIN_LENGTH word.
+     - medium
+     - The register is built as ``table_size`` is, with an enable
+       multiplexer and a synchronous reset on a free leaf of ``clk``.
+     - The core reset and write tests of the patched testbench, on the
+       RTL and on both ECO netlists
+   * - E4
+     - Destroying the touched nets' wires and routing in detail is the ECO
+       route that stopped after ten minutes with DRT-1231 on untouched
+       nets on this kit. Rerouting every wire, the other cure seen, changes
+       nearly all of some 80,000 nets against the goal of 1,000.
+     - medium
+     - The ECO routes only the nets that changed. If the detailed router
+       stops on a pin without an access point, the wires of the nets that
+       it names are taken out too and the route runs again, never every
+       wire.
+     - The ``nets_rerouted`` goal of both ECO configurations, and the ECO
+       run records

@@ -397,7 +397,8 @@ difference, 0 to 64.
   compare and counted in DROP_OVERRUN.
 * The best candidate of an anchor is the one with the longest L, ties to
   the earlier one in candidate order. A record is sent when its L is at
-  least 32.
+  least MIN_LENGTH (32 in release 1.2, and at reset). A shorter one is
+  neither sent nor counted in RECORDS.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +411,7 @@ difference, 0 to 64.
    * - [79:40]
      - Source start (the start of the best candidate's entry)
    * - [86:80]
-     - Match length L, 32 to 64
+     - Match length L, MIN_LENGTH to 64
    * - [127:87]
      - 0
 
@@ -519,6 +520,11 @@ Registers
      - ro
      -
      - [5:0] FETCH_ENTRIES, [13:8] MISS_ENTRIES
+   * - 9
+     - MIN_LENGTH
+     - rw
+     - 32
+     - [6:0] shortest L that makes a record, 32 to 64 (added by ECO 1)
    * - 16 to 27
      - Counters
      - ro
@@ -535,9 +541,25 @@ A refused access completes with ``reg_err`` = 1 and changes nothing.
 * A read of an index that is not listed returns 0 with ``reg_err`` = 1. A
   write to it is refused.
 * A write to a read-only register is refused.
-* A write to TABLE_BASE_LO, TABLE_BASE_HI, TABLE_SIZE, HISTORY_BASE_LO or
-  HISTORY_BASE_HI is refused unless ENABLE = 0, IDLE = 1 and FLUSHED = 1.
+* A write to TABLE_BASE_LO, TABLE_BASE_HI, TABLE_SIZE, HISTORY_BASE_LO,
+  HISTORY_BASE_HI or MIN_LENGTH is refused unless ENABLE = 0, IDLE = 1 and
+  FLUSHED = 1.
 * A TABLE_SIZE value outside 10 to 20 is refused.
+* A MIN_LENGTH value outside 32 to 64 is refused. The whole 32-bit word is
+  judged, so 160 (bits [6:0] = 32) is refused too.
+
+MIN_LENGTH
+----------
+
+MIN_LENGTH was added by ECO 1 in release 1.3. A core reset sets it to 32,
+and a register-port reset alone keeps it. Because it can change only while
+the slice is idle and flushed, every anchor of a stream is judged by one
+value.
+
+At its reset value a release 1.3 slice behaves as release 1.2 at every port,
+cycle by cycle, except on accesses to index 9. On release 1.2, index 9 is not
+listed: a read returns 0 with ``reg_err`` = 1 and a write is refused. A driver
+tells the two releases apart by reading index 9, since PARAMS is the same.
 
 40-bit values
 -------------

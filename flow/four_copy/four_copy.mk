@@ -1,6 +1,6 @@
 # Four-copy trial of the hand-off views
 
-FOUR_COPY_WORK := $(BUILD)/four_copy
+FOUR_COPY_WORK := $(BUILD)/$(if $(ECO),eco1/)four_copy
 FOUR_COPY_ORIENTATIONS := R0 R0 R0 R0
 FOUR_COPY_CORNERS := slow typ fast
 FOUR_COPY_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -10,7 +10,7 @@ FOUR_COPY_MONITOR := tests/cases/monitor_stub.lef
 # FOUR_COPY_VIEW_DIR takes all four views from one folder instead, such as
 # the views of an older commit.
 FOUR_COPY_VIEW_DIR ?=
-four_copy_view = $(if $(FOUR_COPY_VIEW_DIR),$(FOUR_COPY_VIEW_DIR)/$(1),$(firstword $(wildcard views/$(call committed_view,$(1))) $(BUILD)/flow/views/$(1)))
+four_copy_view = $(if $(FOUR_COPY_VIEW_DIR),$(FOUR_COPY_VIEW_DIR)/$(1),$(firstword $(wildcard views/$(call committed_view,$(1))) $(LAYOUT_WORK)/views/$(1)))
 FOUR_COPY_LEF := $(call four_copy_view,lmf.lef)
 FOUR_COPY_VIEWS := $(FOUR_COPY_LEF) $(foreach corner,$(FOUR_COPY_CORNERS),$(call four_copy_view,lmf_$(corner).lib))
 
