@@ -15,9 +15,12 @@ ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/f
 # Nets of the released netlist that the edits tap
 eco1-taps: $(ECO1_TAPS)
 
-$(ECO1_TAPS): $(FLOW_WORK)/results/6_final.v eco/find_taps.py
+$(ECO1_TAPS): $(FLOW_WORK)/results/6_final.v eco/find_taps.py scripts/scan_chains.py
 	@mkdir -p $(@D)
-	$(PYTHON) eco/find_taps.py --netlist $< --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $@
+	$(PYTHON) scripts/scan_chains.py --netlist $< --complement $(BASE_SYNTH_DIR)/complement.txt \
+	    --text $(ECO1_BUILD)/released_scan.txt --json $(ECO1_BUILD)/released_scan.json
+	$(PYTHON) eco/find_taps.py --netlist $< --scan $(ECO1_BUILD)/released_scan.json \
+	    --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $@
 
 # Edits, placement, hookup, routing and repair on the released database
 eco1-route: $(ECO1_RESULTS)/6_1_fill.odb

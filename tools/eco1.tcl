@@ -125,9 +125,11 @@ puts "ECO 1: edits placed and routed: $result"
 report_corners "after routing"
 
 # Repair every end under the flow's aims, setup at the slow corner and hold
-# at both, without moving a start cell
-repair_routed_timing -rounds 3 -setup_margin $::env(LMF_POWER_SETUP_MARGIN) -hold_margin $::env(LMF_ECO_HOLD_MARGIN) \
-  -repair_args [list -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp] \
+# at both, without moving a start cell. The setup repair changes a few cells
+# at a time: its full buffering pass put 1,900 to 2,500 buffers on the die
+# to gain 10 ps in ECO runs g to j, against the ECO's goal of 300 cells.
+repair_routed_timing -rounds 3 -setup_margin $::env(LMF_ECO1_SETUP_MARGIN) -hold_margin $::env(LMF_ECO_HOLD_MARGIN) \
+  -repair_args [list -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -few_cells] \
   -hold_args [list -hold_missed_only -skip_cell_moves] -skip_layers \
   -route_args $route_args -extract_args $extract_args
 

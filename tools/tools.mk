@@ -131,6 +131,9 @@ equiv-rtl10: $(SYNTH_DIR)/lmf.v
 	cd $$work && timeout 1500 $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -h "Verdict" $$work/eqcheck.out || tail -5 $$work/*.log; exit $$status
 
+# ECO 1 RTL against the 1.2 RTL from reset, beside the 1.0 check above
+include tools/equiv_eco1.mk
+
 # Placed netlist, scan inserted, against the RTL
 equiv-place: $(SYNTH_DIR)/lmf.v
 	@echo "equiv-place: RTL against $(PLACED_DEF) with scan_en held at 0, in $(SYNTH_DIR)/eqcheck-place"
