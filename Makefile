@@ -172,8 +172,10 @@ early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # The final layout against the floorplan and scan targets, with its utilization
+# ECO 1 puts each group of seven new flops on the nearest chain of clk.
 check-final: $(LAYOUT_TARGET)
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json $(LAYOUT_WORK)/results/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_WORK)/floorplan.json \
+	    $(if $(ECO),--chain-group 7) $(LAYOUT_WORK)/results/6_final.def
 
 # Release 1.1 recovery targets on the final layout: hold-repair cells,
 # inverters behind flop outputs, and core without rows outside the corridor
@@ -198,9 +200,13 @@ signoff: $(LAYOUT_TARGET) $(if $(ECO),eco-copy synth)
 	$(MAKE) --no-print-directory -k xcheck scan-shift slvt-share check-final check-recovery check-withdrawn check-views || status=1; \
 	exit $$status
 
-# Checks of every landing, the 900 MHz grade's lock, placement and early
-# constraints check last
+# Checks of every landing, then the ECO configurations' lock with the
+# patched testbench on the copy's RTL, and the 900 MHz grade's lock,
+# placement and early constraints check last
 ci: test-model bench-check synth equiv-synth equiv-rtl10 place check-floorplan equiv-place early check-withdrawn
+	$(MAKE) --no-print-directory eco-copy
+	signoff run signoff/lmf_eco1.toml --only lock,design,bench --out build/signoff/eco1-bench -j 6
+	signoff run signoff/lmf_900_eco1.toml --only lock --out build/signoff/lock900-eco1
 	signoff run signoff/lmf_900.toml --only lock --out build/signoff/lock900
 	$(MAKE) --no-print-directory GRADE=900 place early
 

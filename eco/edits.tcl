@@ -28,9 +28,19 @@ proc register_output { name } {
   return [[[[dict get $eco_registers $name] findITerm QN] getNet] getName]
 }
 
-proc existing_net { name } {
-  set net [[ord::get_db_block] findNet $name]
+# New nets take the name that the edits give them with _net added, since a
+# cell and a net of a netlist can't share a name
+proc net_of { name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
   if { $net eq "NULL" } {
+    set net [$block findNet ${name}_net]
+  }
+  return $net
+}
+
+proc existing_net { name } {
+  if { [net_of $name] eq "NULL" } {
     error "ECO 1: no net $name"
   }
   return $name
@@ -50,9 +60,9 @@ proc add_cell { name master connections } {
     error "ECO 1: $name exists already"
   }
   foreach {pin net} $connections {
-    set target [$block findNet $net]
+    set target [net_of $net]
     if { $target eq "NULL" } {
-      set target [odb::dbNet_create $block $net]
+      set target [odb::dbNet_create $block ${net}_net]
     }
     [$inst findITerm $pin] connect $target
   }
@@ -66,8 +76,8 @@ proc reconnect { inst_name pin net } {
   set iterm [[$block findInst $inst_name] findITerm $pin]
   set old [[$iterm getNet] getName]
   $iterm disconnect
-  $iterm connect [$block findNet $net]
-  lappend eco_reconnected "$inst_name/$pin $old -> $net"
+  $iterm connect [net_of $net]
+  lappend eco_reconnected "$inst_name/$pin $old -> [[net_of $net] getName]"
 }
 
 # Nets of the reset tree carry the inverse of the core reset, from the reset
@@ -91,10 +101,17 @@ proc reset_nets {} {
   return $nets
 }
 
-proc nearest_driver_net { nets x y } {
+# The nearest net of the reset tree whose paths keep 50 ps over the setup aim,
+# since the new loads slow every reset path through it
+proc quiet_reset_net { x y } {
+  set limit [expr { $::env(LMF_POWER_SETUP_MARGIN) + 50 }]
   set best ""
   set best_distance 1e30
-  foreach net $nets {
+  foreach net [reset_nets] {
+    set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    if { [llength $driver] != 1 || [get_property $driver slack_max] < $limit } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         lassign [[$iterm getInst] getLocation] net_x net_y
@@ -106,6 +123,11 @@ proc nearest_driver_net { nets x y } {
       }
     }
   }
+  if { $best eq "" } {
+    error "ECO 1: no net of the reset tree keeps $limit ps of setup slack"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "ECO 1: reset from %s, %.1f um away" $best [expr { $best_distance / double($dbu) }]]
   return $best
 }
 
@@ -146,18 +168,22 @@ add_cell u_regs.eco1_in_range AO32x1_ASAP7_75t_R [list A1 u_regs.eco1_wdata_6 A2
   A3 u_regs.eco1_low_zero B1 [lindex $wdata 6] B2 u_regs.eco1_wdata_5 Y u_regs.eco1_in_range]
 add_cell u_regs.eco1_legal AND2x2_ASAP7_75t_R {A u_regs.eco1_high_zero B u_regs.eco1_in_range Y u_regs.eco1_legal}
 
-# Write strobe, as for TABLE_SIZE. The configuration write rule comes late
-# through the idle tree, so it enters the last gate in both polarities.
+# Write request at index 9 with a legal value, as for TABLE_SIZE
 add_cell u_regs.eco1_command_write INVx1_ASAP7_75t_R [list A [register_output u_regs.command_write] \
   Y u_regs.eco1_command_write]
 add_cell u_regs.eco1_request AND4x1_ASAP7_75t_R [list A [existing_net $eco_tap(access)] B u_regs.eco1_command_write \
   C u_regs.eco1_index D u_regs.eco1_legal Y u_regs.eco1_request]
 set writable [existing_net $eco_tap(config_writable)]
-add_cell u_regs.eco1_write AND2x2_ASAP7_75t_R [list A $writable B u_regs.eco1_request Y u_regs.eco1_write]
-add_cell u_regs.eco1_write_inverse NAND2xp5_ASAP7_75t_R [list A $writable B u_regs.eco1_request Y u_regs.eco1_hold]
+add_cell u_regs.eco1_writable BUFx4f_ASAP7_75t_SL [list A $writable Y u_regs.eco1_writable]
+add_cell u_regs.eco1_not_writable INVx2_ASAP7_75t_SL [list A $writable Y u_regs.eco1_not_writable]
+add_cell u_regs.eco1_no_request INVx1_ASAP7_75t_R {A u_regs.eco1_request Y u_regs.eco1_no_request}
 
 # MIN_LENGTH with its enable multiplexer and synchronous reset to 32. The
-# flops store the value and give its inverse.
+# flops store the value and give its inverse. Each bit chooses between the
+# written and the held value, both with the reset applied, first by the
+# request and last by the write rule, which comes late through the idle tree
+# and also enables the base registers' clock gates. A buffer and an inverter
+# beside its driver take the new loads.
 set regs_x 0
 set regs_y 0
 foreach bit {0 1 2 3 4 5 6} {
@@ -166,17 +192,23 @@ foreach bit {0 1 2 3 4 5 6} {
   set regs_y [expr { $regs_y + $y / 7 }]
 }
 dict set eco_anchor u_regs [list [expr { round($regs_x) }] [expr { round($regs_y) }]]
-set regs_reset [nearest_driver_net [reset_nets] $regs_x $regs_y]
+set regs_reset [quiet_reset_net $regs_x $regs_y]
 add_cell u_regs.eco1_reset INVx1_ASAP7_75t_R [list A $regs_reset Y u_regs.eco1_reset]
 foreach bit {0 1 2 3 4 5 6} {
   set stored "u_regs.eco1_min_length_$bit"
   if { $bit == 5 } {
-    add_cell u_regs.eco1_next_$bit OAI221xp5_ASAP7_75t_R [list A1 u_regs.eco1_hold A2 [lindex $wdata $bit] \
-      B1 u_regs.eco1_write B2 $stored C $regs_reset Y u_regs.eco1_next_$bit]
+    add_cell u_regs.eco1_written_$bit NAND2xp5_ASAP7_75t_R [list A $regs_reset B [lindex $wdata $bit] \
+      Y u_regs.eco1_written_$bit]
+    add_cell u_regs.eco1_held_$bit NAND2xp5_ASAP7_75t_R [list A $regs_reset B $stored Y u_regs.eco1_held_$bit]
   } else {
-    add_cell u_regs.eco1_next_$bit AOI221xp5_ASAP7_75t_R [list A1 u_regs.eco1_write A2 [lindex $wdata $bit] \
-      B1 u_regs.eco1_hold B2 $stored C u_regs.eco1_reset Y u_regs.eco1_next_$bit]
+    add_cell u_regs.eco1_written_$bit NOR2xp33_ASAP7_75t_R [list A u_regs.eco1_reset B [lindex $wdata $bit] \
+      Y u_regs.eco1_written_$bit]
+    add_cell u_regs.eco1_held_$bit NOR2xp33_ASAP7_75t_R [list A u_regs.eco1_reset B $stored Y u_regs.eco1_held_$bit]
   }
+  add_cell u_regs.eco1_requested_$bit AO22x1_ASAP7_75t_R [list A1 u_regs.eco1_request A2 u_regs.eco1_written_$bit \
+    B1 u_regs.eco1_no_request B2 u_regs.eco1_held_$bit Y u_regs.eco1_requested_$bit]
+  add_cell u_regs.eco1_next_$bit AO22x1_ASAP7_75t_SL [list A1 u_regs.eco1_writable A2 u_regs.eco1_requested_$bit \
+    B1 u_regs.eco1_not_writable B2 u_regs.eco1_held_$bit Y u_regs.eco1_next_$bit]
   set name "u_regs.min_length\\\[$bit\\\]\$_DFFE_PP_"
   add_cell $name $flop [list D u_regs.eco1_next_$bit QN $stored]
   lappend ::eco_new_flops $name
@@ -187,7 +219,7 @@ foreach bit {0 1 2 3 4 5 6} {
   set hold [dict get $eco_registers "u_regs.rdata_hold\[$bit\]"]
   set old [[[$hold findITerm D] getNet] getName]
   add_cell u_regs.eco1_value_$bit INVx1_ASAP7_75t_R [list A u_regs.eco1_min_length_$bit Y u_regs.eco1_value_$bit]
-  add_cell u_regs.eco1_read_$bit AO21x1_ASAP7_75t_R [list A1 u_regs.eco1_index A2 u_regs.eco1_value_$bit \
+  add_cell u_regs.eco1_read_$bit AO21x2_ASAP7_75t_SL [list A1 u_regs.eco1_index A2 u_regs.eco1_value_$bit \
     B $old Y u_regs.eco1_read_$bit]
   reconnect [$hold getName] D [existing_net u_regs.eco1_read_$bit]
 }
@@ -211,7 +243,7 @@ foreach bit {0 1 2 3 4 5 6} {
   set scorer_y [expr { $scorer_y + $y / 7 }]
 }
 dict set eco_anchor u_scorer [list [expr { round($scorer_x) }] [expr { round($scorer_y) }]]
-set scorer_reset [nearest_driver_net [reset_nets] $scorer_x $scorer_y]
+set scorer_reset [quiet_reset_net $scorer_x $scorer_y]
 add_cell u_scorer.eco1_reset INVx1_ASAP7_75t_R [list A $scorer_reset Y u_scorer.eco1_reset]
 foreach bit {0 1 2 3 4 5 6} {
   if { $bit == 5 } {

@@ -207,10 +207,16 @@ def record_push(netlist, trials):
     return found
 
 
+def database_name(name):
+    # The database keeps bus brackets escaped
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty-dir", required=True)
+    parser.add_argument("--scan", required=True, help="scan chain description of the released netlist, JSON")
     parser.add_argument("--trials", type=int, default=3000)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -254,6 +260,18 @@ def main():
         sys.exit(f"find-taps: configuration write rule not found at {stage_driver[0]} ({writable})")
     say(f"config_writable on {writable[0]}")
 
+    # Scan chains of the released netlist, in shift order
+    import json
+    with open(arguments.scan) as handle:
+        chains = json.load(handle)["chains"]
+    if not chains:
+        sys.exit(f"find-taps: no scan chains in {arguments.scan}")
+    for chain in chains:
+        missing = [flop["instance"] for flop in chain["flops"] if flop["instance"] not in netlist.cells]
+        if missing or len(chain["flops"]) != chain["length"]:
+            sys.exit(f"find-taps: chain {chain['chain']} does not match the netlist ({len(missing)} flops missing)")
+    say(f"{len(chains)} scan chains, {sum(chain['length'] for chain in chains)} flops")
+
     with open(arguments.out, "w") as handle:
         handle.write("# ECO 1 taps of this layout's netlist\n")
         handle.write(f"# Written by eco/find_taps.py from {arguments.netlist}. Do not edit.\n")
@@ -262,6 +280,10 @@ def main():
         handle.write(f"set eco_tap(record_push_removed) {{{' '.join(removed)}}}\n")
         handle.write(f"set eco_tap(access) {{{access}}}\n")
         handle.write(f"set eco_tap(config_writable) {{{writable[0]}}}\n")
+        handle.write("set eco_chains {}\n")
+        for chain in chains:
+            names = " ".join(database_name(flop["instance"]) for flop in chain["flops"])
+            handle.write(f"dict set eco_chains {chain['chain']} {{clock {chain['clock']} flops {{{names}}}}}\n")
     say(f"taps written to {arguments.out}")
 
 

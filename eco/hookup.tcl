@@ -50,6 +50,29 @@ proc distance_to { inst x y } {
   return [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
 }
 
+# Chains of the released netlist from the tap file, in shift order. Each
+# group of new flops goes on a chain of its own, so that the chains of clk
+# spread by the group's seven flops more than in the release.
+set eco_chain_of [dict create]
+set eco_chain_next [dict create]
+set eco_chain_lengths [dict create]
+set eco_chains_taken {}
+dict for {chain description} $eco_chains {
+  set flops [dict get $description flops]
+  if { [dict get $description clock] eq "clk" } {
+    dict set eco_chain_lengths $chain [llength $flops]
+  }
+  set previous ""
+  foreach name $flops {
+    dict set eco_chain_of $name $chain
+    if { $previous ne "" } {
+      dict set eco_chain_next $previous $name
+    }
+    set previous $name
+  }
+}
+puts "ECO 1: [dict size $eco_chain_lengths] scan chains of clk, [dict size $eco_chain_of] flops in all chains"
+
 # Hook up one group of new flops: scan chain, scan enable and clock leaf
 proc hook_up_flops { names } {
   set block [ord::get_db_block]
@@ -60,47 +83,46 @@ proc hook_up_flops { names } {
   }
   lassign [centroid $flops] x y
 
-  # Insert the group after the nearest flop of a clk chain, between two flops
-  # on free leaves of clk, so that the new links see no gated clock
+  # Insert the group after the nearest flop of a clk chain that no group
+  # took yet, between two flops on free leaves of clk, so that the new links
+  # see no gated clock
   set best ""
   set best_distance 1e30
   foreach inst [$block getInsts] {
-    if { ![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $names [$inst getName]] >= 0 } {
+    set name [$inst getName]
+    if { ![dict exists $::eco_chain_next $name] } {
+      continue
+    }
+    set chain [dict get $::eco_chain_of $name]
+    if { ![dict exists $::eco_chain_lengths $chain] || $chain in $::eco_chains_taken } {
       continue
     }
     set distance [distance_to $inst $x $y]
     if { $distance >= $best_distance || ![free_leaf [$inst findITerm CLK]] } {
       continue
     }
-    set output [[$inst findITerm QN] getNet]
-    set next {}
-    foreach iterm [$output getITerms] {
-      if { [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" } {
-        lappend next $iterm
-      }
-    }
-    if { [llength $next] != 1 || [llength [$output getBTerms]] > 0 } {
+    set successor [[$block findInst [dict get $::eco_chain_next $name]] findITerm SI]
+    if { ![free_leaf [[$successor getInst] findITerm CLK]] } {
       continue
     }
-    if { ![free_leaf [[[lindex $next 0] getInst] findITerm CLK]] } {
-      continue
-    }
-    set best [list $inst [lindex $next 0]]
+    set best [list $inst $successor $chain]
     set best_distance $distance
   }
   if { $best eq "" } {
     error "ECO 1: no clk scan chain near [lindex $names 0]"
   }
-  lassign $best previous successor
-  set chain_net [[$previous findITerm QN] getNet]
-  foreach flop $flops {
-    [$flop findITerm SI] connect $chain_net
-    set chain_net [[$flop findITerm QN] getNet]
-  }
+  lassign $best previous successor chain
+  lappend ::eco_chains_taken $chain
+  set link [$successor getNet]
   $successor disconnect
-  $successor connect $chain_net
-  puts [format "ECO 1: %s to %s inserted after %s, ahead of %s (%.1f um away)" [lindex $names 0] [lindex $names end] \
-    [$previous getName] [[$successor getInst] getName] [expr { $best_distance / double($dbu) }]]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $link
+    set link [[$flop findITerm QN] getNet]
+  }
+  $successor connect $link
+  puts [format "ECO 1: %s to %s on chain %d after %s, ahead of %s (%.1f um away), %d flops long" \
+    [lindex $names 0] [lindex $names end] $chain [$previous getName] [[$successor getInst] getName] \
+    [expr { $best_distance / double($dbu) }] [expr { [dict get $::eco_chain_lengths $chain] + [llength $flops] }]]
 
   # Take the scan enable from the nearest leaf buffer
   set best ""

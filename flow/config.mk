@@ -148,6 +148,16 @@ else
 export LMF_POWER_SETUP_MARGIN = 24
 endif
 
+# ECO 1
+# The ECO's repair aims at its setup goal at SS (84 ps at 800 MHz, 20 ps at
+# 900 MHz) plus 2 ps. On the released layouts the router read the worst
+# register path 0.2 ps (800 MHz) and 1.1 ps (900 MHz) from sign-off's slack.
+ifeq ($(LMF_GRADE),800)
+export LMF_ECO1_SETUP_MARGIN = 86
+else
+export LMF_ECO1_SETUP_MARGIN = 22
+endif
+
 # Runs
 export NUM_CORES = 4
 

@@ -457,6 +457,8 @@ def main():
     parser.add_argument("--config", type=Path, default=ROOT / "flow" / "config.mk")
     parser.add_argument("--lef", type=Path, default=ROOT / "build" / "platform" / "asap7" / "lef")
     parser.add_argument("--crossings", type=Path, help="corridor crossings as JSON, beside the DEF unless given")
+    parser.add_argument("--chain-group", type=int, default=0,
+                        help="flops that an ECO put on one chain as a group, which the chains' spread may grow by")
     args = parser.parse_args()
 
     for path in (args.def_file, args.floorplan, args.config, args.lef):
@@ -643,7 +645,7 @@ def main():
         problems.append(f"{len(plain_flops)} flops without scan, such as {plain_flops[0]}")
     core_lengths = [lengths[i] for i in range(CORE_CHAINS) if i in lengths]
     spread = max(core_lengths) - min(core_lengths) if core_lengths else 0
-    if spread > CHAIN_SPREAD:
+    if spread > CHAIN_SPREAD + args.chain_group:
         problems.append(f"clk chains from {min(core_lengths)} to {max(core_lengths)} flops")
     report.check(not problems and len(lengths) == CORE_CHAINS + 1, "scan chains",
                  "; ".join(problems[:4]) if problems else

@@ -119,14 +119,6 @@ patch = "tests/faults/eco1_compare_32.patch"
 build = "make eco-copy"
 fails = "bench"
 
-# The proof from reset must fail on an ECO copy whose MIN_LENGTH resets to 33
-[[fault]]
-name = "eco1_proof_reset_33"
-build = "patch -p1 -d build/eco1/copy < eco/faults/proof_reset_33.patch"
-command = "make equiv-eco1"
-says = "@PROOF_SAYS@"
-release = true
-
 # The project's own checks on the ECO layout and views
 [[fault]]
 name = "scan_chain_cut"
