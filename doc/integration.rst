@@ -557,3 +557,81 @@ shorter in the faster grade:
 A card that meets the 800 MHz deadline does not meet the 900 MHz one by
 that alone. A late write makes the scorer compare stale bytes, and no
 counter of the slice shows it.
+
+Release 1.3: ECO 1
+==================
+
+ECO 1 adds the register MIN_LENGTH at index 9 (see the LMF slice interface,
+section MIN_LENGTH). It changes the slice's logic, not its outline, pins,
+keep-out, corridor, supply pins or floorplan, so the abstract
+``views/lmf.lef`` is the release's, byte for byte, for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - What
+     - Change for the card
+   * - Driver
+     - Write MIN_LENGTH (32 to 64) while ENABLE = 0, IDLE = 1 and
+       FLUSHED = 1, as for TABLE_SIZE. At its reset value of 32 the slice
+       behaves as release 1.2. A core reset sets 32 again, a register-port
+       reset alone keeps the value. A read of index 9 tells the releases
+       apart: a 1.2 slice answers with ``reg_err`` = 1.
+   * - Liberty views
+     - Take ``views/eco1/lmf_CORNER.lib`` (800 MHz) or
+       ``views/eco1/lmf_900_CORNER.lib`` (900 MHz) in place of the 1.2
+       views. The cell is still ``lmf``.
+   * - Netlist, SPEF, GDS, scan chains
+     - ``make views ECO=1`` (with ``GRADE=900`` for the 900 MHz grade)
+       writes them into ``build/eco1/flow/views`` or
+       ``build/grade900/eco1/flow/views``. Two chains of ``clk`` are seven
+       flops longer (1,105 flops), and ``lmf_scan.txt`` gives the new order.
+   * - Abstract, pins, floorplan, SDC
+     - Unchanged. The SDC of each mode is the grade's own, as in 1.2.
+
+The seven flops of the scorer's copy of MIN_LENGTH hang on a free leaf
+whose registers had the most hold slack, which is an early leaf, so the
+earliest ``clk`` register of the slice now sees the clock about 50 ps
+sooner. The latest is unchanged. The Liberty views' ``clk`` insertion, from
+their clock tree arcs, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Grade
+     - Corner
+     - 1.2: min to max
+     - 1.3: min to max
+   * - 800 MHz
+     - SS
+     - 252.3 to 386.2
+     - 198.0 to 387.4
+   * -
+     - TT
+     - 183.1 to 266.3
+     - 142.8 to 267.1
+   * -
+     - FF
+     - 143.6 to 199.3
+     - 112.0 to 199.8
+   * - 900 MHz
+     - SS
+     - 252.6 to 389.0
+     - 206.5 to 389.2
+   * -
+     - TT
+     - 183.8 to 266.2
+     - 153.4 to 266.3
+   * -
+     - FF
+     - 144.8 to 197.8
+     - 122.6 to 197.9
+
+A top that places its ``clk`` edge midway in that range, as the four-copy
+trial does, moves it 27 ps earlier at SS (800 MHz) and the ports' setup
+slack up and hold slack down by as much. The trial on the ECO views
+(four-copy-07) still meets every port budget at SS, TT and FF: worst
++120.7 ps setup and +13.6 ps hold at 800 MHz, +49.0 ps and +15.0 ps at
+900 MHz, with 0 router violations.

@@ -1303,3 +1303,144 @@ with the figures below. ``runs/signoff-10.rst`` compares them with the
      - 7.75 mW
      - 8.56 mW
 
+
+Release 1.3: ECO 1, programmable minimum record length
+======================================================
+
+The card's encoder gains little from a match that its own short-range search
+already finds, and every record costs it a cycle of its match port. ECO 1
+turns the scorer's fixed threshold of 32 bytes into the register MIN_LENGTH
+(index 9, reset 32, values 32 to 64, written only while ENABLE = 0, IDLE = 1
+and FLUSHED = 1), so that the card can raise it for a stream. At its reset
+value the slice behaves as release 1.2 at every port, cycle by cycle, except
+on accesses to index 9. Both grades were released and in use, so the change
+is an ECO on each grade's released routed database, not a new layout. The
+frozen RTL, constraints and flow scripts stay as they are, and ``make``
+still builds the 1.2 databases byte for byte. You select the layouts after
+the ECO with ``ECO=1`` on make's command line, beside ``GRADE``.
+
+Where the change lands
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - ``u_regs``
+     - The decode of index 9, the 7-bit register in the core domain with an
+       enable multiplexer and a synchronous reset on a free leaf of ``clk``
+       (as ``table_size``; no clock gate of the unit opens on both a core
+       reset and this write), its read-back into ``rdata_hold`` and its
+       refusals in ``err_hold``. The held command's crossing covers it, as
+       it covers the other configuration registers.
+   * - ``u_scorer``
+     - A 7-bit copy of MIN_LENGTH, loaded every cycle and reset to 32, by
+       the scorer. The register lies in the north-west and the scorer at the
+       east edge, so the long wire is a flop-to-flop path with a whole
+       period. The value changes only while the slice is idle, so the
+       copy's cycle of delay is never seen at a port.
+   * - ``record_push``
+     - Both lengths are compared with the copy in parallel, and the result
+       drives the released ``record_push`` net, whose loads stay. The RTL
+       picks the result with the existing ``better`` select. The netlist
+       edit ORs the two compares instead, which is the same function
+       because the larger length passes whenever the smaller does, and
+       synthesis had merged ``better`` into the length compare of the
+       released netlist.
+
+The change is a patch in ``eco/`` (``rtl.patch``, and ``model.patch``,
+``tb.patch`` and ``eco/cases/`` for the model, testbench and cases) that
+``make eco-copy`` applies to a copy in ``build/eco1/copy``. The copy is
+synthesized at each grade's constraints (``make synth ECO=1``), which gives
+sign-off's ``equiv`` check its reference.
+
+ECO flow
+--------
+
+The ECO is one stage for both grades, run on the grade's rebuilt released
+database in a build folder of its own (``build/eco1``,
+``build/grade900/eco1``). It has five steps.
+
+1. ``eco/find_taps.py`` finds in the released netlist the nets that the
+   edits tap: the ``record_push`` net (by simulating the scorer's cones
+   against the record rule, in either polarity) and the cells that drive it
+   alone, the access strobe at the response-hold gate's enable and the
+   configuration write rule at the table-stage gate's enable. It also
+   writes the released scan chains. ``eco/edits.tcl`` then names every cell
+   that it adds, removes or reconnects, cut at those nets and at register
+   outputs, which both netlists share.
+2. Every start cell is locked and the new cells are placed. A cell that
+   drives start cells goes beside them, so that their nets stay short, and
+   each other cell beside the start cells of its own unit that it connects
+   to.
+3. ``eco/hookup.tcl`` puts each group of seven flops on the nearest ``clk``
+   chain that no group took, between two flops on free leaves, takes the
+   scan enable from the nearest scan-enable leaf buffer, and clocks the
+   group from the free leaf within 25 um whose registers have the most hold
+   slack, since the seven loads delay that leaf.
+4. Only the changed nets are routed. If the detailed router stops on a pin
+   without an access point (DRT-1231), the wires of the nets that it names
+   are taken out as well and the route runs again, never every wire. It did
+   not stop on either grade.
+5. The repair takes every end under the ECO's aims, setup at SS and hold at
+   FF and SS, not only the new nets, without moving a start cell. Then the
+   rows are filled and the database, DEF, netlist and GDS written.
+
+Three taps needed care, because each adds load to a net that released paths
+already use at their margin (run eco1-01):
+
+* The configuration write rule arrives late through the idle tree and also
+  enables the base registers' clock gates. Loaded directly with three pins,
+  it cost the history base gate's enable 15 ps at 800 MHz. A buffer and an
+  inverter beside its driver now take the new loads, and each MIN_LENGTH
+  bit chooses its next value with the rule in the last gate.
+* The reset of the new flops is taken from a net of the reset tree whose
+  paths keep 50 ps over the setup aim. The nearest one, loaded, cost a
+  reset path of the cache 15 ps.
+* The read-back into ``rdata_hold`` adds one AO21 behind the released read
+  value, which is zero at index 9. The AO21 stands beside the flop.
+
+The repair aims at the ECO's setup goal plus 2 ps (86 ps at 800 MHz, 22 ps
+at 900 MHz), since the router read the released layouts' worst register
+path 0.2 and 1.1 ps from sign-off's slack, and changes a few cells at a time.
+Its full buffering pass had put 1,900 to 2,500 buffers on the die to gain
+10 ps, against the ECO's goal of 300 added cells.
+
+Each group of seven flops goes on one chain, so the chains of ``clk`` are
+1,097 to 1,105 flops long after the ECO, against 1,097 to 1,098 in the
+release. ``make check-final ECO=1`` allows that group in the chains' spread.
+A shift of every chain takes 1,105 cycles.
+
+ECO goals
+---------
+
+The ECO's own goals stand in its sign-off configurations, beside the locked
+limits of each grade, which apply unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal
+     - 800 MHz
+     - 900 MHz
+   * - Start cells moved
+     - 0
+     - 0
+   * - Cells removed, fill aside
+     - at most 50
+     - at most 50
+   * - Cells added, fill aside
+     - at most 300
+     - at most 300
+   * - Nets rerouted
+     - at most 1,000
+     - at most 1,000
+   * - Setup at SS, func
+     - at least +84 ps
+     - at least +20 ps
+   * - Hold, every corner
+     - at least +8 ps
+     - at least +8 ps
