@@ -132,7 +132,7 @@ needs = ["build/grade900/eco1/flow/results/6_final.v", "build/grade900/eco1/flow
 [[fault]]
 name = "corridor_via"
 build = "python3 tests/faults/corridor_wire.py --via build/grade900/eco1/flow/results/6_final.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/grade900/floorplan/floorplan.json build/grade900/eco1/flow/results/6_final.def"
+command = "python3 scripts/check_floorplan.py --chain-group 7 --floorplan build/grade900/floorplan/floorplan.json build/grade900/eco1/flow/results/6_final.def"
 says = "FAIL corridor signal wiring"
 needs = ["build/grade900/eco1/flow/results/6_final.def", "build/grade900/floorplan/floorplan.json"]
 

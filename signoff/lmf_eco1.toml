@@ -141,7 +141,7 @@ needs = ["build/eco1/flow/results/6_final.v", "build/eco1/flow/views/lmf.v",
 [[fault]]
 name = "corridor_via"
 build = "python3 tests/faults/corridor_wire.py --via build/eco1/flow/results/6_final.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/floorplan/floorplan.json build/eco1/flow/results/6_final.def"
+command = "python3 scripts/check_floorplan.py --chain-group 7 --floorplan build/floorplan/floorplan.json build/eco1/flow/results/6_final.def"
 says = "FAIL corridor signal wiring"
 needs = ["build/eco1/flow/results/6_final.def", "build/floorplan/floorplan.json"]
 
