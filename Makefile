@@ -106,7 +106,16 @@ route: place
 final: route
 	$(ORFS) finish
 	$(MAKE) --no-print-directory eco
-	cp $(FINAL_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FLOW_WORK)/results/
+	$(call copy_changed,$(FINAL_RESULTS),$(FLOW_WORK)/results)
+
+# Copy the final DEF, GDS and netlist of folder $(1) into $(2) where they
+# differ, so that a rebuild that changes nothing leaves the ECO's inputs as
+# they were
+define copy_changed
+	@for file in 6_final.def 6_final.gds 6_final.v; do \
+	    cmp -s $(1)/$$file $(2)/$$file || cp $(1)/$$file $(2)/$$file || exit 1; \
+	done
+endef
 
 # The clock ECO on the routed database is a flow variant of its own
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/lmf/eco
