@@ -42,4 +42,4 @@ eco1:
 	$(MAKE) --no-print-directory eco1-layout
 
 eco1-layout: $(ECO1_RESULTS)/6_final.gds
-	cp $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_WORK)/results/
+	$(call copy_changed,$(ECO1_RESULTS),$(ECO1_WORK)/results)
