@@ -66,5 +66,8 @@ IR drop, worst rail        1.88%                   1.88% (11.9 mV)
 =========================  ======================  ======================
 
 The clock skew and slew grew on the early leaf of the scorer's copy of
-MIN_LENGTH, as at 800 MHz. The own checks ``xcheck`` and ``scan-shift`` (17
-of 17 chains) passed in the same run.
+MIN_LENGTH, as at 800 MHz. The own checks ``xcheck``, ``scan-shift`` (17
+of 17 chains), ``slvt-share``, ``check-final``, ``check-withdrawn`` and
+``check-views`` passed in the same run, and ``check-recovery`` ended OPEN on
+its listed inverter row (5,331 against 1,500, with 1,729 hold-repair
+cells).
