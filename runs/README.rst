@@ -89,6 +89,12 @@ four-copy-06  62,825    four copies   +24.5      0          +14.8     0         
 signoff-10    62,825    sign-off      +24.1      0          +10.5     n/a       0      56.6%
 signoff-11    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
 signoff-12    62,825    release       +24.1      0          +10.5     n/a       0      56.6%
+eco1-01k      63,392    ECO 1         +89.2      0          +10.5     0         0      n/a
+eco1-01k      63,137    ECO 1         +24.7      0          +10.4     0         0      n/a
+four-copy-07  63,392    four copies   +120.7     0          +13.6     0         0      n/a
+four-copy-07  63,137    four copies   +49.0      0          +15.0     0         0      n/a
+signoff-13    63,392    sign-off      +88.1      0          +8.5      n/a       0      56.8%
+signoff-14    63,137    sign-off      +25.4      0          +10.4     n/a       0      56.7%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -193,3 +199,13 @@ Records:
 * ``signoff-11.rst`` and ``signoff-12.rst``: release 1.2, ``make signoff``
   with the release bars for each grade from one clean clone of ``30a9747``;
   SIGNOFF PASS in both, every recorded figure the same.
+* ``eco1-01.rst``: the ECO 1 stage on both released layouts (router figures
+  of the stage as it stands, run k; first row 800 MHz, second 900 MHz),
+  the taps that cost released paths and the repair that buffered the die.
+* ``bench-eco1.rst``: the patched testbench of ECO 1, every change to the
+  locked one, and the wrong RTL seen to fail.
+* ``four-copy-07.rst``: the four-copy trial on the ECO views of each grade.
+* ``signoff-13.rst`` and ``signoff-14.rst``: ``make signoff ECO=1
+  SIGNOFF_ARGS=--record`` for each grade from a clean clone; SIGNOFF FAIL on
+  a fault entry's command (800 MHz) and on the rerouted-net goal and a full
+  disk (900 MHz), every other check passed.
