@@ -95,6 +95,10 @@ four-copy-07  63,392    four copies   +120.7     0          +13.6     0         
 four-copy-07  63,137    four copies   +49.0      0          +15.0     0         0      n/a
 signoff-13    63,392    sign-off      +88.1      0          +8.5      n/a       0      56.8%
 signoff-14    63,137    sign-off      +25.4      0          +10.4     n/a       0      56.7%
+signoff-15    63,392    release       +88.1      0          +8.5      n/a       0      56.8%
+signoff-16    63,137    release       +25.4      0          +10.4     n/a       0      56.7%
+signoff-17    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
+signoff-18    62,825    release       +24.1      0          +10.5     n/a       0      56.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -209,3 +213,7 @@ Records:
   SIGNOFF_ARGS=--record`` for each grade from a clean clone; SIGNOFF FAIL on
   a fault entry's command (800 MHz) and on the rerouted-net goal and a full
   disk (900 MHz), every other check passed.
+* ``signoff-15.rst`` to ``signoff-18.rst``: the release runs of the four
+  configurations from one clean clone at ``8986b00``: ``lmf_eco1`` SIGNOFF
+  PASS; ``lmf_900_eco1`` FAIL on its listed goal; ``lmf`` and ``lmf_900``
+  FAIL on one fault patch that had lost its context, since mended.

@@ -36,7 +36,11 @@ missed the ECO's goal of 1,000 rerouted nets (1,533, listed in
 disk. Every other check of both passed. From one clean clone, the release run of
 the 800 MHz ECO configuration then ended in SIGNOFF PASS (signoff-15) and
 that of the 900 MHz one in SIGNOFF FAIL on the listed goal alone
-(signoff-16); the section Releases has the rest. The layouts of release 1.2, which `make` without `ECO=1`
+(signoff-16). The release runs of the two 1.2 configurations in the same
+clone (signoff-17, signoff-18) failed one four-copy fault whose patch no
+longer applied after ECO 1's change to the trial's make file; it is
+mended, and those runs were not made again. Release 1.2 (`30a9747`) stays
+the sign-off point of the layouts without ECO 1. The layouts of release 1.2, which `make` without `ECO=1`
 still builds byte for byte, have the figures of signoff-08 and signoff-10.
 
 | Target | Specification (800 / 900 MHz) | 800 MHz after ECO 1 (signoff-13) | 900 MHz after ECO 1 (signoff-14) | Source |
@@ -111,15 +115,16 @@ across a hierarchy to run.
 | 1.0 | `3dd89fe` | signoff-06 | the slice signed off at every target of the specification, with its hand-off views |
 | 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
 | 1.2 | `30a9747` | 800 MHz: signoff-11 (figures of signoff-08); 900 MHz: signoff-12 (figures of signoff-10) | the 900 MHz grade beside the 800 MHz one from the same RTL and abstract (`GRADE=900`, `signoff/lmf_900.toml`); both grades signed off from one commit; the 800 MHz layout unchanged byte for byte; the inverter target open in both |
-| 1.3 | not released; release runs on `8986b00` | recorded: signoff-13 (800 MHz), signoff-14 (900 MHz); `--release` from one clean clone: `lmf_eco1` SIGNOFF PASS (signoff-15), `lmf_900_eco1` SIGNOFF FAIL on its listed rerouted-net goal alone (signoff-16), `lmf` and `lmf_900` below | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/` |
+| 1.3 | not released; release runs on `8986b00` | recorded: signoff-13 (800 MHz), signoff-14 (900 MHz); `--release` from one clean clone: `lmf_eco1` SIGNOFF PASS (signoff-15), `lmf_900_eco1` SIGNOFF FAIL on its listed rerouted-net goal alone (signoff-16), `lmf` and `lmf_900` SIGNOFF FAIL on one four-copy fault whose patch had lost its context, every other check passed and the layouts those of 1.2 byte for byte (signoff-17, signoff-18; the patch mended in `0bed64d`) | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/` |
 
 Open, estimated or unchecked:
 
 - Release 1.3 is not signed off. Its recorded runs did not end in SIGNOFF
   PASS (see Targets and results), and of its release runs from one clean
   clone the 900 MHz ECO configuration ends in SIGNOFF FAIL on the listed
-  rerouted-net goal. The 800 MHz layout after ECO 1 is signed off
-  (signoff-15).
+  rerouted-net goal, and the two 1.2 configurations failed a fault entry
+  that is mended but not run again in a release run. The 800 MHz layout
+  after ECO 1 is signed off (signoff-15, at `8986b00`).
 - The commits before 1.3 predate the two ECO limits files, so beside today's
   lock they fail `signoff lock` on those files.
 - At 900 MHz ECO 1 rerouted 1,533 nets against its goal of 1,000 (listed in
