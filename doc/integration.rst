@@ -590,11 +590,12 @@ keep-out, corridor, supply pins or floorplan, so the abstract
    * - Abstract, pins, floorplan, SDC
      - Unchanged. The SDC of each mode is the grade's own, as in 1.2.
 
-The seven flops of the scorer's copy of MIN_LENGTH hang on a free leaf
-whose registers had the most hold slack, which is an early leaf, so the
-earliest ``clk`` register of the slice now sees the clock about 50 ps
-sooner. The latest is unchanged. The Liberty views' ``clk`` insertion, from
-their clock tree arcs, in ps:
+Each group of seven new flops hangs on a free leaf near it that clocks only
+registers and whose registers keep the setup aim plus 25 ps on the paths
+that they launch, the one among these with the most hold slack. The
+slice's earliest and latest ``clk`` registers see the clock within 1.6 ps
+of 1.2. The Liberty views' ``clk`` insertion, from their clock tree arcs,
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -607,31 +608,29 @@ their clock tree arcs, in ps:
    * - 800 MHz
      - SS
      - 252.3 to 386.2
-     - 198.0 to 387.4
+     - 252.6 to 387.7
    * -
      - TT
      - 183.1 to 266.3
-     - 142.8 to 267.1
+     - 183.3 to 267.2
    * -
      - FF
      - 143.6 to 199.3
-     - 112.0 to 199.8
+     - 143.8 to 199.9
    * - 900 MHz
      - SS
      - 252.6 to 389.0
-     - 206.5 to 389.2
+     - 252.6 to 389.2
    * -
      - TT
      - 183.8 to 266.2
-     - 153.4 to 266.3
+     - 183.8 to 266.3
    * -
      - FF
      - 144.8 to 197.8
-     - 122.6 to 197.9
+     - 144.8 to 197.9
 
-A top that places its ``clk`` edge midway in that range, as the four-copy
-trial does, moves it 27 ps earlier at SS (800 MHz) and the ports' setup
-slack up and hold slack down by as much. The trial on the ECO views
-(four-copy-07) still meets every port budget at SS, TT and FF: worst
-+120.7 ps setup and +13.6 ps hold at 800 MHz, +49.0 ps and +15.0 ps at
-900 MHz, with 0 router violations.
+The trial on the ECO views (four-copy-08) meets every port budget at SS,
+TT and FF: worst +93.2 ps setup and +13.6 ps hold at 800 MHz, +24.6 ps
+and +15.0 ps at 900 MHz, with 0 router violations, within 1 ps of the 1.2
+views.

@@ -147,11 +147,33 @@ proc hook_up_flops { names } {
 
   # Clock the group from the free clk leaf nearby whose registers have the
   # most hold slack, since the new loads delay that leaf. Nearby is within
-  # 25 um, else the nearest leaf.
+  # 25 um, else the nearest leaf. A leaf clocks registers and memories only:
+  # some nets that the tree builder names leaf also drive further buffers,
+  # and new loads there delay the whole branch below them. The leaf must
+  # also keep the setup aim plus 25 ps on the paths that its registers
+  # launch, since the new loads make them later. Run eco1-02 has both cases:
+  # at 900 MHz a branch net under the scorer cost paths that the ECO does
+  # not touch over 20 ps, a true leaf with the most hold slack cost credit_count
+  # 11 ps, and each miss took more rounds of repair, whose routing moved
+  # over 1,000 nets.
   set reach [expr { 25 * $dbu }]
+  set launch_aim [expr { $::env(LMF_ECO1_SETUP_MARGIN) + 25 }]
   set leaves {}
   foreach net [$block getNets] {
     if { ![string match clknet_leaf_*_clk [$net getName]] } {
+      continue
+    }
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if { ($pin ne "CLK" && $pin ne "clk") || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set registers_only 0
+      }
+    }
+    if { !$registers_only } {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -170,20 +192,35 @@ proc hook_up_flops { names } {
   set leaves [expr { [llength $near] > 0 ? $near : [lrange $leaves 0 0] }]
   set best ""
   set best_slack -1e30
+  set best_late ""
+  set best_launch -1e30
   foreach leaf $leaves {
     lassign $leaf name distance
     set slack 1e30
+    set launch 1e30
     foreach sink [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-      foreach data [get_pins -of_objects [get_cells -of_objects $sink] -filter "name == D || name == ENA"] {
+      set register [get_cells -of_objects $sink]
+      foreach data [get_pins -of_objects $register -filter "name == D || name == ENA"] {
         set slack [expr { min($slack, [get_property $data slack_min]) }]
       }
+      foreach output [get_pins -of_objects $register -filter "direction == output"] {
+        set launch [expr { min($launch, [get_property $output slack_max]) }]
+      }
     }
-    puts [format "ECO 1: leaf %s, %.1f um away, worst hold slack %.1f ps" $name \
-      [expr { $distance / double($dbu) }] $slack]
-    if { $slack > $best_slack } {
+    puts [format "ECO 1: leaf %s, %.1f um away, worst hold slack %.1f ps, worst setup slack from it %.1f ps" \
+      $name [expr { $distance / double($dbu) }] $slack $launch]
+    if { $launch >= $launch_aim && $slack > $best_slack } {
       set best $name
       set best_slack $slack
     }
+    if { $launch > $best_launch } {
+      set best_late $name
+      set best_launch $launch
+    }
+  }
+  if { $best eq "" } {
+    puts "ECO 1: no leaf nearby keeps [expr { $launch_aim }] ps of setup slack from its registers"
+    set best $best_late
   }
   set clock_net [$block findNet $best]
   foreach flop $flops {
