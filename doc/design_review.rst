@@ -520,7 +520,8 @@ the work on them, which gave E1 to E4.
      - The ECO's last repair takes every end under the flow's aims (setup
        at SS, hold at FF and SS), and its cells count in the ECO's cell
        goal. The new flops' leaf is the nearby one whose registers have
-       the most hold slack.
+       the most hold slack, among true leaves whose registers keep the
+       setup aim plus 25 ps on the paths that they launch (run eco1-02).
      - The timing goals of both ECO configurations, and the before and
        after tables of the ECO run records
    * - E2

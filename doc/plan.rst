@@ -1378,8 +1378,13 @@ database in a build folder of its own (``build/eco1``,
 3. ``eco/hookup.tcl`` puts each group of seven flops on the nearest ``clk``
    chain that no group took, between two flops on free leaves, takes the
    scan enable from the nearest scan-enable leaf buffer, and clocks the
-   group from the free leaf within 25 um whose registers have the most hold
-   slack, since the seven loads delay that leaf.
+   group from a free leaf within 25 um (else the nearest) that clocks only
+   registers and whose registers keep the setup aim plus 25 ps on the
+   paths that they launch, the one among these whose registers have the
+   most hold slack, since the seven loads delay that leaf. A tree net that
+   also drives buffers, or a leaf that launches late paths, made the
+   900 MHz repair take more rounds, and each later round's routing moved
+   over 1,000 nets (run eco1-02).
 4. Only the changed nets are routed. If the detailed router stops on a pin
    without an access point (DRT-1231), the wires of the nets that it names
    are taken out as well and the route runs again, never every wire. It did

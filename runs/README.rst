@@ -99,6 +99,12 @@ signoff-15    63,392    release       +88.1      0          +8.5      n/a       
 signoff-16    63,137    release       +25.4      0          +10.4     n/a       0      56.7%
 signoff-17    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
 signoff-18    62,825    release       +24.1      0          +10.5     n/a       0      56.6%
+eco1-02-4     63,392    ECO 1         +88.3      0          +10.5     0         0      n/a
+eco1-02-4     63,137    ECO 1         +22.5      0          +10.4     0         0      n/a
+four-copy-08  63,392    four copies   +93.2      0          +13.6     0         0      n/a
+four-copy-08  63,137    four copies   +24.6      0          +15.0     0         0      n/a
+signoff-19    63,392    sign-off      +86.6      0          +8.5      n/a       0      56.8%
+signoff-20    63,137    sign-off      +25.0      0          +10.4     n/a       0      56.7%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -217,3 +223,13 @@ Records:
   configurations from one clean clone at ``8986b00``: ``lmf_eco1`` SIGNOFF
   PASS; ``lmf_900_eco1`` FAIL on its listed goal; ``lmf`` and ``lmf_900``
   FAIL on one fault patch that had lost its context, since mended.
+* ``eco1-02.rst``: where the 900 MHz ECO rerouted its nets (the second
+  repair round), six tries, and the clock leaf of the new flops that the
+  stage now takes (try 4; first row 800 MHz, second 900 MHz).
+* ``four-copy-08.rst``: the four-copy trial on the ECO views after that
+  change, back within 1 ps of the 1.2 views.
+* ``signoff-19.rst``: ``make signoff ECO=1 SIGNOFF_ARGS=--record`` from a
+  clean clone of ``d32fb19``; SIGNOFF PASS.
+* ``signoff-20.rst``: the same for ``GRADE=900`` in that clone; every
+  check passed but the goals, which failed on the pending row of the
+  rerouted-net miss that no longer failed (306 nets); the row is removed.
