@@ -1453,46 +1453,48 @@ limits of each grade, which apply unchanged.
 Figures reached
 ---------------
 
-The recorded runs of the ECO configurations, each from a clean clone,
-gave the figures below (``runs/signoff-13.rst``, ``runs/signoff-14.rst``).
-They met every limit. The 900 MHz layout missed the ECO's goal of 1,000
-rerouted nets, and the 800 MHz layout's port skew is over the flow's aim
-of 45 ps, within its bound.
+The recorded runs of the ECO configurations, from one clean clone, gave
+the figures below (``runs/signoff-19.rst``, ``runs/signoff-21.rst``). They
+met every limit and every goal of the ECO.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - 800 MHz (signoff-13)
-     - 900 MHz (signoff-14)
+     - 800 MHz (signoff-19)
+     - 900 MHz (signoff-21)
    * - Cells added, removed, moved
-     - 128, 2, 0
-     - 152, 4, 0
+     - 127, 2, 0
+     - 151, 4, 0
    * - Nets rerouted
-     - 365
-     - 1,533
+     - 315
+     - 306
    * - Setup, func, SS / TT / FF
-     - +88.1 / +262.7 / +357.5 ps
-     - +25.4 / +195.9 / +283.6 ps
+     - +86.6 / +262.8 / +356.5 ps
+     - +25.0 / +196.0 / +283.9 ps
    * - Hold, SS / TT / FF
      - +32.6 / +16.6 / +8.5 ps
-     - +30.1 / +15.3 / +10.4 ps
+     - +26.6 / +15.4 / +10.4 ps
    * - Port skew at SS (bound)
-     - 47.7 ps (62.5 ps)
-     - 26.1 ps (55.5 ps)
+     - 32.6 ps (62.5 ps)
+     - 20.4 ps (55.5 ps)
    * - Clock slew at TT
-     - 46.0 ps
-     - 44.2 ps
+     - 34.1 ps
+     - 35.3 ps
    * - Logic power, workload, SS
      - 7.77 mW (7.75 in 1.2)
      - 8.59 mW (8.56 in 1.2)
    * - SLVT share, placed cells
-     - 3.0%, 76,070
-     - 4.6%, 75,627
+     - 3.0%, 76,069
+     - 4.6%, 75,626
 
-The two goals that the layouts miss were judged from one attempt each. At
-900 MHz the repair needed two rounds, whose routing touched 1,533 nets. At
-800 MHz the router took the response-hold gate's clock net round the
-read-back cells that stand beside ``rdata_hold``, which clocks
-``rdata_hold[5]`` 47.7 ps after the mean at SS.
+The first ECO layouts (signoff-13 and signoff-14) hung the new flops on the
+nearby tree net with the most hold slack, which at both grades drove
+further tree buffers. At 900 MHz that made paths that the ECO does not
+touch later, the repair took a second round, and that round's routing
+moved 1,260 neighbouring nets: 1,533 rerouted nets against the goal of
+1,000. At 800 MHz the response-hold gate's clock net was rerouted round the
+read-back cells, 47.7 ps of port skew against the aim of 45 ps. With true
+leaves that keep setup room on the paths that they launch, the setup repair
+closes in its first round at both grades (run eco1-02).

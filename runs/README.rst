@@ -105,6 +105,9 @@ four-copy-08  63,392    four copies   +93.2      0          +13.6     0         
 four-copy-08  63,137    four copies   +24.6      0          +15.0     0         0      n/a
 signoff-19    63,392    sign-off      +86.6      0          +8.5      n/a       0      56.8%
 signoff-20    63,137    sign-off      +25.0      0          +10.4     n/a       0      56.7%
+signoff-21    63,137    sign-off      +25.0      0          +10.4     n/a       0      56.7%
+signoff-22    63,392    release       +86.6      0          +8.5      n/a       0      56.8%
+signoff-23    63,137    release       +25.0      0          +10.4     n/a       0      56.7%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -233,3 +236,8 @@ Records:
 * ``signoff-20.rst``: the same for ``GRADE=900`` in that clone; every
   check passed but the goals, which failed on the pending row of the
   rerouted-net miss that no longer failed (306 nets); the row is removed.
+* ``signoff-21.rst``: ``make signoff ECO=1 GRADE=900 SIGNOFF_ARGS=--record``
+  in that clone at ``f00a14b``; SIGNOFF PASS, 306 rerouted nets.
+* ``signoff-22.rst`` and ``signoff-23.rst``: release 1.3, ``make signoff
+  ECO=1 SIGNOFF_ARGS=--release`` for each grade in that clone at
+  ``f00a14b``; SIGNOFF PASS in both.
