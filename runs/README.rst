@@ -108,6 +108,8 @@ signoff-20    63,137    sign-off      +25.0      0          +10.4     n/a       
 signoff-21    63,137    sign-off      +25.0      0          +10.4     n/a       0      56.7%
 signoff-22    63,392    release       +86.6      0          +8.5      n/a       0      56.8%
 signoff-23    63,137    release       +25.0      0          +10.4     n/a       0      56.7%
+signoff-24    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
+signoff-25    62,825    release       +24.1      0          +10.5     n/a       0      56.6%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -241,3 +243,6 @@ Records:
 * ``signoff-22.rst`` and ``signoff-23.rst``: release 1.3, ``make signoff
   ECO=1 SIGNOFF_ARGS=--release`` for each grade in that clone at
   ``f00a14b``; SIGNOFF PASS in both.
+* ``signoff-24.rst`` and ``signoff-25.rst``: release 1.3, ``make signoff
+  SIGNOFF_ARGS=--release`` for the two 1.2 configurations in that clone at
+  ``f00a14b``; the layouts of signoff-08 and signoff-10 byte for byte.

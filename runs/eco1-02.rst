@@ -90,3 +90,16 @@ try 4 chose ``clknet_leaf_139_clk`` (26.9 um, the nearest true leaf) and
 
 Try 4 is the stage now (``eco/hookup.tcl``). Sign-off's figures of the two
 layouts that it makes are in the records of their recorded runs.
+
+A port read apart
+-----------------
+
+The router's worst end of the released 900 MHz layout is ``scan_out[9]``
+at +9.5 ps, in the stage's session with the slow and fast corners loaded,
+where sign-off's run of the ECO layout (signoff-16) read +137.0 ps for the
+same path from ``u_cache.b_start[13]``. The session's port budget counts
+from ``u_cache.gen_fill[1].data_register[101]`` and sign-off's from
+``u_cache.gen_miss[0].check_register[8]``; reading the constraints again
+after the parasitics moved the session's figure by 4.4 ps only. The cause
+of the rest was not traced. With the new leaves that end stayed above the
+aim in the session and drew no repair.

@@ -26,63 +26,63 @@ east, and cells in the north-west again.
 
 Release 1.3 adds ECO 1, the register MIN_LENGTH, to both grades as an ECO on
 their released routed databases. The figures below are those of the layouts
-after ECO 1, from the recorded runs signoff-13 (800 MHz,
-`runs/signoff-13.rst`) and signoff-14 (900 MHz, `runs/signoff-14.rst`),
-each from a clean clone of `fe88472`, and from `runs/signoff.csv`. Neither
-recorded run ended in SIGNOFF PASS: signoff-13 failed one fault entry whose
-command lacked the ECO's scan option (mended in `ff3b95c`), and signoff-14
-missed the ECO's goal of 1,000 rerouted nets (1,533, listed in
-`signoff/pending`) and could not copy the project for its faults on a full
-disk. Every other check of both passed. From one clean clone, the release run of
-the 800 MHz ECO configuration then ended in SIGNOFF PASS (signoff-15) and
-that of the 900 MHz one in SIGNOFF FAIL on the listed goal alone
-(signoff-16). The release runs of the two 1.2 configurations in the same
-clone (signoff-17, signoff-18) failed one four-copy fault whose patch no
-longer applied after ECO 1's change to the trial's make file; it is
-mended, and those runs were not made again. Release 1.2 (`30a9747`) stays
-the sign-off point of the layouts without ECO 1. The layouts of release 1.2, which `make` without `ECO=1`
-still builds byte for byte, have the figures of signoff-08 and signoff-10.
+after ECO 1, from the recorded runs signoff-19 (800 MHz,
+`runs/signoff-19.rst`) and signoff-21 (900 MHz, `runs/signoff-21.rst`),
+both from one clean clone of `d32fb19` (fast-forwarded to `f00a14b`, records
+only, for signoff-21), and from `runs/signoff.csv`. From the same clone at `f00a14b`, the
+`--release` runs of all four configurations ended in SIGNOFF PASS: `lmf_eco1` (signoff-22),
+`lmf_900_eco1` (signoff-23), and the two 1.2 configurations `lmf`
+(signoff-24) and `lmf_900` (signoff-25), whose layouts are those of
+signoff-08 and signoff-10 byte for byte. `f00a14b` is release 1.3.
+The layouts of release 1.2, which `make` without `ECO=1` still builds byte for byte, have
+the figures of signoff-08 and signoff-10.
 
-| Target | Specification (800 / 900 MHz) | 800 MHz after ECO 1 (signoff-13) | 900 MHz after ECO 1 (signoff-14) | Source |
+| Target | Specification (800 / 900 MHz) | 800 MHz after ECO 1 (signoff-19) | 900 MHz after ECO 1 (signoff-21) | Source |
 |---|---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +88.1, TT +262.7, FF +357.5 ps | SS +25.4, TT +195.9, FF +283.6 ps | slack |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +147.9, TT +479.3, FF +659.1 ps | SS +49.8, TT +378.4, FF +561.0 ps | slack |
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +86.6, TT +262.8, FF +356.5 ps | SS +25.0, TT +196.0, FF +283.9 ps | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +148.1, TT +479.4, FF +659.1 ps | SS +53.6, TT +380.6, FF +564.0 ps | slack |
 | TNS, setup and hold, both modes, every corner | 0 | 0 | 0 | slack |
-| Hold, 8 ps uncertainty | slack >= 0 | SS +32.6, TT +16.6, FF +8.5 ps | SS +30.1, TT +15.3, FF +10.4 ps | slack |
+| Hold, 8 ps uncertainty | slack >= 0 | SS +32.6, TT +16.6, FF +8.5 ps | SS +26.6, TT +15.4, FF +10.4 ps | slack |
 | Port budgets | AXI 560 / 498 ps, input 500 / 445 ps, match 440 / 392 ps, register 5 ns on `clk_reg` | held | held | sdc, constrained, slack |
-| Port skew at port registers | at most 62.5 / 55.5 ps | 47.7 ps at SS (`u_regs.rdata_hold[5]`) | 26.1 ps at SS | clocks |
-| Clock skew, latency, slew | slew at most 60 ps | 174.3, 330.9 (SS), 46.0 ps (TT) | 164.5, 323.3 (SS), 44.2 ps (TT) | clocks |
+| Port skew at port registers | at most 62.5 / 55.5 ps | 32.6 ps at SS (`u_regs.rdata_hold[5]`) | 20.4 ps at SS | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 94.7, 330.8 (SS), 34.1 ps (TT) | 100.0, 323.2 (SS), 35.3 ps (TT) | clocks |
 | DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | 0 judged markers | drc |
 | LVS | clean | pass (0 opens, 0 shorts; metal traced to pins) | pass | lvs |
 | Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | 1.68% (10.6 mV), estimate | 1.88% (11.9 mV), estimate | ir |
 | Power, workload, SS | | 131.2 mW, SRAMs 123.4, logic 7.77, estimate | 147.0 mW, SRAMs 138.5, logic 8.59, estimate | power, goals |
-| SLVT share | at most 35% of cells | 3.0% (2,286 of 76,070) | 4.6% (3,490 of 75,627) | `make slvt-share ECO=1` |
+| SLVT share | at most 35% of cells | 3.0% (of 76,069) | 4.6% (of 75,626) | `make slvt-share ECO=1` |
 | Utilization | 52% at the start | 56.8% final | 56.7% final | `make check-final ECO=1` |
 | Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, unchanged | the same die | goals, frozen |
-| Cells | about 50,000 | 63,392 synthesized (copy), 76,070 placed | 63,137 synthesized, 75,627 placed | size, placement |
+| Cells | about 50,000 | 63,392 synthesized (copy), 76,069 placed | 63,137 synthesized, 75,626 placed | size, placement |
 | Throughput | 8 bytes per cycle | 8.00 (workload run, on the copy's RTL and the ECO netlist) | 8.00, bench at 1.111 ns | bench, gatesim |
 | Cache-hit latency | at most 8 cycles to AR | 8 | 8 | bench, gatesim |
-| Equivalence | final netlist equals synthesis and RTL | the ECO netlist proved equal to the copy's synthesis; equal to the copy's RTL but for 303 of 55,655 compare points that rest on 20,000 random cycles | the same | equiv, rtl |
+| Equivalence | final netlist equals synthesis and RTL | the ECO netlist proved equal to the copy's synthesis; equal to the copy's RTL but for 305 of 55,655 compare points that rest on 20,000 random cycles | the same, 308 points on random cycles | equiv, rtl |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches, on the copy's RTL | the same | coverage |
 | Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20, on the copy's RTL | 30 of 30, 18 of 20 | mutants |
 | Scan | 16 chains on `clk`, 1 on `clk_reg` | 17 of 17 chains shift as the description says (two `clk` chains 1,105 flops long), 1,669 reset flops unload their RTL values | 17 of 17 chains pass | `make scan-shift ECO=1` |
 | Reset X check | no unknown control output after reset | none, on the copy's RTL | the same RTL | `make xcheck ECO=1` |
 | Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | the same | `make check-withdrawn` |
 | Hand-off views | one abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; the abstract is that of 1.2 byte for byte; the ECO Liberty views equal the rebuilt ones | pass; the same abstract | `make check-views ECO=1`, rebuilt |
-| Four copies | all four slices take the abstract unchanged | every port path meets its budget at SS, TT and FF (worst +120.7 ps setup, +13.6 ps hold), 0 router violations | worst +49.0 ps setup, +15.0 ps hold, 0 router violations | `make four-copy ECO=1`, four-copy-07 |
+| Four copies | all four slices take the abstract unchanged | every port path meets its budget at SS, TT and FF (worst +93.2 ps setup, +13.6 ps hold), 0 router violations | worst +24.6 ps setup, +15.0 ps hold, 0 router violations | `make four-copy ECO=1`, four-copy-08 |
 
 ECO 1's own goals, from the frozen check against each grade's released
 layout:
 
-| Goal | 800 MHz (signoff-13) | 900 MHz (signoff-14) |
+| Goal | 800 MHz (signoff-19) | 900 MHz (signoff-21) |
 |---|---|---|
 | Start cells moved: 0 | 0 | 0 |
 | Cells removed, fill aside: at most 50 | 2 | 4 |
-| Cells added, fill aside: at most 300 | 128 | 152 |
-| Nets rerouted: at most 1,000 | 365 | 1,533, missed and listed |
-| Setup at SS, func: at least +84 / +20 ps | +88.1 ps | +25.4 ps |
+| Cells added, fill aside: at most 300 | 127 | 151 |
+| Nets rerouted: at most 1,000 | 315 | 306 |
+| Setup at SS, func: at least +84 / +20 ps | +86.6 ps | +25.0 ps |
 | Hold, every corner: at least +8 ps | +8.5 ps (FF) | +10.4 ps (FF) |
-| Port skew within the bound, flow's aim 45 ps | 47.7 ps, over the aim | 26.1 ps |
+| Port skew within the bound, flow's aim 45 ps | 32.6 ps | 20.4 ps |
+
+The first ECO layouts (signoff-13 to signoff-16, `fe88472` and `8986b00`)
+rerouted 1,533 nets at 900 MHz, because the new flops hung on tree nets
+that drive further buffers and the repair then needed a second round; the
+stage now takes true leaves whose registers keep setup room
+(`runs/eco1-02.rst`).
 
 The targets of release 1.1 (`doc/plan.rst`, section Release 1.1) against
 release 1.0 (signoff-05):
@@ -101,7 +101,7 @@ release 1.0 (signoff-05):
 The 900 MHz grade is held to the same recovery limits by `make
 check-recovery` (1,723 hold-repair cells, 5,321 inverters, open, and
 16.7 um2 of row-less core in signoff-10). After ECO 1 the 800 MHz layout
-has 1,990 hold-repair cells and 5,124 inverters (signoff-13), and its other
+has 1,988 hold-repair cells and 5,124 inverters (signoff-19), and its other
 1.1 figures are in the first table.
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
@@ -115,35 +115,27 @@ across a hierarchy to run.
 | 1.0 | `3dd89fe` | signoff-06 | the slice signed off at every target of the specification, with its hand-off views |
 | 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
 | 1.2 | `30a9747` | 800 MHz: signoff-11 (figures of signoff-08); 900 MHz: signoff-12 (figures of signoff-10) | the 900 MHz grade beside the 800 MHz one from the same RTL and abstract (`GRADE=900`, `signoff/lmf_900.toml`); both grades signed off from one commit; the 800 MHz layout unchanged byte for byte; the inverter target open in both |
-| 1.3 | not released; release runs on `8986b00` | recorded: signoff-13 (800 MHz), signoff-14 (900 MHz); `--release` from one clean clone: `lmf_eco1` SIGNOFF PASS (signoff-15), `lmf_900_eco1` SIGNOFF FAIL on its listed rerouted-net goal alone (signoff-16), `lmf` and `lmf_900` SIGNOFF FAIL on one four-copy fault whose patch had lost its context, every other check passed and the layouts those of 1.2 byte for byte (signoff-17, signoff-18; the patch mended in `0bed64d`) | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/` |
+| 1.3 | `f00a14b` | recorded: signoff-19 (800 MHz), signoff-21 (900 MHz); `--release` from one clean clone: `lmf_eco1` signoff-22, `lmf_900_eco1` signoff-23, `lmf` signoff-24, `lmf_900` signoff-25, all SIGNOFF PASS | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/`; the first ECO layouts (signoff-13 to signoff-18, at `8986b00`) are superseded |
 
 Open, estimated or unchecked:
 
-- Release 1.3 is not signed off. Its recorded runs did not end in SIGNOFF
-  PASS (see Targets and results), and of its release runs from one clean
-  clone the 900 MHz ECO configuration ends in SIGNOFF FAIL on the listed
-  rerouted-net goal, and the two 1.2 configurations failed a fault entry
-  that is mended but not run again in a release run. The 800 MHz layout
-  after ECO 1 is signed off (signoff-15, at `8986b00`).
+- Release 1.3 signs off both grades after ECO 1 and, unchanged, without
+  it. The ECO's own proof from reset (below) and the listed inverter row
+  stay open.
 - The commits before 1.3 predate the two ECO limits files, so beside today's
   lock they fail `signoff lock` on those files.
-- At 900 MHz ECO 1 rerouted 1,533 nets against its goal of 1,000 (listed in
-  `signoff/pending`), after one attempt.
-- At 800 MHz the port skew after ECO 1 is 47.7 ps, within the bound of
-  62.5 ps but over the flow's aim of 45 ps: the response-hold gate's clock
-  net was rerouted around the read-back cells and clocks `rdata_hold` 15.6 ps
-  later than in 1.2.
 - The proof from reset that the ECO RTL equals the 1.2 RTL when index 9 is
   never accessed (`make equiv-eco1`) ends without a verdict, listed in
   `signoff/pending`. Without that environment it finds the index 9
   difference. The locked testbench on the ECO RTL gives the 1.2 logs in
   every run but the index 9 read (`runs/bench-eco1.rst`).
-- ECO 1 clocks the scorer's copy of MIN_LENGTH from an early leaf, so the
-  ECO views' earliest `clk` register is about 50 ps sooner than in 1.2 and
-  a top that places its edge midway moves it (integration notes, section
-  Release 1.3).
 - Two `clk` scan chains are 1,105 flops long after ECO 1, against 1,097 to
   1,098, so a full shift takes 7 more cycles.
+- The ECO stage's router session read `scan_out[9]` of the released
+  900 MHz layout at +9.5 ps where sign-off read +137.0 ps, with a different
+  port reference register; the cause was not traced (`runs/eco1-02.rst`).
+  Sign-off counts 4 cells removed at 900 MHz where a name comparison of its
+  start and final netlists finds one besides fill (`runs/signoff-21.rst`).
 
 - The commits of releases 1.0 and 1.1 predate the 900 MHz limits, so beside
   today's lock they fail `signoff lock` on that one missing file, and
@@ -223,7 +215,7 @@ equivalence tools, which `tools/README.rst` names and describes.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proofs against the RTL and against the 1.0 RTL; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check; the ECO configurations' lock checks and the patched testbench on the ECO copy's RTL; then the 900 MHz grade's lock check, placement and `signoff --early`. About 15 minutes (14 on `fe88472`). |
+| `make ci` | the test command that CI runs (`.ci/run`): model tests; sign-off lock, design, bench, coverage and mutants; synthesis and its equivalence proofs against the RTL and against the 1.0 RTL; placement; the floorplan and scan check; equivalence of the placed netlist; `signoff --early` on the placed DEF; the withdrawn-shape check; the ECO configurations' lock checks and the patched testbench on the ECO copy's RTL; then the 900 MHz grade's lock check, placement and `signoff --early`. About 15 minutes (15.5 on `f00a14b`). |
 | `make model` | the two Murphi models of the cache protocol and pipeline (outside CI) |
 | `make synth`, `make place`, `make route`, `make final` | the layout stages; each stage's database and DEF stay in `build/flow`; `make final` ends with the clock ECO and copies its DEF, netlist and GDS to `build/flow/results` |
 | `make eco` | the clock ECO on the routed database alone: resizes slow tree buffers ahead of late port registers, turns cells to slower thresholds where setup slack allows, buffers outputs over the output slew aim, pads hold to the flow's margin, and fails if a port register is late or an output slow |
