@@ -532,6 +532,11 @@ regions before enabling it:
 * a history region at HISTORY_BASE that holds the copy's input stream, with
   stream byte p at HISTORY_BASE + p
 
+Enabling a copy leaves its cache as it is. When a stream must start from an
+empty table, flush the copy before you zero its table, or the last stream's
+entries stay visible and its dirty lines are written back over the zeroed
+table (LMF slice interface, section Enable, disable and flush).
+
 The slice reads history but never writes it. The card writes each copy's
 input stream into its history region. A candidate lies at least 4,096
 bytes behind its anchor, so the last history byte that a fetch reads was

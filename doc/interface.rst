@@ -349,9 +349,11 @@ it, including the inserts of every earlier anchor.
 An anchor whose bucket is in the cache is a hit. Each of its candidates must
 be presented on AR (``axi_arvalid`` high with it) at an edge no later than
 edge 8 of its beat, where edge 0 is the edge at which the beat was taken.
-A candidate that misses that edge is dropped and counted in DROP_LATE. With
-``axi_arready`` high, the four candidates of one anchor are presented at
-edges 5, 6, 7 and 8.
+A candidate that misses that edge is dropped and counted in DROP_LATE. The
+late candidates of one anchor are dropped together, which takes one cycle in
+which no history request goes to AR. A candidate dropped for range
+(DROP_RANGE) takes such a cycle of its own. With ``axi_arready`` high, the
+four candidates of one anchor are presented at edges 5, 6, 7 and 8.
 
 An anchor whose bucket is not in the cache is a miss and waits for the fill
 of its bucket. An anchor whose bucket still has a miss pending (its fill
@@ -359,7 +361,11 @@ outstanding or anchors still waiting) also waits behind it and counts as a
 miss, even if the bucket has already been installed. After the install, the
 waiting anchors on that bucket are processed in beat order as above, against
 the filled bucket with the inserts of the earlier waiting anchors applied.
-Their candidates have no edge-8 deadline.
+Their candidates have no edge-8 deadline, and the wait for a replay has no
+bound. A ready install goes ahead of every replay, and replays go lowest miss
+entry first, so a replay can wait for as long as installs and other replays
+keep the compare slot busy. Its candidates can then be dropped in
+DROP_OVERRUN.
 
 History fetch
 -------------
@@ -367,8 +373,15 @@ History fetch
 Each candidate takes a fetch-table entry and fetches the 64 history bytes
 from HISTORY_BASE + start. The slice expects stream byte p at
 HISTORY_BASE + p and never writes history itself. The candidates of one anchor are allocated
-together in candidate order. When the table has room for only some of them,
-the first ones are taken and the rest are counted in DROP_FETCH_FULL.
+together in candidate order, once, in the cycle after the lookup registers
+them (edge 4 for a hit). When the table has room for only some of them, the
+first ones are taken and the rest are dropped at once and counted in
+DROP_FETCH_FULL. A candidate never waits for an entry.
+
+An entry is freed when the scorer takes it, and the scorer takes entries in
+fetch-table order. The entry of a dropped candidate is therefore held until
+every older entry has been taken, and only then gives room to new candidates
+(DROP_FETCH_FULL).
 
 * ``axi_araddr`` is the exact byte address, unaligned where the start is,
   as AXI4 INCR bursts allow. ARLEN counts 32-byte beats from the address
@@ -531,7 +544,9 @@ Registers
      - 0
      - Section Counters
 
-Bits that are not listed read 0 and are ignored on write.
+Bits that are not listed read 0. On write they are ignored, except in
+TABLE_SIZE and MIN_LENGTH, where the whole word is judged (section Access
+errors).
 
 Access errors
 -------------
@@ -544,7 +559,8 @@ A refused access completes with ``reg_err`` = 1 and changes nothing.
 * A write to TABLE_BASE_LO, TABLE_BASE_HI, TABLE_SIZE, HISTORY_BASE_LO,
   HISTORY_BASE_HI or MIN_LENGTH is refused unless ENABLE = 0, IDLE = 1 and
   FLUSHED = 1.
-* A TABLE_SIZE value outside 10 to 20 is refused.
+* A TABLE_SIZE value outside 10 to 20 is refused. The whole 32-bit word is
+  judged, so 0x2C (bits [4:0] = 12) is refused too.
 * A MIN_LENGTH value outside 32 to 64 is refused. The whole 32-bit word is
   judged, so 160 (bits [6:0] = 32) is refused too.
 
@@ -637,7 +653,9 @@ The counters are 32 bits and wrap. Only a core reset clears them.
      - AXI_ERRORS
      - R or B beats with a response other than OKAY
 
-A dropped anchor inserts nothing. A dropped candidate gives no record.
+Every anchor is counted in exactly one of HITS, MISSES, DROP_CREDIT and
+DROP_MISS_FULL. A dropped anchor inserts nothing. A dropped candidate gives
+no record.
 
 Enable, disable and flush
 =========================
@@ -648,7 +666,8 @@ empty. Records wait for ``match_ready``, so a stalled match stream keeps
 IDLE at 0.
 
 Enabling restarts the stream at position 0. The next beat taken holds
-positions 0 to 7, the lookahead counts as empty and FLUSHED is cleared.
+positions 0 to 7, the lookahead counts as empty and FLUSHED is cleared. The
+cache is left as it is.
 
 Disabling lowers ``in_ready`` at once. Every beat already taken is processed
 to the end, and from then on the compare counts input bytes that have not
@@ -659,9 +678,13 @@ when every B response has returned. FLUSHING is 1 meanwhile. At the end
 FLUSHED = 1 and IDLE = 1. The initialization after a core reset also leaves
 FLUSHED = 1.
 
-Before each new stream, you must zero the bucket table in DRAM. Before
-changing TABLE_BASE, TABLE_SIZE or HISTORY_BASE, you must disable the slice,
-wait for IDLE and flush. The slice refuses the change otherwise.
+Before each new stream, you must zero the bucket table in DRAM. Without a
+flush, the new stream's anchors see the entries that the last stream left in
+the cache, and the last stream's dirty lines are later written back over the
+zeroed table. When a stream must start from an empty table, flush before you
+zero it. Before changing TABLE_BASE, TABLE_SIZE or HISTORY_BASE, you must
+disable the slice, wait for IDLE and flush. The slice refuses the change
+otherwise.
 
 Resets
 ======
@@ -749,7 +772,8 @@ Colliding requests
    * - Two fills to one set
      - Both fills may be outstanding together. Their installs are
        serialized, and each takes the way that the set's round-robin
-       pointer gives, so they replace different ways. A bucket with
+       pointer gives, so they replace different ways. When both fills
+       have returned, which one installs first is free. A bucket with
        anchors still waiting is never evicted.
    * - A fill and a history fetch ready in the same cycle
      - The history fetch goes first.
