@@ -104,13 +104,15 @@ early and late arrival that ``make views`` prints for it.
 Abstract
 ========
 
-The keep-out is a hole in the abstract at one third of the width from the
-west edge and at mid-height. It holds the card's process and thermal
-monitor, which the card places at the same spot in all four copies. The
+The keep-out is a 24 x 24 um hole in the abstract, centred one third of the
+width from the west edge at mid-height. It spans x = 82.896 to 106.896 um
+and y = 76.965 to 100.965 um from the slice's origin, around the centre
+(94.896, 88.965) um. It holds the card's process and thermal monitor, which
+the card places at the same spot in all four copies. The
 slice puts no cells there and no wiring on M1 to M7.
 
 The monitor corridor, 4 um wide, runs from the keep-out's west side to the
-west edge along the keep-out's south edge (y = 76.95 to 80.95 um). M4 in
+west edge along the keep-out's south edge (y = 76.965 to 80.965 um). M4 in
 the corridor is yours, for the monitor's wires (at most 16, of about 83 M4
 tracks). The slice keeps M2, M4 and M6 and every V3 and V4 cut out of it
 and crosses it on M1, M3, M5 and M7, so the abstract obstructs every layer
@@ -201,9 +203,9 @@ Placing the copies
 
 Place all four copies unmirrored (R0). Only then does every copy keep its
 keep-out, corridor and monitor supply pins where the card's monitor sits in
-each of them. The keep-out is centred at mid-height to within 15 nm, but the
-corridor and the M8 straps are not symmetric, so a mirrored copy moves one
-or the other.
+each of them. The keep-out is centred at mid-height, but the corridor and
+the M8 straps are not symmetric, so a mirrored copy moves one or the
+other.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +216,8 @@ or the other.
    * - R0
      - All three as in the abstract. Recommended for every copy.
    * - MX (mirrored about the horizontal axis)
-     - The keep-out moves 30 nm north and still holds a monitor that keeps a
-       small margin. The corridor moves to the keep-out's north side
-       (y = 96.98 to 100.98 um), where the monitor's signal pins no longer
+     - The keep-out stays in place. The corridor moves to the keep-out's
+       north side (y = 96.965 to 100.965 um), where the monitor's signal pins no longer
        face it, and the M8 supply straps move to other heights under the
        monitor.
    * - MY (mirrored about the vertical axis)
@@ -228,10 +229,11 @@ or the other.
 The four-copy trial (``make four-copy``, record ``runs/four-copy-01.rst``)
 places four R0 copies side by side in one row, with 17.7 um channels
 between them, each AXI edge facing the top's south edge and each register
-edge its north edge. A placeholder monitor sits in every keep-out. The
-trial routes every port and monitor signal, lands every monitor's supply on
-the M8 pins, and times every port path of every copy against its budget at
-SS, TT and FF. It fails when a copy is mirrored about either axis.
+edge its north edge. A placeholder monitor sits in every keep-out, and a
+24 um square at the card's monitor spot of each copy must touch none of the
+copy's obstructions. The trial routes every port and monitor signal, lands
+every monitor's supply on the M8 pins, and times every port path of every
+copy against its budget at SS, TT and FF. It fails when a copy is mirrored about either axis.
 
 The abstract blocks M9 over the whole slice, with the M9 supply pins inside
 that obstruction, so you reach the pins from above, with V9 vias from your

@@ -744,10 +744,12 @@ as frozen.
 Keep-out and corridor
 ---------------------
 
-The 24 x 24 um keep-out is centred at one third of the core width from the
-west core edge (x = 90 um with the estimated outline) and at mid-height
-(y = 84 um). It holds the card's process and thermal monitor. It contains no
-cells and no slice wiring on M1 to M7, and the abstract shows it as a hole.
+The 24 x 24 um keep-out is centred one third of the die's width from its
+west edge and at mid-height, at x = 94.896 um and y = 88.965 um in the
+frozen die. It holds the card's process and thermal monitor, which the card
+places at exactly that centre, so the keep-out's edges are not snapped to
+the site or row grid. It contains no cells and no slice wiring on M1 to M7,
+and the abstract shows it as a hole.
 
 A corridor 4 um wide runs from the keep-out's west side to the west edge.
 It is reserved for the card's monitor wires on M4, which gives about 83
@@ -761,8 +763,8 @@ leaves the corridor open on M4 and obstructed on every other layer. The
 rows north of the corridor are placed like the rest of the core.
 
 The corridor runs along the keep-out's south edge rather than at mid-height
-(y = 76.95 to 80.95 um in the frozen outline, where the keep-out spans
-76.95 to 100.95 um). Slot 0 west of the keep-out is two macros deep, so its
+(y = 76.965 to 80.965 um in the frozen outline, where the keep-out spans
+76.965 to 100.965 um). Slot 0 west of the keep-out is two macros deep, so its
 lower row reaches down to about 83 um, and a corridor centred at mid-height
 (82 to 86 um) would cut it. Along the south edge the corridor clears slot 0
 by about 7 um. The ``in_*`` pins are placed on the west edge below the

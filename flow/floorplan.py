@@ -209,11 +209,13 @@ class Plan:
         rb_w, rb_h = self.sizes["fakeram7_64x256"]
         cluster = 2 * ram_w + SLOT_CHANNEL
 
-        # Keep-out at one third of the core width and mid-height
-        centre_x = self.x0 + self.width / 3
-        centre_y = self.y0 + self.height / 2
-        ko_x = snap(centre_x - KEEPOUT_SIZE / 2, SITE_WIDTH, self.x0)
-        ko_y = snap(centre_y - KEEPOUT_SIZE / 2, ROW_HEIGHT, self.y0)
+        # Centre the keep-out one third of the die's width from its west edge, at
+        # mid-height. Its edges stay off the site and row grids, because the
+        # card's monitor is placed at exactly that centre.
+        centre_x = (self.width + 2 * CORE_MARGIN) / 3
+        centre_y = (self.height + 2 * CORE_MARGIN) / 2
+        ko_x = centre_x - KEEPOUT_SIZE / 2
+        ko_y = centre_y - KEEPOUT_SIZE / 2
         self.keepout = [r3(ko_x), r3(ko_y), r3(ko_x + KEEPOUT_SIZE), r3(ko_y + KEEPOUT_SIZE)]
         # Run the corridor along the keep-out's south edge, so that slot 0's two rows clear it
         self.corridor = [0.0, r3(ko_y), r3(ko_x), r3(ko_y + CORRIDOR_WIDTH)]

@@ -12,6 +12,8 @@ ROOT = Path(__file__).resolve().parent.parent
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
+KEEPOUT_SIZE = 24.0
+KEEPOUT_TOLERANCE = 0.001
 SLVT_SHARE = 0.35
 CORE_CHAINS = 16
 CHAIN_SPREAD = 2
@@ -498,6 +500,16 @@ def main():
 
     unplaced = [name for name, entry in design["components"].items() if entry["status"] is None]
     report.check(not unplaced, "placement", f"{len(unplaced)} instances unplaced {unplaced[:3]}")
+
+    # Keep-out size and centre from the die
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    required = [die_width / 3 - KEEPOUT_SIZE / 2, die_height / 2 - KEEPOUT_SIZE / 2,
+                die_width / 3 + KEEPOUT_SIZE / 2, die_height / 2 + KEEPOUT_SIZE / 2]
+    keepout_off = max(abs(a - b) for a, b in zip(plan["keepout"], required))
+    report.check(keepout_off <= KEEPOUT_TOLERANCE, "keepout position",
+                 f"planned {plan['keepout']}, required {[round(value, 3) for value in required]} "
+                 f"(24 um square centred at {die_width / 3:.3f}, {die_height / 2:.3f} um), off by {keepout_off:.3f} um")
 
     # Keep-out and corridor
     requirements = {

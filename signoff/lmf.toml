@@ -130,6 +130,15 @@ command = "python3 scripts/check_floorplan.py --floorplan build/floorplan/floorp
 says = "FAIL corridor signal wiring"
 needs = ["build/flow/results/6_final.def", "build/floorplan/floorplan.json"]
 
+# Keep-out: a plan whose keep-out sits 0.696 um east of one third of the die's
+# width must fail the floorplan check, which takes the centre from the die
+[[fault]]
+name = "keepout_position"
+build = "python3 tests/faults/keepout_shift.py build/floorplan/floorplan.json"
+command = "python3 scripts/check_floorplan.py --floorplan build/floorplan/floorplan.json build/flow/results/6_final.def"
+says = "FAIL keepout position"
+needs = ["build/flow/results/6_final.def", "build/floorplan/floorplan.json"]
+
 [[fault]]
 name = "withdrawn_sram"
 build = "python3 tests/faults/withdrawn.py"

@@ -106,6 +106,15 @@ command = "python3 scripts/check_floorplan.py --floorplan build/grade900/floorpl
 says = "FAIL corridor signal wiring"
 needs = ["build/grade900/flow/results/6_final.def", "build/grade900/floorplan/floorplan.json"]
 
+# Keep-out: a plan whose keep-out sits 0.696 um east of one third of the die's
+# width must fail the floorplan check, which takes the centre from the die
+[[fault]]
+name = "keepout_position"
+build = "python3 tests/faults/keepout_shift.py build/grade900/floorplan/floorplan.json"
+command = "python3 scripts/check_floorplan.py --floorplan build/grade900/floorplan/floorplan.json build/grade900/flow/results/6_final.def"
+says = "FAIL keepout position"
+needs = ["build/grade900/flow/results/6_final.def", "build/grade900/floorplan/floorplan.json"]
+
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/scan_cut.py build/grade900/flow/results/6_final.v"

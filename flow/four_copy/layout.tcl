@@ -67,8 +67,9 @@ foreach row [$block getRows] {
 
 # Place the copies and monitors
 # Each monitor goes where the keep-out of an unmirrored copy is. Its origin
-# lies on the 0.576 um grid of every routing layer, 1.08 um inside the
-# keep-out's west edge and 1.386 um inside its south edge.
+# lies on the 0.576 um grid of every routing layer, 1.776 um inside the
+# keep-out's west edge and 1.371 um inside its south edge, so that its
+# signal pins face the corridor.
 set monitor_offset {84.672 78.336}
 for {set copy 0} {$copy < $copies} {incr copy} {
   set x [expr {$west + $copy * $copy_pitch}]
@@ -110,10 +111,20 @@ proc overlap {a b} {
 
 # Check that each monitor sits in its copy's keep-out
 # The monitor may touch no obstruction of the copy on M1 to M7, and the
-# band from its signal pins to the copy's west edge none on M4.
+# band from its signal pins to the copy's west edge none on M4. The card's
+# full 24 um monitor, centred one third of the copy's width from its west
+# edge at mid-height, may touch none either.
 set cut_layers {M1 M2 M3 M4 M5 M6 M7}
+set dbu [$block getDbUnitsPerMicron]
+set card_half [expr {12 * $dbu}]
 for {set copy 0} {$copy < $copies} {incr copy} {
   set host [$block findInst u_copy$copy]
+  set host_width [[$host getMaster] getWidth]
+  set host_height [[$host getMaster] getHeight]
+  set card_site [odb::Rect]
+  $card_site init [expr {$host_width / 3 - $card_half}] [expr {$host_height / 2 - $card_half}] \
+    [expr {$host_width / 3 + $card_half}] [expr {$host_height / 2 + $card_half}]
+  set card_box [placed $host $card_site]
   set monitor [$block findInst u_monitor$copy]
   set monitor_box [bounds $monitor]
   set pin_low 1e12
@@ -132,10 +143,12 @@ for {set copy 0} {$copy < $copies} {incr copy} {
   set band [list $host_x $pin_low [lindex $monitor_box 0] $pin_high]
   set in_hole 0
   set in_corridor 0
+  set in_card_site 0
   foreach box [[$host getMaster] getObstructions] {
     if {[[$box getTechLayer] getName] ni $cut_layers} continue
     set shape [placed $host $box]
     incr in_hole [overlap $shape $monitor_box]
+    incr in_card_site [overlap $shape $card_box]
     if {[[$box getTechLayer] getName] eq "M4"} {
       incr in_corridor [overlap $shape $band]
     }
@@ -145,6 +158,12 @@ for {set copy 0} {$copy < $copies} {incr copy} {
   } else {
     puts "four-copy: monitor of copy $copy lies on $in_hole obstructions of its copy, corridor on $in_corridor\
       [verdict 0]"
+  }
+  set card_text "four-copy: card monitor site of copy $copy, [lmap value $card_box {expr {$value / double($dbu)}}] um,"
+  if {$in_card_site == 0} {
+    puts "$card_text clear of its copy's obstructions [verdict 1]"
+  } else {
+    puts "$card_text lies on $in_card_site obstructions of its copy [verdict 0]"
   }
 }
 
