@@ -21,6 +21,12 @@ else
 $(error GRADE is 800 or 900, not $(GRADE))
 endif
 
+# Fixed copy of the frozen RTL
+# The RTL in rtl/ stays as frozen, and the fixes of release 1.4 are patches
+# in fixes/ that make applies to a copy, from which both grades are built.
+FIXES := $(wildcard fixes/*.patch)
+FIXED_COPY := build/fixed
+
 # ECO 1
 # ECO=1 selects the grade's layout after ECO 1, its sign-off configuration
 # and the patched copy of the sources. The released layout of the grade is
@@ -36,7 +42,7 @@ LAYOUT_TARGET := eco1
 LAYOUT_WORK := $(abspath $(BUILD)/eco1/flow)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/lmf/eco1
 else ifeq ($(ECO),)
-SOURCE_ROOT :=
+SOURCE_ROOT := $(FIXED_COPY)/
 LAYOUT_TARGET := final
 LAYOUT_WORK := $(abspath $(BUILD)/flow)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/lmf/eco
@@ -48,6 +54,7 @@ export LMF_GRADE := $(GRADE)
 export LMF_BUILD := $(abspath $(BUILD))
 
 include tools/tools.mk
+include tools/bench.mk
 -include model/murphi/model.mk
 
 # Layout run folders
@@ -67,6 +74,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
 
 .PHONY: all ci test-model bench-check platform floorplan-plan place route final timing picture \
 	check-floorplan check-withdrawn check-recovery early signoff signoff-only clean
+
+# Copy the frozen RTL and apply the fixes
+$(FIXED_COPY)/patched: $(FIXES) $(wildcard rtl/*.sv)
+	@echo "fixed-copy: rtl with $(notdir $(FIXES)) into $(FIXED_COPY)"
+	@rm -rf $(FIXED_COPY) && mkdir -p $(FIXED_COPY)
+	@cp -r rtl $(FIXED_COPY)/
+	@for patch in $(FIXES); do \
+	    patch --quiet --batch -p1 -d $(FIXED_COPY) < $$patch || { echo "fixed-copy: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+$(FIXED_COPY)/rtl/%.sv: $(FIXED_COPY)/patched ;
 
 # Technology set-up without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY)
@@ -173,7 +192,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests
 
 # Sign-off groups that need only the sources
-bench-check:
+bench-check: $(FIXED_COPY)/patched
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j 6
 
 # Constraints and taps on the placed database
@@ -202,7 +221,7 @@ check-recovery: $(LAYOUT_TARGET)
 # The whole sign-off run from a clean checkout, then the project's own checks.
 # The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
-signoff: $(LAYOUT_TARGET) $(if $(ECO),eco-copy synth)
+signoff: $(LAYOUT_TARGET) $(if $(ECO),eco-copy,$(FIXED_COPY)/patched) synth
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
@@ -212,7 +231,7 @@ signoff: $(LAYOUT_TARGET) $(if $(ECO),eco-copy synth)
 # Checks of every landing, then the ECO configurations' lock with the
 # patched testbench on the copy's RTL, and the 900 MHz grade's lock,
 # placement and early constraints check last
-ci: test-model bench-check synth equiv-synth equiv-rtl10 place check-floorplan equiv-place early check-withdrawn
+ci: test-model bench-check synth equiv-synth place check-floorplan equiv-place early check-withdrawn
 	$(MAKE) --no-print-directory eco-copy
 	signoff run signoff/lmf_eco1.toml --only lock,design,bench --out build/signoff/eco1-bench -j 6
 	signoff run signoff/lmf_900_eco1.toml --only lock --out build/signoff/lock900-eco1

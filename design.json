@@ -1,24 +1,24 @@
 {
   "top": "lmf",
   "files": [
-    "rtl/lmf_sync.sv",
-    "rtl/lmf_reset_sync.sv",
-    "rtl/lmf_clock_gate.sv",
-    "rtl/lmf_sram_256x64.sv",
-    "rtl/lmf_sram_64x256.sv",
-    "rtl/lmf_sram_2p_128x64.sv",
-    "rtl/lmf_input.sv",
-    "rtl/lmf_fingerprint.sv",
-    "rtl/lmf_anchor.sv",
-    "rtl/lmf_cache_slot.sv",
-    "rtl/lmf_bucket_cache.sv",
-    "rtl/lmf_fetch_table.sv",
-    "rtl/lmf_axi.sv",
-    "rtl/lmf_return_buffer.sv",
-    "rtl/lmf_lookahead.sv",
-    "rtl/lmf_scorer.sv",
-    "rtl/lmf_regs.sv",
-    "rtl/lmf.sv"
+    "build/fixed/rtl/lmf_sync.sv",
+    "build/fixed/rtl/lmf_reset_sync.sv",
+    "build/fixed/rtl/lmf_clock_gate.sv",
+    "build/fixed/rtl/lmf_sram_256x64.sv",
+    "build/fixed/rtl/lmf_sram_64x256.sv",
+    "build/fixed/rtl/lmf_sram_2p_128x64.sv",
+    "build/fixed/rtl/lmf_input.sv",
+    "build/fixed/rtl/lmf_fingerprint.sv",
+    "build/fixed/rtl/lmf_anchor.sv",
+    "build/fixed/rtl/lmf_cache_slot.sv",
+    "build/fixed/rtl/lmf_bucket_cache.sv",
+    "build/fixed/rtl/lmf_fetch_table.sv",
+    "build/fixed/rtl/lmf_axi.sv",
+    "build/fixed/rtl/lmf_return_buffer.sv",
+    "build/fixed/rtl/lmf_lookahead.sv",
+    "build/fixed/rtl/lmf_scorer.sv",
+    "build/fixed/rtl/lmf_regs.sv",
+    "build/fixed/rtl/lmf.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,7 +1,7 @@
 # ECO 1 on the released layouts
 
 # Patched copy of the RTL, model, testbench and cases
-ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_PATCHES := $(FIXES) $(wildcard eco/*.patch)
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*.hex tests/cases/*.py eco/cases/*)
 
 .PHONY: eco-copy
