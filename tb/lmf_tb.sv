@@ -2,9 +2,11 @@
 
 `timescale 1ns / 1ps
 
-module lmf_tb;
+module lmf_tb #(
+    parameter int FETCH_ENTRIES = 16
+);
 
-    localparam int MAX_BEATS = 8192;
+    localparam int MAX_BEATS = 16384;
     localparam int MAX_RECORDS = 1024;
     localparam int MAX_TABLE = 1024;
     localparam int MAX_HITS = 256;
@@ -54,6 +56,12 @@ module lmf_tb;
     localparam int EXPECT_FETCH_FULL = 5;
 
     localparam int MISS_ENTRIES = 32;
+
+    // Cycles for the fetch table to turn once at a read latency of 180, as planned and at most
+    // The limit allows for the pace case, where a freed entry waits up to five cycles for the next anchor
+    // and the four candidates of an anchor return together and queue at the scorer.
+    localparam int TURN_PLAN_CYCLES = 190;
+    localparam int TURN_LIMIT_CYCLES = 200;
 
     // Ports
     logic clk;
@@ -153,6 +161,7 @@ module lmf_tb;
 
     // Memory model control
     int read_latency = 180;
+    int history_latency = 0;
     int read_jitter = 0;
     int write_delay = 40;
     int ar_ready_percent = 100;
@@ -449,7 +458,8 @@ module lmf_tb;
                 read_burst_t burst;
                 burst.address = axi_araddr;
                 burst.length = axi_arlen;
-                burst.due = cycle + read_latency + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
+                burst.due = cycle + (axi_arid === 1'b1 && history_latency > 0 ? history_latency : read_latency)
+                    + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
                 if (axi_arid == 1'b0) begin
                     read_queue_fill.push_back(burst);
                     if (open_fills.exists(axi_araddr[39:5])) begin
@@ -710,6 +720,24 @@ module lmf_tb;
             ar_log.push_back(entry);
         end
         ar_waiting = axi_arvalid === 1'b1 && axi_arready !== 1'b1;
+    end
+
+    // Log the cycle of each history fetch, the first burst of its window
+    longint fetch_cycles [$];
+    int fetch_log_base = 0;
+    bit second_burst_due = 0;
+
+    always @(posedge clk) begin
+        if (core_held()) begin
+            second_burst_due = 0;
+        end else if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && axi_arid === 1'b1) begin
+            if (second_burst_due) begin
+                second_burst_due = 0;
+            end else begin
+                fetch_cycles.push_back(cycle);
+                second_burst_due = 4096 - int'(axi_araddr[11:0]) < 64;
+            end
+        end
     end
 
     // Check valid and payload held until ready
@@ -1054,6 +1082,7 @@ module lmf_tb;
         case_beat_base = total_beats;
         record_base = received.size();
         ar_log_base = ar_log.size();
+        fetch_log_base = fetch_cycles.size();
         seen_anchor.delete();
         stall_cycles = 0;
         input_allowed = 1;
@@ -1302,8 +1331,52 @@ module lmf_tb;
         $display("  %0d hit candidates, worst edge %0d", case_config[11], worst);
     endtask
 
+    // Time the fetch table once it is full
+    // Fetch k + FETCH_ENTRIES reuses the entry of fetch k, because the table allocates and retires in order.
+    // The window starts at the first fetch two turns into the case, when the table has filled and every
+    // entry has been reused, and spans the most whole turns that end by the last input beat, while the
+    // anchors still offer more candidates than the table takes.
+    task automatic check_fetch_pace();
+        int first;
+        int turns;
+        longint span;
+        real turn;
+        if (fetch_cycles.size() <= fetch_log_base) begin
+            fail("no history fetch to time");
+            return;
+        end
+        first = fetch_log_base;
+        while (first < fetch_cycles.size()
+               && fetch_cycles[first] < fetch_cycles[fetch_log_base] + 2 * TURN_PLAN_CYCLES) begin
+            first++;
+        end
+        turns = 0;
+        while (first + (turns + 1) * FETCH_ENTRIES < fetch_cycles.size()
+               && fetch_cycles[first + (turns + 1) * FETCH_ENTRIES] <= last_beat_edge) begin
+            turns++;
+        end
+        if (turns < 8) begin
+            fail($sformatf("only %0d turns of the fetch table to time", turns));
+            return;
+        end
+        span = fetch_cycles[first + turns * FETCH_ENTRIES] - fetch_cycles[first];
+        turn = real'(span) / real'(turns);
+        $display("  pace: %0d turns of %0d entries in cycles %0d to %0d, %0.1f cycles a turn",
+                 turns, FETCH_ENTRIES, fetch_cycles[first], fetch_cycles[first] + span, turn);
+        $display("  pace: %0.4f fetches a cycle (one every %0.2f cycles), plan %0.4f (one every %0.2f), limit %0.4f",
+                 real'(FETCH_ENTRIES) / turn, turn / real'(FETCH_ENTRIES),
+                 real'(FETCH_ENTRIES) / real'(TURN_PLAN_CYCLES), real'(TURN_PLAN_CYCLES) / real'(FETCH_ENTRIES),
+                 real'(FETCH_ENTRIES) / real'(TURN_LIMIT_CYCLES));
+        if (turn > real'(TURN_LIMIT_CYCLES)) begin
+            fail($sformatf("fetch table turns in %0.1f cycles, more than %0d: %0.4f fetches a cycle with %0d entries",
+                           turn, TURN_LIMIT_CYCLES, real'(FETCH_ENTRIES) / turn, FETCH_ENTRIES));
+        end
+    endtask
+
     // Per-case settings
 
+    bit idle_before_disable = 0;
+    longint stop_beats = 0;
     bit hold_records_at_end = 0;
     bit probe_flush = 0;
 
@@ -1316,10 +1389,12 @@ module lmf_tb;
         if (name == "first_window") begin
             write_delay = 40;
         end
-        if (name == "every_beat_many") begin
+        if (name == "every_beat_many" || name == "fetch_pace") begin
             read_latency = 180;
         end
         axi_errors_expected = name == "stall" ? 2 : 0;
+        history_latency = name == "lookahead_edge" ? 700 : 0;
+        idle_before_disable = name == "lookahead_edge";
     endfunction
 
     // Run one case
@@ -1327,6 +1402,10 @@ module lmf_tb;
     task automatic run_case(input string name);
         int worst;
         load_case(name);
+        if (stop_beats > 0) begin
+            case_beats = int'(stop_beats);
+            case_bytes = 8 * stop_beats;
+        end
         case_settings(name);
         $display("case %s: %0d beats, %0d anchors and %0d records in the model", name, case_beats,
                  case_config[6], case_config[5]);
@@ -1334,6 +1413,11 @@ module lmf_tb;
         read_counters(counters_before);
         enable_input();
         drive_stream();
+        if (idle_before_disable) begin
+            wait_status(32'h1, 32'h1);
+            run_steps();
+            $display("  idle with ENABLE set %0d cycles after the last beat", cycle - last_beat_edge);
+        end
         if (hold_records_at_end) begin
             probe_busy();
         end else begin
@@ -1352,6 +1436,9 @@ module lmf_tb;
                      delta[DROP_CREDIT], delta[DROP_MISS_FULL], delta[DROP_LATE], delta[DROP_FETCH_FULL],
                      delta[DROP_RANGE], delta[DROP_OVERRUN]);
         end
+        if (name == "fetch_pace") begin
+            check_fetch_pace();
+        end
         if (test_name == "latency") begin
             check_hit_latency(worst);
             $display("FIGURE hit_latency_cycles %0d", worst);
@@ -1364,6 +1451,32 @@ module lmf_tb;
                 check_table_entries();
             end
         end
+    endtask
+
+    // Stop the input at each side of the beat that overwrites the window start in the lookahead
+    task automatic lookahead_edge_stops();
+        longint oldest;
+        load_case("lookahead_edge");
+        oldest = longint'(case_records[0][39:0]) >> 3;
+        for (int taken = 511; taken <= 513; taken++) begin
+            bit kept;
+            int count;
+            stop_beats = oldest + taken;
+            kept = taken <= 512;
+            run_case("lookahead_edge");
+            count = received.size() - record_base;
+            $display("  stopped at a/8 + %0d beats: %0d records and DROP_OVERRUN %0d, expected %0d and %0d",
+                     taken, count, delta[DROP_OVERRUN], kept, !kept);
+            if (delta[DROP_OVERRUN] != 32'(!kept)) begin
+                fail($sformatf("DROP_OVERRUN %0d with a/8 + %0d beats taken", delta[DROP_OVERRUN], taken));
+            end
+            if (count != int'(kept)) begin
+                fail($sformatf("%0d records with a/8 + %0d beats taken", count, taken));
+            end else if (kept && received[record_base] !== case_records[0]) begin
+                fail($sformatf("record %h, model %h", received[record_base], case_records[0]));
+            end
+        end
+        stop_beats = 0;
     endtask
 
     // Writes that must be refused while records wait for match_ready
@@ -1712,6 +1825,9 @@ module lmf_tb;
         if (fetch_entries < 16 || fetch_entries > 32 || fetch_entries % 4 != 0) begin
             fail($sformatf("PARAMS gives %0d fetch entries", fetch_entries));
         end
+        if (fetch_entries != FETCH_ENTRIES) begin
+            fail($sformatf("PARAMS gives %0d fetch entries, the bench is built for %0d", fetch_entries, FETCH_ENTRIES));
+        end
     endtask
 
     // Main sequence
@@ -1772,6 +1888,10 @@ module lmf_tb;
             "tables": begin
                 cases.push_back("fetch_full");
                 cases.push_back("every_beat_many");
+                cases.push_back("fetch_pace");
+            end
+            "pace": begin
+                cases.push_back("fetch_pace");
             end
             "control": begin
                 register_checks();
@@ -1793,6 +1913,9 @@ module lmf_tb;
         cases_started = 1;
         foreach (cases[index]) begin
             run_case(cases[index]);
+        end
+        if (test_name == "stalls") begin
+            lookahead_edge_stops();
         end
 
         // One B answered with an error during the probed flush

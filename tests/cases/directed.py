@@ -244,11 +244,107 @@ def page_ends():
     common.attempt(build, 901)
 
 
-def main():
-    for build in (buffer_burst, victim_replays, pending_writebacks, revisits, held_entry, page_ends):
-        build()
+# Lookahead case
+
+def lookahead_edge():
+    """A hit whose window start lies in the oldest beat of the lookahead once the input stops."""
+    def build(seed):
+        oldest = 535
+        stream = quiet_stream(seed, oldest + 513)
+        source = plant(stream, 4, bucket(1, 0x77))
+        stream.fill(source + 32, stream.random_bytes(32))
+
+        # Copy the 64 bytes off the beat grid, so that the window start is not the first byte of its beat
+        start = 8 * oldest + 3
+        stream.copy(source, start, 64)
+        stream.planted.append(start + 31)
+        config = model.Config(mask=MASK, table_size=12, table_base=0x00_2D00_0000, history_base=0x00_2E00_0000)
+        result = write_case("lookahead_edge", stream, config, flags=0)
+        if result.records != [(start, source, 64)] or result.candidate_count != 1:
+            raise common.Retry("lookahead_edge: the copy does not give one candidate of length 64")
+        return result
+    common.attempt(build, 1201)
+
+
+# Fetch pace case
+
+PACE_BUCKETS = 200
+PACE_GROUP = 20
+PACE_SEED_SPACING = 8
+PACE_PASSES = 4
+PACE_SPACING = 5
+
+
+def pace_layout():
+    """Window ends and bucket numbers: four seeds of every bucket, filler, then the passes."""
+    layout = []
+    beat = 8
+
+    # The seeds of a group's buckets lie within 4 KB of each other, so they give no candidates. The first
+    # two seeds of a bucket wait on its fill, and at one anchor every eight beats they hold at most 24
+    # miss entries.
+    for group in range(0, PACE_BUCKETS, PACE_GROUP):
+        for _ in range(4):
+            for index in range(group, group + PACE_GROUP):
+                layout.append((8 * beat + 7, index))
+                beat += PACE_SEED_SPACING
+
+    # Each pass anchor hits and finds four entries at least 4 KB back
+    beat += 600
+    for _ in range(PACE_PASSES):
+        for index in range(PACE_BUCKETS):
+            layout.append((8 * beat + 7, index))
+            beat += PACE_SPACING
+    return layout, beat + 8
+
+
+def fetch_pace():
+    """Hits with four candidates every five beats, far beyond the rate that the fetch table sustains."""
+    def build(seed):
+        layout, beats = pace_layout()
+        stream = quiet_stream(seed, beats)
+        sets = stream.random.sample(range(256), PACE_BUCKETS)
+        numbers = [bucket(stream.random.getrandbits(12), set_index) for set_index in sets]
+        windows = {}
+
+        def new_window(index):
+            prefix = stream.random_bytes(28)
+            windows[index] = common.forge(prefix, common.fingerprint_for(numbers[index]))
+
+        for index in range(PACE_BUCKETS):
+            new_window(index)
+
+        # Draw new windows for buckets whose bytes make a stray anchor, until none is left
+        ends = {end for end, _ in layout}
+        for _ in range(50):
+            for end, index in layout:
+                stream.fill(end - 31, windows[index])
+            anchors = model.select_anchors(bytes(stream.data), model.Config(mask=MASK))
+            strays = [anchor.position for anchor in anchors if anchor.position not in ends]
+            if not strays:
+                break
+            for position in strays:
+                index = next(index for end, index in layout if end - 31 <= position and position - 31 <= end)
+                new_window(index)
+        stream.planted = sorted(ends)
+
+        config = model.Config(mask=MASK, table_size=20, table_base=0x01_4000_0000, history_base=0x01_6000_0000)
+        result = write_case("fetch_pace", stream, config, flags=common.EXPECT_FETCH_FULL)
+        passes = result.anchors[4 * PACE_BUCKETS:]
+        if len(passes) != PACE_PASSES * PACE_BUCKETS or any(len(anchor.candidates) != 4 for anchor in passes):
+            raise common.Retry("fetch_pace: a pass anchor lacks its four candidates")
+        return result
+    common.attempt(build, 1301)
+
+
+def main(names=None):
+    builds = (buffer_burst, victim_replays, pending_writebacks, revisits, held_entry, page_ends, lookahead_edge,
+              fetch_pace)
+    for build in builds:
+        if names is None or build.__name__ in names:
+            build()
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv[1:] or None))
