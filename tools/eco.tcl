@@ -181,10 +181,24 @@ source [file join [file dirname [info script]] .. flow vt_recovery.tcl]
 # pins move, so the changed cells are placed and routed again.
 follow_edits
 set resized_flops [recover_flop_sizes $::env(LMF_POWER_SETUP_MARGIN)]
-if { [llength $resized_flops] > 0 } {
+if { [dict size $resized_flops] > 0 } {
   set result [follow_edits -detailed -route_args [list -droute_end_iter 64] \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]]
   puts "Resized flops placed and routed: $result"
+
+  # Judge the resized flops again on their routed wires. Those near a path
+  # that the routing took under the margin go back and are routed again.
+  for { set round 1 } { $round <= 2 } { incr round } {
+    set kept [restore_near_paths $::env(LMF_POWER_SETUP_MARGIN) $resized_flops $::env(LMF_FLOP_REACH) \
+      "Flop size recovery on routed wires, round $round"]
+    if { [dict size $kept] == [dict size $resized_flops] } {
+      break
+    }
+    set resized_flops $kept
+    set result [follow_edits -detailed -route_args [list -droute_end_iter 64] \
+      -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+    puts "Flops turned back placed and routed: $result"
+  }
 } else {
   global_route -end_incremental
 }

@@ -36,7 +36,7 @@ ECO1_BASE_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.
 
 .PHONY: equiv-eco1
 
-equiv-eco1: $(ECO1_COPY)/patched $(ECO1_BASE_RTL) $(ECO1_ENV) $(ECO1_FAULT) tools/eco1_gates.tcl tools/eqcheck_eco1.yaml
+equiv-eco1: $(ECO1_COPY)/patched $(FIXED_COPY)/patched $(ECO1_ENV) $(ECO1_FAULT) tools/eco1_gates.tcl tools/eqcheck_eco1.yaml
 	@echo "equiv-eco1: ECO 1 RTL of $(ECO1_COPY)$(if $(ECO1_FAULT), with $(ECO1_FAULT) on top,) against the 1.2 RTL from reset, top $(ECO1_TOP), in build/eco1/equiv"
 	@test -n "$(ECO1_RTL_FILES)" || { echo "equiv-eco1: design_eco1.json lists no files"; exit 1; }
 	@work=$$(readlink -f build)/eco1/equiv && rm -rf $$work && mkdir -p $$work/in $$work/eco && \

@@ -20,7 +20,7 @@ SYNTH_LIBS := $(CELL_LIBS) $(SRAM_LIBS)
 FETCH_ENTRIES ?= 16
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC := constraints/lmf_func.sdc
-RTL_FILES := $(addprefix $(SOURCE_ROOT),$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+RTL_FILES := $(addprefix $(SOURCE_ROOT)rtl/,$(notdir $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')))
 SLVT_PERCENT_MAX := 35
 
 # Layout input of the placed equivalence check
