@@ -142,6 +142,11 @@ export LMF_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # slack over sign-off's on its own layout. That gap was 1.1 ps after a
 # recovery to 24 ps and 3.7 ps after one to 22 ps (run grade900-02), so the
 # margin takes the larger, rounded up.
+# Routing the resized flops again moved the wires of an adder path in the
+# fetch table that held no resized flop, from +94.7 ps to +80.2 ps (run
+# layout-14), so the flops within this many um of a path under the margin
+# go back after routing.
+export LMF_FLOP_REACH = 10
 ifeq ($(LMF_GRADE),800)
 export LMF_POWER_SETUP_MARGIN = 88
 else

@@ -18,8 +18,10 @@ proc worst_pin_slack { pins } {
 }
 
 # Turn back the changed cells on paths that side loads have pushed under the
-# margin, and return those that stay changed
-proc restore_under_margin { margin changed label } {
+# margin, and return those that stay changed. With by_leaf, changed flops on
+# the clock nets of each path's two ends count as on the path, because a
+# flop's clock pin load moves the arrival of its whole leaf.
+proc restore_under_margin { margin changed label { by_leaf 0 } } {
   for { set round 1 } { $round <= 10 } { incr round } {
     set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
     if { [llength $paths] == 0 } {
@@ -27,8 +29,25 @@ proc restore_under_margin { margin changed label } {
     }
     set restored 0
     foreach path $paths {
+      set names {}
       foreach point [get_property $path points] {
-        set name [get_full_name [get_property [get_property $point pin] instance]]
+        lappend names [get_full_name [get_property [get_property $point pin] instance]]
+      }
+      if { $by_leaf } {
+        foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+          if { [get_property $end is_port] } {
+            continue
+          }
+          set clock_pin [get_pins -quiet -of_objects [get_property $end instance] -filter "name == CLK"]
+          if { $clock_pin eq "" } {
+            continue
+          }
+          foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin]] {
+            lappend names [get_full_name [get_property $pin instance]]
+          }
+        }
+      }
+      foreach name $names {
         if { [dict exists $changed $name] } {
           replace_cell [get_cells $name] [dict get $changed $name]
           dict unset changed $name
@@ -133,7 +152,49 @@ proc recover_flop_sizes { margin } {
       replace_cell $inst $master
     }
   }
-  set resized [restore_under_margin $margin $resized "Flop size recovery"]
+  set resized [restore_under_margin $margin $resized "Flop size recovery" 1]
   puts "Flop size recovery over [llength $candidates] flops with at least $margin ps: [dict size $resized] turned to x1"
-  return [dict keys $resized]
+  return $resized
+}
+
+# Turn back the changed flops that lie within reach of a path under the
+# margin. Routing the changed flops again moves the wires around them, so
+# a path can lose slack without holding a changed cell.
+proc restore_near_paths { margin changed reach label } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($reach * $dbu) }]
+  set box_of [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set box_of [string map {\\ {}} [$inst getName]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+  set areas {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property [get_property $point pin] instance]]
+      if { [dict exists $box_of $name] } {
+        lassign [dict get $box_of $name] x1 y1 x2 y2
+        lappend areas [list [expr { $x1 - $reach }] [expr { $y1 - $reach }] [expr { $x2 + $reach }] [expr { $y2 + $reach }]]
+      }
+    }
+  }
+  set restored 0
+  foreach name [dict keys $changed] {
+    if { ![dict exists $box_of $name] } {
+      continue
+    }
+    lassign [dict get $box_of $name] x1 y1 x2 y2
+    foreach area $areas {
+      if { $x1 < [lindex $area 2] && $x2 > [lindex $area 0] && $y1 < [lindex $area 3] && $y2 > [lindex $area 1] } {
+        replace_cell [get_cells $name] [dict get $changed $name]
+        dict unset changed $name
+        incr restored
+        break
+      }
+    }
+  }
+  puts "$label: [llength $paths] paths under $margin ps, $restored flops within [expr { $reach / double($dbu) }] um of them turned back"
+  return $changed
 }
