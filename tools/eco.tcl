@@ -208,6 +208,27 @@ foreach corner {slow fast} {
     [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
 
+# Drive every switching output from a buffer. Hold repair may turn a port
+# buffer into a delay cell, whose drive is too weak for the card's wire to
+# the next slice, so the buffer comes back and stays untouched.
+set port_drivers 0
+foreach port [switching_outputs] {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+  set inst [get_property $driver instance]
+  set master [get_property $inst ref_name]
+  if { [regexp {^HB[0-9]xp67_ASAP7_75t_(R|L|SL)$} $master -> flavor] } {
+    replace_cell $inst BUFx2_ASAP7_75t_$flavor
+    set_dont_touch $inst
+    incr port_drivers
+    puts "Port driver [get_full_name $inst] of [get_full_name $port]: $master to BUFx2_ASAP7_75t_$flavor"
+  }
+}
+if { $port_drivers > 0 } {
+  set result [follow_edits -detailed -route_args [list -droute_end_iter 64] \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+  puts "Port drivers placed and routed: $result"
+}
+
 set output_slew_aim $::env(LMF_OUTPUT_SLEW_AIM)
 puts [format "Worst output slew before the ECO: %s %.1f ps (aim %s ps)" {*}[worst_output_slew] $output_slew_aim]
 set_max_transition $output_slew_aim [switching_outputs]
