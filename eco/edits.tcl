@@ -81,21 +81,27 @@ proc reconnect { inst_name pin net } {
 }
 
 # Nets of the reset tree carry the inverse of the core reset, from the reset
-# register's output through buffers only
+# register's output through buffers and pairs of inverters, which the repair
+# may put in place of a buffer
 proc reset_nets {} {
   set root [[ord::get_db_block] findNet [register_output u_core_reset.reset]]
   set nets [list $root]
-  set queue [list $root]
+  set queue [list [list $root 0]]
   while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inverted
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
-        set output [[$inst findITerm Y] getNet]
-        lappend nets $output
-        lappend queue $output
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master] } {
+        continue
       }
+      set output [[$inst findITerm Y] getNet]
+      set output_inverted [expr { [string match INV* $master] ? !$inverted : $inverted }]
+      if { !$output_inverted } {
+        lappend nets $output
+      }
+      lappend queue [list $output $output_inverted]
     }
   }
   return $nets
