@@ -151,7 +151,7 @@ through the corridor.
      - 85.16 um and 95.96 um
      - 6
    * - ``VSS``
-     - 79.76 um and 90.56 um, and a 0.39 um sliver of the strap at
+     - 79.76 um and 90.56 um, and a 0.405 um sliver of the strap at
        101.36 um along the keep-out's north edge
      - 4
 

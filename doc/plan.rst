@@ -364,9 +364,13 @@ eligible with probability
 Fetch entries
 -------------
 
-A fetch entry is held from allocation until the scorer has finished with it,
-about 190 cycles with a DRAM round trip of about 180 cycles. The sustained
-candidate rate is therefore the entry count over 190 cycles.
+A fetch entry is held from allocation until the scorer takes it, about 190
+cycles with a DRAM round trip of about 180 cycles. The sustained candidate
+rate is therefore the entry count over 190 cycles. The scorer takes one
+entry in four cycles, because it reads the entry's two history rows while
+it reads the first two of its three lookahead groups, and loads the next
+entry while it reads the third. The table, not the scorer, therefore sets
+the rate at every size.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +421,9 @@ Lookahead and extension
 An anchor in beat b has its window start at most four beats earlier, and the
 row of beat b - 4 is overwritten when beat b + 508 is written. At one beat a
 cycle the scorer therefore has about 508 cycles from edge 0 to reach the
-candidate, of which the fetch takes about 190. The remaining 300 cycles or
+candidate, of which the fetch takes about 190. The scorer drops a window at
+its first lookahead read when beat a/8 + 512 has been written, or is written
+in the cycle of that read. The remaining 300 cycles or
 so cover stalls of the match stream and held-back R data. Past that margin
 the candidate is dropped (DROP_OVERRUN) rather than compared with newer
 bytes.

@@ -170,7 +170,7 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 # Monitor corridor of the slice, in slice coordinates (integration notes,
 # section Abstract). Its M4 belongs to the card's monitor wires, and the
 # slice's own wires cross it on every other layer.
-set corridor {0 76.95 83.592 80.95}
+set corridor {0 76.965 82.896 80.965}
 
 # Corridor of a copy in top coordinates
 proc corridor_of {inst} {
