@@ -160,7 +160,7 @@ SIM_MODELS := $(wildcard tb/models/*.v)
 # Control outputs known from both resets on, RTL in four states
 XCHECK_RTL ?= $(RTL_FILES)
 
-xcheck:
+xcheck: $(XCHECK_RTL)
 	@echo "xcheck: RTL with FETCH_ENTRIES=$(FETCH_ENTRIES) in four states, in $(CHECK_DIR)/xcheck"
 	@rm -rf $(CHECK_DIR)/xcheck && mkdir -p $(CHECK_DIR)/xcheck
 	@printf '%s\n' $(XCHECK_RTL) $(SIM_MODELS) '-v tests/scan/cells.v' tests/xcheck_tb.sv > $(CHECK_DIR)/xcheck/files.f
