@@ -63,6 +63,10 @@ module lmf_tb #(
     localparam int TURN_PLAN_CYCLES = 190;
     localparam int TURN_LIMIT_CYCLES = 200;
 
+    // History latencies around the lookahead edge of lookahead_wait
+    localparam int WAIT_SWEEP_FIRST = 488;
+    localparam int WAIT_SWEEP_LAST = 498;
+
     // Ports
     logic clk;
     logic rst_n;
@@ -1379,6 +1383,7 @@ module lmf_tb #(
     longint stop_beats = 0;
     bit hold_records_at_end = 0;
     bit probe_flush = 0;
+    int wait_latency = 0;
 
     function automatic void case_settings(input string name);
         hold_records_at_end = name == "restart_a";
@@ -1393,7 +1398,7 @@ module lmf_tb #(
             read_latency = 180;
         end
         axi_errors_expected = name == "stall" ? 2 : 0;
-        history_latency = name == "lookahead_edge" ? 700 : 0;
+        history_latency = name == "lookahead_edge" ? 700 : name == "lookahead_wait" ? wait_latency : 0;
         idle_before_disable = name == "lookahead_edge";
     endfunction
 
@@ -1477,6 +1482,80 @@ module lmf_tb #(
             end
         end
         stop_beats = 0;
+    endtask
+
+    // Candidates of the anchor whose window starts at start, from the case's list of hit candidates
+    function automatic int anchor_candidates(input longint start);
+        int count;
+        count = 0;
+        for (int index = 0; index < int'(case_config[11]); index++) begin
+            count += longint'(case_hits[index][63:40]) == (start + 31) >> 3;
+        end
+        return count;
+    endfunction
+
+    // Sweep the history latency across the lookahead edge
+    // Returning history beats take the return buffer's port first, so the eight beats of the second anchor
+    // hold back the read of the first anchor's group 1, and near the edge the lookahead overwrites that group
+    // between its two group reads. Each candidate must give a record of its true length or count in
+    // DROP_OVERRUN, and the sweep must see the first anchor both kept and dropped.
+    task automatic lookahead_wait_sweep();
+        int kept;
+        int dropped;
+        kept = 0;
+        dropped = 0;
+        for (int latency = WAIT_SWEEP_FIRST; latency <= WAIT_SWEEP_LAST; latency++) begin
+            int owed;
+            int count;
+            bit first_kept;
+            wait_latency = latency;
+            run_case("lookahead_wait");
+            count = received.size() - record_base;
+            owed = 0;
+
+            // Match each model record with the one received for its anchor
+            for (int index = 0; index < int'(case_config[5]); index++) begin
+                longint start;
+                int candidates;
+                bit found;
+                start = longint'(case_records[index][39:0]);
+                candidates = anchor_candidates(start);
+                found = 0;
+                for (int other = record_base; other < received.size(); other++) begin
+                    if (longint'(received[other][39:0]) == start) begin
+                        found = 1;
+                        if (candidates == 1 && received[other] !== case_records[index]) begin
+                            fail($sformatf("history latency %0d: record %h, model %h",
+                                           latency, received[other], case_records[index]));
+                        end
+                    end
+                end
+                if (!found) begin
+                    owed += candidates;
+                end
+                if (index == 0) begin
+                    first_kept = found;
+                end
+            end
+            kept += first_kept;
+            dropped += !first_kept;
+
+            $display("  history latency %0d: %0d records, first anchor %0s, DROP_OVERRUN %0d with %0d candidates unscored",
+                     latency, count, first_kept ? "kept" : "dropped", delta[DROP_OVERRUN], owed);
+            if (delta[DROP_OVERRUN] < owed) begin
+                fail($sformatf("history latency %0d: DROP_OVERRUN %0d, but %0d candidates gave no record",
+                               latency, delta[DROP_OVERRUN], owed));
+            end
+            if (longint'(delta[DROP_OVERRUN]) + count > longint'(case_config[7])) begin
+                fail($sformatf("history latency %0d: DROP_OVERRUN %0d and %0d records exceed %0d candidates",
+                               latency, delta[DROP_OVERRUN], count, case_config[7]));
+            end
+        end
+        wait_latency = 0;
+        if (kept == 0 || dropped == 0) begin
+            fail($sformatf("history latency sweep kept the first anchor %0d times and dropped it %0d times",
+                           kept, dropped));
+        end
     endtask
 
     // Writes that must be refused while records wait for match_ready
@@ -1916,6 +1995,7 @@ module lmf_tb #(
         end
         if (test_name == "stalls") begin
             lookahead_edge_stops();
+            lookahead_wait_sweep();
         end
 
         // One B answered with an error during the probed flush

@@ -24,7 +24,7 @@ def hex_lines(path, width, values):
             handle.write(f"{value:0{width}x}\n")
 
 
-def write_case(name, stream, config, flags=EXACT, table=None):
+def write_case(name, stream, config, flags=EXACT, table=None, hits=()):
     """Run the model and write the case files in the layout that the bench reads."""
     data = bytes(stream.data[:len(stream.data) // 8 * 8])
     table = dict(table or {})
@@ -52,7 +52,7 @@ def write_case(name, stream, config, flags=EXACT, table=None):
         result.range_drops,
         len(table),
         len(result.table),
-        0,
+        len(hits),
         flags,
     ] + [common.NO_PAUSE, 0] * 2
 
@@ -65,7 +65,7 @@ def write_case(name, stream, config, flags=EXACT, table=None):
               ((bucket << 256) | value for bucket, value in sorted(table.items())))
     hex_lines(HERE / f"{name}.tab1.hex", 72,
               ((bucket << 256) | value for bucket, value in sorted(result.table.items())))
-    hex_lines(HERE / f"{name}.hit.hex", 16, [])
+    hex_lines(HERE / f"{name}.hit.hex", 16, ((beat << 40) | source for beat, source in hits))
 
     print(f"{name}: {len(data) // 8} beats, {len(result.anchors)} anchors, "
           f"{result.candidate_count} candidates, {len(result.records)} records, {len(result.table)} buckets")
@@ -266,6 +266,45 @@ def lookahead_edge():
     common.attempt(build, 1201)
 
 
+def lookahead_wait():
+    """A hit at the lookahead edge whose second group waits while a later anchor's candidates return."""
+    def build(seed):
+        oldest = 610
+        stream = quiet_stream(seed, oldest + 550)
+        source = 80
+        first_bucket = bucket(1, 0x31)
+        second_bucket = bucket(2, 0x52)
+
+        # Two windows in 80 bytes: the first starts 16 bytes into a line, so its fetch takes three beats,
+        # and the second starts on a line
+        stream.fill(source, stream.random_bytes(80))
+        stream.plant(source + 31, common.fingerprint_for(first_bucket))
+        stream.plant(source + 79, common.fingerprint_for(second_bucket))
+        for start in (512, 640, 768):
+            stream.copy(source + 48, start, 32)
+            stream.planted.append(start + 31)
+
+        # The copy at the oldest beat gives the first anchor one candidate of length 64, and the second
+        # anchor, six beats later, four candidates of two beats each
+        start = 8 * oldest
+        stream.copy(source, start, 80)
+        stream.planted += [start + 31, start + 79]
+        stream.planted.sort()
+        config = model.Config(mask=MASK, table_size=12, table_base=0x00_2F00_0000, history_base=0x00_3000_0000)
+        hits = common.cache_hits(model.run(bytes(stream.data), config))
+        result = write_case("lookahead_wait", stream, config, flags=0, hits=hits)
+        first = next(anchor for anchor in result.anchors if anchor.start == start)
+        second = next(anchor for anchor in result.anchors if anchor.start == start + 48)
+        if first.candidates != [source] or first.lengths != [64] or len(second.candidates) != 4:
+            raise common.Retry("lookahead_wait: the copy does not give candidates of one and four")
+        if any(candidate % 32 for candidate in second.candidates):
+            raise common.Retry("lookahead_wait: a candidate of the second anchor is off its line")
+        if len(hits) != result.candidate_count:
+            raise common.Retry("lookahead_wait: a candidate is not a cache hit")
+        return result
+    common.attempt(build, 1401)
+
+
 # Fetch pace case
 
 PACE_BUCKETS = 200
@@ -339,7 +378,7 @@ def fetch_pace():
 
 def main(names=None):
     builds = (buffer_burst, victim_replays, pending_writebacks, revisits, held_entry, page_ends, lookahead_edge,
-              fetch_pace)
+              lookahead_wait, fetch_pace)
     for build in builds:
         if names is None or build.__name__ in names:
             build()
