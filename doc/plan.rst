@@ -423,7 +423,8 @@ row of beat b - 4 is overwritten when beat b + 508 is written. At one beat a
 cycle the scorer therefore has about 508 cycles from edge 0 to reach the
 candidate, of which the fetch takes about 190. The scorer drops a window at
 its first lookahead read when beat a/8 + 512 has been written, or is written
-in the cycle of that read. The remaining 300 cycles or
+in the cycle of that read. Its second read can wait for the history port,
+so it is tested again there against beat a/8 + 516. The remaining 300 cycles or
 so cover stalls of the match stream and held-back R data. Past that margin
 the candidate is dropped (DROP_OVERRUN) rather than compared with newer
 bytes.

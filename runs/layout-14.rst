@@ -70,8 +70,34 @@ from ``u_cache.tag_read_register[50]`` to a write-back clock gate, and the
 ECO at +1.4 ps, below the grade's aim of +20 ps. The fix went back to the
 sequence of runs a and b, whose layouts are rebuilt byte for byte.
 
-Result
-------
+Run d: the second lookahead group tested again
+----------------------------------------------
+
+A review of the fix found that the scorer's second lookahead group, which
+waits for the history port while returning rows are written, could be
+read after the lookahead had overwritten it (bench case lookahead_wait).
+The fix now tests that group again; synthesis gave 62,352 cells at
+800 MHz and 62,797 at 900 MHz. Both grades were laid out in a clean clone
+of the project (``/work/fx``):
+
+=========================  ==============  ==============
+Figure (router, SS)        800 MHz         900 MHz
+=========================  ==============  ==============
+Setup before the ECO       +106.5 ps       +52.2 ps
+Setup after the ECO        +89.0 ps        +21.6 ps
+Hold after the ECO (FF)    +10.1 ps        +10.5 ps
+Latest port register       +33.4 ps        +37.3 ps
+Routing violations         0               0
+=========================  ==============  ==============
+
+No tail was late on these layouts; two heads were swapped at 800 MHz. The
+flop size recovery left no path under its margin, and at 900 MHz the ECO
+gave two delay cells at ``axi_araddr[6]`` and ``axi_araddr[9]`` their
+buffers back. These are the layouts of release 1.4; the sign-off runs are
+signoff-28 onwards.
+
+Result of runs a and b
+----------------------
 
 =========================  ==============  ==============
 Figure (router, SS)        800 MHz         900 MHz
@@ -86,5 +112,5 @@ Setup, sign-off's check    +86.4 ps        +25.9 ps
 =========================  ==============  ==============
 
 The router's estimate of the 800 MHz grade lies under the release goal of
-+84 ps, and sign-off's check over it. The whole sign-off runs are in
-the records signoff-26 to signoff-29.
++84 ps, and sign-off's check over it (signoff-27). Run d supersedes these
+layouts.

@@ -52,8 +52,8 @@ output_ns = [0.0, 0.392]
 [frozen]
 start = "build/grade900/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_scorer._11250_", "u_regs.min_length*", "u_scorer.record_min_length*"]
-reason = "u_scorer._11250_ drove the inverse of record_push alone and is replaced by the compare with MIN_LENGTH; the min_length and record_min_length flops are the new clock sinks"
+except = ["u_scorer._08985_", "u_regs.min_length*", "u_scorer.record_min_length*"]
+reason = "u_scorer._08985_ drove record_push alone and is replaced by the compare with MIN_LENGTH; the min_length and record_min_length flops are the new clock sinks"
 
 # ECO goals
 [[goal]]
