@@ -33,7 +33,6 @@ Of the own checks, ``check-recovery`` failed on a target that the release
     recovery: row-less core outside the corridor 16.7 (at most 100.0; um2, from 3221 rows) pass
 
 The release 1.3 layouts needed 1,988 (800 MHz) and 1,723 (900 MHz)
-hold-repair cells. The 1.4 layouts need 2,778 and 2,908, so the miss is
-listed in ``signoff/pending`` (``recovery-hold_cells``) with both figures.
-The cause was not traced; the hold slack at FF is +9.4 ps against the goal
-of +8 ps.
+hold-repair cells, and this first 1.4 layout 2,778 (2,908 at 900 MHz); the
+cause was not traced. The layouts of layout-14's run d need 1,731 and
+1,999, within the target.
