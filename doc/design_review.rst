@@ -558,3 +558,35 @@ the work on them, which gave E1 to E4.
        wire.
      - The ``nets_rerouted`` goal of both ECO configurations, and the ECO
        run records
+
+Review of the release 1.4 scorer fix
+====================================
+
+The scorer fix of release 1.4 was reviewed after its first layouts, which
+gave F1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The second lookahead group waits for the history port, whose writes
+       of returning rows go first. An anchor at byte 4880 with one
+       candidate (true match 64), followed six beats later by an anchor
+       whose four line-aligned candidates return back to back, keeps the
+       second group waiting for eight cycles at the lookahead's edge with
+       the input at full rate. With history latencies of 491 to 495 cycles
+       the group is read after beat a/8 + 516 has overwritten beat a/8 + 4,
+       and the record carries length 32 with no DROP_OVERRUN.
+     - high
+     - The second group is tested again while it waits: dropped at a lag
+       of 517 or more, or 516 with a beat written in its read cycle. The
+       third group is read in the next cycle and stays within the
+       lookahead.
+     - Bench case ``lookahead_wait`` (latencies 488 to 498), which fails
+       on the fix without the second test

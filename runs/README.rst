@@ -110,6 +110,16 @@ signoff-22    63,392    release       +86.6      0          +8.5      n/a       
 signoff-23    63,137    release       +25.0      0          +10.4     n/a       0      56.7%
 signoff-24    62,668    release       +88.1      0          +8.4      n/a       0      56.8%
 signoff-25    62,825    release       +24.1      0          +10.5     n/a       0      56.6%
+layout-14b    62,613    clock ECO     +77.8      0          +11.0     n/a       0      n/a
+layout-14b    65,018    clock ECO     +25.2      0          +10.5     n/a       0      n/a
+layout-14c    63,340    clock ECO     +1.4       0          +10.4     n/a       0      n/a
+signoff-26    62,613    sign-off      +86.4      0          +9.4      n/a       0      57.1%
+signoff-27    62,613    sign-off      +86.4      0          +9.4      n/a       0      57.1%
+layout-14d    62,352    clock ECO     +89.0      0          +10.1     n/a       0      n/a
+layout-14d    62,797    clock ECO     +21.6      0          +10.5     n/a       0      n/a
+four-copy-09  62,352    four copies   +88.2      0          +12.2     0         0      n/a
+four-copy-09  62,797    four copies   +8.2       0          +15.2     0         0      n/a
+signoff-28    62,352    sign-off      +93.9      0          +8.4      n/a       0      56.7%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the

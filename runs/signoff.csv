@@ -1,20 +1,20 @@
 name,figure,value
 lmf,bench_bytes_per_cycle,8
 lmf,bench_hit_latency_cycles,8
-lmf,cell_area_um2,12772.2
+lmf,cell_area_um2,12737.9
 lmf,core_area_um2,48674.7
 lmf,die_area_um2,50654.5
 lmf,excepted_endpoints,668
 lmf,exceptions,14
-lmf,hold_slack_ns,0.008414
-lmf,logic_power_mw,7.75229
+lmf,hold_slack_ns,0.008398
+lmf,logic_power_mw,7.70073
 lmf,max_delays_ns,1.25
 lmf,period_ns,1.25
-lmf,power_mw,131.175
-lmf,setup_slack_ns,0.088117
-lmf,synth_cells,62668
-lmf,timed_endpoints,75542
-lmf,wire_length_um,871125
+lmf,power_mw,131.145
+lmf,setup_slack_ns,0.0939
+lmf,synth_cells,62330
+lmf,timed_endpoints,75554
+lmf,wire_length_um,842030
 lmf_900,bench_bytes_per_cycle,8
 lmf_900,bench_hit_latency_cycles,8
 lmf_900,cell_area_um2,12708.4

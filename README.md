@@ -13,100 +13,94 @@ matches, and sends the longest match of each anchor to the LZ encoder as a
 the same RTL, outline, pins and abstract: 800 MHz for cards with DDR5-6400
 controllers and 900 MHz for DDR5-7200 (`make ... GRADE=900`).
 
+The RTL in `rtl/` is the frozen RTL of release 1.2. Release 1.4 fixes two
+faults of its scorer with a patch in `fixes/`, which make applies to a copy
+in `build/fixed`; both grades are synthesized and laid out from that copy.
+
 ![Routed slice](doc/layout.png)
 
-The routed slice of run signoff-08 (release 1.1) without its signal wires (`make picture
-PICTURE_DEF=build/flow/results/6_final.def PICTURE_PNG=doc/layout.png
-PICTURE_WIRES=0`): the cache SRAMs in a band along the north edge with the
-tag SRAM over the monitor keep-out, the monitor corridor along the
-keep-out's south side, the return buffer and lookahead by the scorer in the
-east, and cells in the north-west again.
+The routed 800 MHz slice of release 1.4 (run layout-14) without its signal
+wires (`make picture PICTURE_DEF=build/flow/results/6_final.def
+PICTURE_PNG=doc/layout.png PICTURE_WIRES=0`): the cache SRAMs in a band
+along the north edge with the tag SRAM over the monitor keep-out, the
+monitor corridor along the keep-out's south side, the return buffer and
+lookahead by the scorer in the east.
 
 ## Targets and results
 
-Release 1.3 adds ECO 1, the register MIN_LENGTH, to both grades as an ECO on
-their released routed databases. The figures below are those of the layouts
-after ECO 1, from the recorded runs signoff-19 (800 MHz,
-`runs/signoff-19.rst`) and signoff-21 (900 MHz, `runs/signoff-21.rst`),
-both from one clean clone of `d32fb19` (fast-forwarded to `f00a14b`, records
-only, for signoff-21), and from `runs/signoff.csv`. From the same clone at `f00a14b`, the
-`--release` runs of all four configurations ended in SIGNOFF PASS: `lmf_eco1` (signoff-22),
-`lmf_900_eco1` (signoff-23), and the two 1.2 configurations `lmf`
-(signoff-24) and `lmf_900` (signoff-25), whose layouts are those of
-signoff-08 and signoff-10 byte for byte. `f00a14b` is release 1.3.
-The layouts of release 1.2, which `make` without `ECO=1` still builds byte for byte, have
-the figures of signoff-08 and signoff-10.
 
-| Target | Specification (800 / 900 MHz) | 800 MHz after ECO 1 (signoff-19) | 900 MHz after ECO 1 (signoff-21) | Source |
-|---|---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +86.6, TT +262.8, FF +356.5 ps | SS +25.0, TT +196.0, FF +283.9 ps | slack |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +148.1, TT +479.4, FF +659.1 ps | SS +53.6, TT +380.6, FF +564.0 ps | slack |
-| TNS, setup and hold, both modes, every corner | 0 | 0 | 0 | slack |
-| Hold, 8 ps uncertainty | slack >= 0 | SS +32.6, TT +16.6, FF +8.5 ps | SS +26.6, TT +15.4, FF +10.4 ps | slack |
-| Port budgets | AXI 560 / 498 ps, input 500 / 445 ps, match 440 / 392 ps, register 5 ns on `clk_reg` | held | held | sdc, constrained, slack |
-| Port skew at port registers | at most 62.5 / 55.5 ps | 32.6 ps at SS (`u_regs.rdata_hold[5]`) | 20.4 ps at SS | clocks |
-| Clock skew, latency, slew | slew at most 60 ps | 94.7, 330.8 (SS), 34.1 ps (TT) | 100.0, 323.2 (SS), 35.3 ps (TT) | clocks |
-| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | 0 judged markers | drc |
-| LVS | clean | pass (0 opens, 0 shorts; metal traced to pins) | pass | lvs |
-| Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | 1.68% (10.6 mV), estimate | 1.88% (11.9 mV), estimate | ir |
-| Power, workload, SS | | 131.2 mW, SRAMs 123.4, logic 7.77, estimate | 147.0 mW, SRAMs 138.5, logic 8.59, estimate | power, goals |
-| SLVT share | at most 35% of cells | 3.0% (of 76,069) | 4.6% (of 75,626) | `make slvt-share ECO=1` |
-| Utilization | 52% at the start | 56.8% final | 56.7% final | `make check-final ECO=1` |
-| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, unchanged | the same die | goals, frozen |
-| Cells | about 50,000 | 63,392 synthesized (copy), 76,069 placed | 63,137 synthesized, 75,626 placed | size, placement |
-| Throughput | 8 bytes per cycle | 8.00 (workload run, on the copy's RTL and the ECO netlist) | 8.00, bench at 1.111 ns | bench, gatesim |
-| Cache-hit latency | at most 8 cycles to AR | 8 | 8 | bench, gatesim |
-| Equivalence | final netlist equals synthesis and RTL | the ECO netlist proved equal to the copy's synthesis; equal to the copy's RTL but for 305 of 55,655 compare points that rest on 20,000 random cycles | the same, 308 points on random cycles | equiv, rtl |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches, on the copy's RTL | the same | coverage |
-| Mutants | 85% of all (26 of 30), 70% of control (14 of 20) | 30 of 30, 18 of 20, on the copy's RTL | 30 of 30, 18 of 20 | mutants |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 17 of 17 chains shift as the description says (two `clk` chains 1,105 flops long), 1,669 reset flops unload their RTL values | 17 of 17 chains pass | `make scan-shift ECO=1` |
-| Reset X check | no unknown control output after reset | none, on the copy's RTL | the same RTL | `make xcheck ECO=1` |
-| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | the same | `make check-withdrawn` |
-| Hand-off views | one abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; the abstract is that of 1.2 byte for byte; the ECO Liberty views equal the rebuilt ones | pass; the same abstract | `make check-views ECO=1`, rebuilt |
-| Four copies | all four slices take the abstract unchanged | every port path meets its budget at SS, TT and FF (worst +93.2 ps setup, +13.6 ps hold), 0 router violations | worst +24.6 ps setup, +15.0 ps hold, 0 router violations | `make four-copy ECO=1`, four-copy-08 |
+Release 1.4 lays out both grades anew from the fixed RTL, with the
+keep-out centred one third of the die's width from the west edge, and
+applies ECO 1 (the register MIN_LENGTH) to each of them as before. The
+figures below come from the whole sign-off runs signoff-28 (`lmf`,
+800 MHz), signoff-29 (`lmf_900`) and signoff-30 (`lmf_eco1`, 800 MHz after
+ECO 1), each with `--record`, in a clean clone of the project at the
+commits that their records name, and from `runs/signoff.csv`. The fourth
+configuration, `lmf_900_eco1`, has its layout, views and four-copy trial
+but no whole sign-off run of release 1.4 yet.
 
-ECO 1's own goals, from the frozen check against each grade's released
-layout:
+| Target | Specification (800 / 900 MHz) | 800 MHz (signoff-28) | 900 MHz (signoff-29) | 800 MHz after ECO 1 (signoff-30) | Source |
+|---|---|---|---|---|---|
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +93.9, TT +266.2, FF +360.3 ps | @@9SETUP@@ | @@ESETUP@@ | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +109.2, TT +473.0, FF +684.6 ps | @@9SHIFT@@ | @@ESHIFT@@ | slack |
+| TNS, setup and hold, both modes, every corner | 0 | 0 | 0 | 0 | slack |
+| Hold, 8 ps uncertainty | slack >= 0 | SS +28.1, TT +16.8, FF +8.4 ps | @@9HOLD@@ | @@EHOLD@@ | slack |
+| Port budgets | AXI 560 / 498 ps, input 500 / 445 ps, match 440 / 392 ps, register 5 ns on `clk_reg` | held | held | held | sdc, constrained, slack |
+| Port skew at port registers | at most 62.5 / 55.5 ps | 34.0 ps at SS | @@9SKEW@@ | @@ESKEW@@ | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 87.2, 320.3 (SS), 27.5 ps | @@9CLK@@ | @@ECLK@@ | clocks |
+| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | @@9DRC@@ | @@EDRC@@ | drc |
+| LVS | clean | pass | pass | pass | lvs |
+| Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | 1.68% (10.6 mV), estimate | @@9IR@@ | @@EIR@@ | ir |
+| Power, workload, SS | | 131.1 mW, SRAMs 123.4, logic 7.70, estimate | @@9POW@@ | @@EPOW@@ | power, goals |
+| SLVT share | at most 35% of cells | 2.6% (of 75,324) | @@9SLVT@@ | @@ESLVT@@ | `make slvt-share` |
+| Utilization | 52% at the start | 56.7% final | @@9UTIL@@ | @@EUTIL@@ | `make check-final` |
+| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, unchanged | the same die | the same die | goals, frozen |
+| Monitor keep-out | 24 x 24 um, centred one third of the width from the west edge at mid-height | x 82.896 to 106.896 um, y 76.965 to 100.965 um, centre (94.896, 88.965) | the same | the same | `make check-final`, `make check-views` |
+| Cells | about 50,000 | 62,330 synthesized, 75,324 placed | @@9CELLS@@ | @@ECELLS@@ | size, placement |
+| Throughput | 8 bytes per cycle | 8.00 (workload run, RTL and netlist) | 8.00, bench at 1.111 ns | 8.00 | bench, gatesim |
+| Cache-hit latency | at most 8 cycles to AR | 8 | 8 | 8 | bench, gatesim |
+| Candidate rate | entries over the DRAM round trip | one every 12.12 cycles at 16 entries in the pace case (plan 11.88), 6.09 at 32 (plan 5.94, open) | the same RTL | the same | bench `fetch_pace`, `make bench-entries32` |
+| Equivalence | final netlist equals synthesis and RTL | proved equal to synthesis; equal to the RTL but for 303 of 55,622 compare points that rest on 20,000 random cycles | @@9EQ@@ | @@EEQ@@ | equiv, rtl |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | the same RTL | @@ECOV@@ | coverage |
+| Mutants | 85% of all, 70% of control | 100% of all, 90% of control (93 and 96 survive) | @@9MUT@@ | @@EMUT@@ | mutants |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | 17 of 17 chains shift as the description says (17,644 flops) | @@9SCAN@@ | @@ESCAN@@ | `make scan-shift` |
+| Reset X check | no unknown control output after reset | none | the same RTL | @@EX@@ | `make xcheck` |
+| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | the same | the same | `make check-withdrawn` |
+| Hand-off views | one abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; one abstract for all four configurations | pass | pass | `make check-views`, rebuilt |
+| Four copies | all four slices take the abstract unchanged | every port path meets its budget at SS, TT and FF (worst +88.2 ps setup, +12.2 ps hold), monitor sites clear, 0 router violations | worst +8.2 ps setup, +15.2 ps hold | worst +104.9 ps setup, +12.3 ps hold | `make four-copy`, four-copy-09 |
 
-| Goal | 800 MHz (signoff-19) | 900 MHz (signoff-21) |
-|---|---|---|
-| Start cells moved: 0 | 0 | 0 |
-| Cells removed, fill aside: at most 50 | 2 | 4 |
-| Cells added, fill aside: at most 300 | 127 | 151 |
-| Nets rerouted: at most 1,000 | 315 | 306 |
-| Setup at SS, func: at least +84 / +20 ps | +86.6 ps | +25.0 ps |
-| Hold, every corner: at least +8 ps | +8.5 ps (FF) | +10.4 ps (FF) |
-| Port skew within the bound, flow's aim 45 ps | 32.6 ps | 20.4 ps |
+The release 1.1 goals (placed cells at most 82,000, cell area at most
+13,250 um2, logic power at most 8.1 mW, setup at SS at least +84 ps at
+800 MHz and +20 ps at 900 MHz, hold at least +8 ps) are sign-off goals of
+each configuration and pass in each run above. `make check-recovery`
+counts 1,731 hold-repair cells at 800 MHz and 1,999 at 900 MHz (at most
+2,500), 16.7 um2 of row-less core, and 5,158 and 5,232 inverters behind
+flip-flops against 1,500 (open, below). The 900 MHz grade after ECO 1
+has 2,001 hold-repair cells and its four-copy trial passes (worst +16.7 ps
+setup, +15.3 ps hold).
 
-The first ECO layouts (signoff-13 to signoff-16, `fe88472` and `8986b00`)
-rerouted 1,533 nets at 900 MHz, because the new flops hung on tree nets
-that drive further buffers and the repair then needed a second round; the
-stage now takes true leaves whose registers keep setup room
-(`runs/eco1-02.rst`).
+ECO 1's own goals at 800 MHz, from the frozen check against the 1.4 layout
+(signoff-30):
 
-The targets of release 1.1 (`doc/plan.rst`, section Release 1.1) against
-release 1.0 (signoff-05):
-
-| Figure | 1.0 | 1.1 target | 1.1 result | Source |
-|---|---|---|---|---|
-| Hold-repair cells | 13,098 | at most 2,500 | 1,987 | `make check-recovery` |
-| Inverters directly behind a flip-flop output | 5,711 | at most 1,500 | 5,109, open (not pursued) | `make check-recovery` |
-| Placed standard cells | 88,277 | at most 82,000 | 75,944 | goals |
-| Standard cell area | 13,726 um2 | at most 13,250 um2 | 12,772 um2 | goals |
-| Logic power (all but the SRAMs), workload, SS | 8.73 mW | at most 8.1 mW | 7.75 mW | goals |
-| Core without rows outside the corridor | 5,105 um2 | the corridor only (at most 100 um2) | 16.7 um2 | `make check-recovery` |
-| Setup WNS, func, SS | +84.2 ps | at least +84 ps | +88.1 ps | goals |
-| Hold WNS at every corner | +8.2 ps (FF) | at least +8 ps | +8.4 ps (FF) | goals |
-
-The 900 MHz grade is held to the same recovery limits by `make
-check-recovery` (1,723 hold-repair cells, 5,321 inverters, open, and
-16.7 um2 of row-less core in signoff-10). After ECO 1 the 800 MHz layout
-has 1,988 hold-repair cells and 5,124 inverters (signoff-19), and its other
-1.1 figures are in the first table.
+@@ECOGOALS@@
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
 are typical only. The slice is one flat level, so there is no flat timing
 across a hierarchy to run.
+
+## Release 1.4
+
+| Item | Fault | Fix | Test |
+|---|---|---|---|
+| Overrun test one beat early | the scorer dropped a window when beat a/8 + 512 could arrive before its read, not when it had been written | drop at a lag of 513, or 512 with a beat written in the read cycle; the second lookahead group, which can wait for the history port, is tested again against beat a/8 + 516 | bench `lookahead_edge` (input stopped at a/8 + 511, 512, 513) and `lookahead_wait` (history latencies 488 to 498); the first fails on the frozen RTL, the second on the fix without the second test |
+| Scorer pace | one fetch entry in six cycles, so a 32-entry table drained at the scorer's pace | the history rows are read with the first two lookahead groups and the next entry loads during the third: one entry in four cycles | `make bench-entries32`: 213.4 cycles a turn on the frozen RTL (fails the limit of 200), 194.7 on the fixed RTL |
+| Keep-out off its centre | centred on a third of the core width, 0.696 um east of the required spot | centred on a third of the die's width and half its height, off the site and row grids | `check_floorplan.py` derives the keep-out from the die (fault `keepout_position`); the four-copy trial checks the card's 24 um monitor site (14 obstructions on the 1.3 abstract) |
+
+The RTL mends are `fixes/scorer.patch`; `rtl/` stays frozen. The run
+records are `runs/layout-14.rst` (layouts), `runs/signoff-26.rst` to
+`runs/signoff-30.rst` and `runs/four-copy-09.rst`. The first 1.4 layouts,
+of the fix before the second group's test, were signed off at 800 MHz in
+signoff-27 and are superseded.
 
 ## Releases
 
@@ -116,75 +110,61 @@ across a hierarchy to run.
 | 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
 | 1.2 | `30a9747` | 800 MHz: signoff-11 (figures of signoff-08); 900 MHz: signoff-12 (figures of signoff-10) | the 900 MHz grade beside the 800 MHz one from the same RTL and abstract (`GRADE=900`, `signoff/lmf_900.toml`); both grades signed off from one commit; the 800 MHz layout unchanged byte for byte; the inverter target open in both |
 | 1.3 | `f00a14b` | recorded: signoff-19 (800 MHz), signoff-21 (900 MHz); `--release` from one clean clone: `lmf_eco1` signoff-22, `lmf_900_eco1` signoff-23, `lmf` signoff-24, `lmf_900` signoff-25, all SIGNOFF PASS | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/`; the first ECO layouts (signoff-13 to signoff-18, at `8986b00`) are superseded |
+| 1.4 | `@@COMMIT@@` (not yet released) | recorded: `lmf` signoff-28, `lmf_900` signoff-29, `lmf_eco1` signoff-30, all SIGNOFF PASS; `lmf_900_eco1` not yet run | the scorer's overrun test at the read edge and its pace of one entry in four cycles (`fixes/`), the keep-out centred on one third of the die's width; both grades laid out anew and ECO 1 applied to each; abstract with the moved hole; the first 1.4 layouts (signoff-26, signoff-27) superseded |
 
 Open, estimated or unchecked:
 
-- Release 1.3 signs off both grades after ECO 1 and, unchanged, without
-  it. The ECO's own proof from reset (below) and the listed inverter row
-  stay open.
-- The commits before 1.3 predate the two ECO limits files, so beside today's
-  lock they fail `signoff lock` on those files.
-- The proof from reset that the ECO RTL equals the 1.2 RTL when index 9 is
-  never accessed (`make equiv-eco1`) ends without a verdict, listed in
+- Release 1.4 is not complete: `lmf_900_eco1` has its layout, views and
+  four-copy trial but no whole sign-off run yet, and no `--release` run of
+  any configuration was made.
+- At 32 fetch entries the pace case turns the table in 194.7 cycles, one
+  fetch every 6.09 cycles against the plan's 5.94 (listed in
+  `signoff/pending`). The scorer no longer sets the rate, since 16 entries
+  turn in 193.9 cycles; the rest is the wait from allocation to AR and the
+  case's anchor spacing. The frozen RTL turned 16 entries in 190.0 cycles,
+  so the fixed scorer, which frees an entry one cycle later, gives one
+  fetch every 12.12 cycles at 16 entries against the plan's 11.9.
+- The proof from reset that the ECO RTL equals the fixed RTL when index 9
+  is never accessed (`make equiv-eco1`) ends without a verdict, listed in
   `signoff/pending`. Without that environment it finds the index 9
-  difference. The locked testbench on the ECO RTL gives the 1.2 logs in
-  every run but the index 9 read (`runs/bench-eco1.rst`).
-- Two `clk` scan chains are 1,105 flops long after ECO 1, against 1,097 to
-  1,098, so a full shift takes 7 more cycles.
-- The ECO stage's router session read `scan_out[9]` of the released
-  900 MHz layout at +9.5 ps where sign-off read +137.0 ps, with a different
-  port reference register; the cause was not traced (`runs/eco1-02.rst`).
-  Sign-off counts 4 cells removed at 900 MHz where a name comparison of its
-  start and final netlists finds one besides fill (`runs/signoff-21.rst`).
-
-- The commits of releases 1.0 and 1.1 predate the 900 MHz limits, so beside
-  today's lock they fail `signoff lock` on that one missing file, and
-  `make signoff` on them ends in SIGNOFF FAIL. Release 1.2 signs off both
-  grades instead.
-
-- 5,109 inverters (5,321 at 900 MHz) stand behind flip-flop outputs
-  against the 1.1 target of 1,500. The kit's scan flip-flops have no true output, 3,976 registers are
-  read in both polarities, and folding the inversion into the data logic
-  closed neither equivalence proof (`runs/polarity-01.rst`). The target is
-  not pursued further. `make check-recovery` prints FAIL on it and ends
-  OPEN, with status 0 because the miss is listed in `signoff/pending`.
-- The proof against the 1.0 RTL (`make equiv-rtl10`) compares from reset
-  at the ports with `scan_en` at 0. It does not pair registers by name: the
-  1.0 fetch table reads x in states that reset never reaches, and unit by
-  unit an added clock gate has no partner in the 1.0 design, so a paired
-  proof of a gated unit did not close (`tools/README.rst`).
-- Hold at FF is +8.4 ps against the 1.1 goal of +8 ps at 800 MHz (+10.5 ps
-  at 900 MHz), and the worst switching output of the four-copy trial is
-  305.1 of 320 ps at SS at 800 MHz (248.6 ps at 900 MHz).
-- At 900 MHz setup at SS is +24.1 ps and the four-copy trial's match
-  stream +24.5 ps, close to the flow's aim of +20 ps. The testbench's DRAM
-  model counts its delay in cycles, so the 900 MHz workload run stands for
-  a shorter round trip in time than the card's; the sustained candidate
-  rate at the card's round trip comes from the plan's sizing (one every
-  13.4 cycles), not from a simulation.
-- The 900 MHz netlist is proved equal to the RTL, and the RTL to the 1.0
-  RTL through the 800 MHz netlist (`make equiv-rtl10`); `make equiv-rtl10
-  GRADE=900` is not part of CI.
+  difference.
+- The proof against the 1.0 RTL (`make equiv-rtl10`) holds for the frozen
+  RTL only, because the scorer fixes change its cycle behaviour on
+  purpose. It last ran at `f00a14b` (release 1.3) and is no longer in CI.
+- The commits before 1.3 predate the two ECO limits files, and those of
+  releases 1.0 and 1.1 the 900 MHz limits, so beside today's lock they fail
+  `signoff lock` on those files.
+- 5,158 inverters (5,232 at 900 MHz) stand behind flip-flop outputs
+  against the 1.1 target of 1,500. The kit's scan flip-flops have no true
+  output, 3,976 registers are read in both polarities, and folding the
+  inversion into the data logic closed neither equivalence proof
+  (`runs/polarity-01.rst`). The target is not pursued further. `make
+  check-recovery` prints FAIL on it and ends OPEN, with status 0 because
+  the miss is listed in `signoff/pending`.
+- Hold at FF is +8.4 ps at 800 MHz against the 1.1 goal of +8 ps, and the
+  900 MHz four-copy trial's worst setup is +8.2 ps (+24.6 ps in release
+  1.3).
+- The testbench's DRAM model counts its delay in cycles, so the 900 MHz
+  workload run stands for a shorter round trip in time than the card's.
 - The SRAM views are typical only, so SRAM power, IR drop and every timing
   path through an SRAM are estimates.
-- 299 (800 MHz) and 307 (900 MHz) of 55,613 RTL compare points (the
-  anchor's check value) rest on 20,000 random cycles; the rest is proved.
+- 303 of 55,622 RTL compare points (the anchor's check value) rest on
+  20,000 random cycles at 800 MHz; the rest is proved.
 - The DRC deck ran on 105 of the die's 522 windows, the command's sample,
   with the SRAMs as black boxes, and the GDS holds them as empty cells.
-- Mutants 93 and 96 of the run's draw survive in both grades
-  (`runs/signoff-08.rst`, `runs/signoff-10.rst`), and 2 lines and 3
-  branches of the RTL are not reached.
-- The cell count is 62,668 synthesized against the specification's 50,000,
+- Mutants 93 and 96 of the run's draw survive (signoff-28), and 2 lines and
+  3 branches of the RTL are not reached.
+- The cell count is 62,330 synthesized against the specification's 50,000,
   at the smallest accepted fetch table (plan, section Cell count).
 - The views' shift SDC counts budgets from flip-flops outside the clock
   gates, because plain OpenSTA leaves those behind the gates untimed in mode
-  shift. Their offset from the mean at SS is 1.5 ps (`clk`) and 0.5 ps
-  (`clk_reg`) on the layout of signoff-08.
+  shift.
 - The bench's `held_entry` case is timed to the dense run's read latency.
 - The monitor's own 5 mA drop is a hand calculation (plan, section Monitor
   supply), the slice's drop at the keep-out's M8 straps takes one V8 cut's
-  resistance for each branch of sign-off's analysis (an upper bound), and the coupling of the monitor wires to the slice wires that
-  cross the corridor is an estimate from the extraction rules.
+  resistance for each branch of sign-off's analysis (an upper bound), and
+  the coupling of the monitor wires to the slice wires that cross the
+  corridor is an estimate from the extraction rules.
 - The four-copy trial places its card clock at the midpoint of the views'
   clock arcs and merges no GDS, so no DRC or LVS of the trial top ran.
 
