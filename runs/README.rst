@@ -120,6 +120,7 @@ layout-14d    62,797    clock ECO     +21.6      0          +10.5     n/a       
 four-copy-09  62,352    four copies   +88.2      0          +12.2     0         0      n/a
 four-copy-09  62,797    four copies   +8.2       0          +15.2     0         0      n/a
 signoff-28    62,352    sign-off      +93.9      0          +8.4      n/a       0      56.7%
+signoff-29    62,797    sign-off      +25.5      0          +9.3      n/a       0      56.9%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the

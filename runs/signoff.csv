@@ -17,20 +17,20 @@ lmf,timed_endpoints,75554
 lmf,wire_length_um,842030
 lmf_900,bench_bytes_per_cycle,8
 lmf_900,bench_hit_latency_cycles,8
-lmf_900,cell_area_um2,12708.4
+lmf_900,cell_area_um2,12853.7
 lmf_900,core_area_um2,48674.7
 lmf_900,die_area_um2,50654.5
 lmf_900,excepted_endpoints,668
 lmf_900,exceptions,14
-lmf_900,hold_slack_ns,0.010452
-lmf_900,logic_power_mw,8.56447
+lmf_900,hold_slack_ns,0.009263
+lmf_900,logic_power_mw,8.59757
 lmf_900,max_delays_ns,1.111
 lmf_900,period_ns,1.111
-lmf_900,power_mw,147.023
-lmf_900,setup_slack_ns,0.024051
-lmf_900,synth_cells,62825
-lmf_900,timed_endpoints,75542
-lmf_900,wire_length_um,864209
+lmf_900,power_mw,147.04
+lmf_900,setup_slack_ns,0.025524
+lmf_900,synth_cells,62775
+lmf_900,timed_endpoints,75554
+lmf_900,wire_length_um,855701
 lmf_900_eco1,bench_bytes_per_cycle,8
 lmf_900_eco1,bench_hit_latency_cycles,8
 lmf_900_eco1,cell_area_um2,12725.2

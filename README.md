@@ -41,29 +41,29 @@ but no whole sign-off run of release 1.4 yet.
 
 | Target | Specification (800 / 900 MHz) | 800 MHz (signoff-28) | 900 MHz (signoff-29) | 800 MHz after ECO 1 (signoff-30) | Source |
 |---|---|---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +93.9, TT +266.2, FF +360.3 ps | @@9SETUP@@ | @@ESETUP@@ | slack |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +109.2, TT +473.0, FF +684.6 ps | @@9SHIFT@@ | @@ESHIFT@@ | slack |
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +93.9, TT +266.2, FF +360.3 ps | SS +25.5, TT +195.7, FF +288.0 ps | @@ESETUP@@ | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +109.2, TT +473.0, FF +684.6 ps | SS +224.7, TT +517.2, FF +675.9 ps | @@ESHIFT@@ | slack |
 | TNS, setup and hold, both modes, every corner | 0 | 0 | 0 | 0 | slack |
-| Hold, 8 ps uncertainty | slack >= 0 | SS +28.1, TT +16.8, FF +8.4 ps | @@9HOLD@@ | @@EHOLD@@ | slack |
+| Hold, 8 ps uncertainty | slack >= 0 | SS +28.1, TT +16.8, FF +8.4 ps | SS +21.8, TT +16.1, FF +9.3 ps | @@EHOLD@@ | slack |
 | Port budgets | AXI 560 / 498 ps, input 500 / 445 ps, match 440 / 392 ps, register 5 ns on `clk_reg` | held | held | held | sdc, constrained, slack |
-| Port skew at port registers | at most 62.5 / 55.5 ps | 34.0 ps at SS | @@9SKEW@@ | @@ESKEW@@ | clocks |
-| Clock skew, latency, slew | slew at most 60 ps | 87.2, 320.3 (SS), 27.5 ps | @@9CLK@@ | @@ECLK@@ | clocks |
-| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | @@9DRC@@ | @@EDRC@@ | drc |
+| Port skew at port registers | at most 62.5 / 55.5 ps | 34.0 ps at SS | 39.0 ps at SS | @@ESKEW@@ | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 87.2, 320.3 (SS), 27.5 ps | 120.3, 329.5 (SS), 27.9 ps | @@ECLK@@ | clocks |
+| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | 0 judged markers | @@EDRC@@ | drc |
 | LVS | clean | pass | pass | pass | lvs |
-| Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | 1.68% (10.6 mV), estimate | @@9IR@@ | @@EIR@@ | ir |
-| Power, workload, SS | | 131.1 mW, SRAMs 123.4, logic 7.70, estimate | @@9POW@@ | @@EPOW@@ | power, goals |
-| SLVT share | at most 35% of cells | 2.6% (of 75,324) | @@9SLVT@@ | @@ESLVT@@ | `make slvt-share` |
-| Utilization | 52% at the start | 56.7% final | @@9UTIL@@ | @@EUTIL@@ | `make check-final` |
+| Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | 1.68% (10.6 mV), estimate | 1.88% (11.9 mV), estimate | @@EIR@@ | ir |
+| Power, workload, SS | | 131.1 mW, SRAMs 123.4, logic 7.70, estimate | 147.0 mW, SRAMs 138.4, logic 8.60, estimate | @@EPOW@@ | power, goals |
+| SLVT share | at most 35% of cells | 2.6% (of 75,324) | 3.7% (of 76,538) | @@ESLVT@@ | `make slvt-share` |
+| Utilization | 52% at the start | 56.7% final | 56.9% final | @@EUTIL@@ | `make check-final` |
 | Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, unchanged | the same die | the same die | goals, frozen |
 | Monitor keep-out | 24 x 24 um, centred one third of the width from the west edge at mid-height | x 82.896 to 106.896 um, y 76.965 to 100.965 um, centre (94.896, 88.965) | the same | the same | `make check-final`, `make check-views` |
-| Cells | about 50,000 | 62,330 synthesized, 75,324 placed | @@9CELLS@@ | @@ECELLS@@ | size, placement |
+| Cells | about 50,000 | 62,330 synthesized, 75,324 placed | 62,775 synthesized, 76,538 placed | @@ECELLS@@ | size, placement |
 | Throughput | 8 bytes per cycle | 8.00 (workload run, RTL and netlist) | 8.00, bench at 1.111 ns | 8.00 | bench, gatesim |
 | Cache-hit latency | at most 8 cycles to AR | 8 | 8 | 8 | bench, gatesim |
 | Candidate rate | entries over the DRAM round trip | one every 12.12 cycles at 16 entries in the pace case (plan 11.88), 6.09 at 32 (plan 5.94, open) | the same RTL | the same | bench `fetch_pace`, `make bench-entries32` |
-| Equivalence | final netlist equals synthesis and RTL | proved equal to synthesis; equal to the RTL but for 303 of 55,622 compare points that rest on 20,000 random cycles | @@9EQ@@ | @@EEQ@@ | equiv, rtl |
+| Equivalence | final netlist equals synthesis and RTL | proved equal to synthesis; equal to the RTL but for 303 of 55,622 compare points that rest on 20,000 random cycles | the same, 311 points on random cycles | @@EEQ@@ | equiv, rtl |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | the same RTL | @@ECOV@@ | coverage |
-| Mutants | 85% of all, 70% of control | 100% of all, 90% of control (93 and 96 survive) | @@9MUT@@ | @@EMUT@@ | mutants |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 17 of 17 chains shift as the description says (17,644 flops) | @@9SCAN@@ | @@ESCAN@@ | `make scan-shift` |
+| Mutants | 85% of all, 70% of control | 100% of all, 90% of control (93 and 96 survive) | 100% of all, 90% of control | @@EMUT@@ | mutants |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | 17 of 17 chains shift as the description says (17,644 flops) | 17 of 17 chains pass | @@ESCAN@@ | `make scan-shift` |
 | Reset X check | no unknown control output after reset | none | the same RTL | @@EX@@ | `make xcheck` |
 | Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | the same | the same | `make check-withdrawn` |
 | Hand-off views | one abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; one abstract for all four configurations | pass | pass | `make check-views`, rebuilt |
