@@ -49,17 +49,17 @@ lmf_900_eco1,timed_endpoints,75598
 lmf_900_eco1,wire_length_um,868924
 lmf_eco1,bench_bytes_per_cycle,8
 lmf_eco1,bench_hit_latency_cycles,8
-lmf_eco1,cell_area_um2,12786.9
+lmf_eco1,cell_area_um2,12754.1
 lmf_eco1,core_area_um2,48674.7
 lmf_eco1,die_area_um2,50654.5
 lmf_eco1,excepted_endpoints,696
 lmf_eco1,exceptions,14
-lmf_eco1,hold_slack_ns,0.00847
-lmf_eco1,logic_power_mw,7.76835
+lmf_eco1,hold_slack_ns,0.008867
+lmf_eco1,logic_power_mw,7.7191
 lmf_eco1,max_delays_ns,1.25
 lmf_eco1,period_ns,1.25
-lmf_eco1,power_mw,131.191
-lmf_eco1,setup_slack_ns,0.086613
-lmf_eco1,synth_cells,63392
-lmf_eco1,timed_endpoints,75598
-lmf_eco1,wire_length_um,875041
+lmf_eco1,power_mw,131.164
+lmf_eco1,setup_slack_ns,0.069017
+lmf_eco1,synth_cells,63308
+lmf_eco1,timed_endpoints,75610
+lmf_eco1,wire_length_um,847020
