@@ -28,7 +28,6 @@ lookahead by the scorer in the east.
 
 ## Targets and results
 
-
 Release 1.4 lays out both grades anew from the fixed RTL, with the
 keep-out centred one third of the die's width from the west edge, and
 applies ECO 1 (the register MIN_LENGTH) to each of them as before. The
@@ -74,7 +73,8 @@ but no whole sign-off run of release 1.4 yet.
 The release 1.1 goals (placed cells at most 82,000, cell area at most
 13,250 um2, logic power at most 8.1 mW, setup at SS at least +84 ps at
 800 MHz and +20 ps at 900 MHz, hold at least +8 ps) are sign-off goals of
-each configuration and pass in each run above. `make check-recovery`
+each configuration; they pass in signoff-28 and signoff-29, and in
+signoff-30 all but the setup goal pass. `make check-recovery`
 counts 1,731 hold-repair cells at 800 MHz and 1,999 at 900 MHz (at most
 2,500), 16.7 um2 of row-less core, and 5,158 and 5,232 inverters behind
 flip-flops against 1,500 (open, below). The 900 MHz grade after ECO 1
