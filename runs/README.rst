@@ -122,6 +122,7 @@ four-copy-09  62,797    four copies   +8.2       0          +15.2     0         
 signoff-28    62,352    sign-off      +93.9      0          +8.4      n/a       0      56.7%
 signoff-29    62,797    sign-off      +25.5      0          +9.3      n/a       0      56.9%
 signoff-30    63,308    sign-off      +69.0      0          +8.9      n/a       0      56.7%
+signoff-31    62,956    sign-off      +30.4      0          +9.3      n/a       0      57.0%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the

@@ -37,8 +37,9 @@ ECO 1), each with `--record`, in a clean clone of the project at the
 commits that their records name, and from `runs/signoff.csv`. signoff-28
 and signoff-29 ended in SIGNOFF PASS; signoff-30 failed on the ECO's
 setup goal at SS (below). The fourth
-configuration, `lmf_900_eco1`, has its layout, views and four-copy trial
-but no whole sign-off run of release 1.4 yet.
+configuration, `lmf_900_eco1`, failed its whole run (signoff-31): its ECO
+netlist gives records below MIN_LENGTH and differs from the copy's
+synthesis, so it is not signed off.
 
 | Target | Specification (800 / 900 MHz) | 800 MHz (signoff-28) | 900 MHz (signoff-29) | 800 MHz after ECO 1 (signoff-30) | Source |
 |---|---|---|---|---|---|
@@ -113,7 +114,7 @@ across a hierarchy to run.
 
 The RTL mends are `fixes/scorer.patch`; `rtl/` stays frozen. The run
 records are `runs/layout-14.rst` (layouts), `runs/signoff-26.rst` to
-`runs/signoff-30.rst` and `runs/four-copy-09.rst`. The first 1.4 layouts,
+`runs/signoff-31.rst` and `runs/four-copy-09.rst`. The first 1.4 layouts,
 of the fix before the second group's test, were signed off at 800 MHz in
 signoff-27 and are superseded.
 
@@ -125,15 +126,17 @@ signoff-27 and are superseded.
 | 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
 | 1.2 | `30a9747` | 800 MHz: signoff-11 (figures of signoff-08); 900 MHz: signoff-12 (figures of signoff-10) | the 900 MHz grade beside the 800 MHz one from the same RTL and abstract (`GRADE=900`, `signoff/lmf_900.toml`); both grades signed off from one commit; the 800 MHz layout unchanged byte for byte; the inverter target open in both |
 | 1.3 | `f00a14b` | recorded: signoff-19 (800 MHz), signoff-21 (900 MHz); `--release` from one clean clone: `lmf_eco1` signoff-22, `lmf_900_eco1` signoff-23, `lmf` signoff-24, `lmf_900` signoff-25, all SIGNOFF PASS | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/`; the first ECO layouts (signoff-13 to signoff-18, at `8986b00`) are superseded |
-| 1.4 | `8afe50e` (not yet released; the layouts of `e602f86`) | recorded: `lmf` signoff-28 and `lmf_900` signoff-29, SIGNOFF PASS; `lmf_eco1` signoff-30, SIGNOFF FAIL on the ECO's setup goal; `lmf_900_eco1` not yet run | the scorer's overrun test at the read edge and its pace of one entry in four cycles (`fixes/`), the keep-out centred on one third of the die's width; both grades laid out anew and ECO 1 applied to each; abstract with the moved hole; the first 1.4 layouts (signoff-26, signoff-27) superseded |
+| 1.4 | `8afe50e` (not yet released; the layouts of `e602f86`) | recorded: `lmf` signoff-28 and `lmf_900` signoff-29, SIGNOFF PASS; `lmf_eco1` signoff-30, SIGNOFF FAIL on the ECO's setup goal; `lmf_900_eco1` signoff-31, SIGNOFF FAIL (ECO netlist functionally wrong) | the scorer's overrun test at the read edge and its pace of one entry in four cycles (`fixes/`), the keep-out centred on one third of the die's width; both grades laid out anew and ECO 1 applied to each; abstract with the moved hole; the first 1.4 layouts (signoff-26, signoff-27) superseded |
 
 Open, estimated or unchecked:
 
 - Release 1.4 is not complete. After ECO 1 the 800 MHz layout misses the
   ECO's setup goal at SS (+69.0 ps against +84 ps, signoff-30, listed in
-  `signoff/pending`); `lmf_900_eco1` has its layout, views and four-copy
-  trial but no whole sign-off run yet; no `--release` run of any
-  configuration was made.
+  `signoff/pending`); at 900 MHz the ECO 1 netlist is functionally wrong (signoff-31: a record
+  below MIN_LENGTH in the gate-level min_length test, 264 registers
+  different from the copy's synthesis, 2,355 nets rerouted against 1,000;
+  cause not traced, listed in `signoff/pending`); no `--release` run of
+  any configuration was made.
 - At 32 fetch entries the pace case turns the table in 194.7 cycles, one
   fetch every 6.09 cycles against the plan's 5.94 (listed in
   `signoff/pending`). The scorer no longer sets the rate, since 16 entries
