@@ -1352,7 +1352,10 @@ Where the change lands
        copy's cycle of delay is never seen at a port.
    * - ``record_push``
      - Both lengths are compared with the copy in parallel, and the result
-       drives the released ``record_push`` net, whose loads stay. The RTL
+       drives each released net that carries ``record_push``, whose loads
+       stay. The layout's repair can leave copies of the net, in either
+       polarity (the 900 MHz layout of release 1.4 holds one of each), and
+       every copy takes the new rule. The RTL
        picks the result with the existing ``better`` select. The netlist
        edit ORs the two compares instead, which is the same function
        because the larger length passes whenever the smaller does, and
@@ -1373,9 +1376,10 @@ database in a build folder of its own (``build/eco1``,
 ``build/grade900/eco1``). It has five steps.
 
 1. ``eco/find_taps.py`` finds in the released netlist the nets that the
-   edits tap: the ``record_push`` net (by simulating the scorer's cones
-   against the record rule, in either polarity) and the cells that drive it
-   alone, the access strobe at the response-hold gate's enable and the
+   edits tap: the ``record_push`` nets (by simulating against the record
+   rule, in either polarity, the cones behind every register and clock gate
+   of the record queue; each net that no other such net drives is
+   replaced) and the cells that drive them alone, the access strobe at the response-hold gate's enable and the
    configuration write rule at the table-stage gate's enable. It also
    writes the released scan chains. ``eco/edits.tcl`` then names every cell
    that it adds, removes or reconnects, cut at those nets and at register
@@ -1399,22 +1403,37 @@ database in a build folder of its own (``build/eco1``,
    are taken out as well and the route runs again, never every wire. It did
    not stop on either grade.
 5. The repair takes every end under the ECO's aims, setup at SS and hold at
-   FF and SS, not only the new nets, without moving a start cell. Then the
-   rows are filled and the database, DEF, netlist and GDS written.
+   FF and SS, not only the new nets, without moving a start cell. It sizes
+   cells on setup paths and adds no buffers there: each buffer that it
+   tried and took back cost the wires of the nets around it, and a kept
+   round with buffering rerouted 1,400 to 2,400 nets of the 1.4 layouts
+   (run eco1-03). Slew, capacitance and hold repair still add buffers. Then
+   the rows are filled and the database, DEF, netlist and GDS written.
 
-Three taps needed care, because each adds load to a net that released paths
-already use at their margin (run eco1-01):
+Four taps needed care, because each adds load or a stage to a path that
+already runs near its margin (runs eco1-01 and eco1-03, signoff-30):
 
 * The configuration write rule arrives late through the idle tree and also
   enables the base registers' clock gates. Loaded directly with three pins,
-  it cost the history base gate's enable 15 ps at 800 MHz. A buffer and an
-  inverter beside its driver now take the new loads, and each MIN_LENGTH
-  bit chooses its next value with the rule in the last gate.
+  it cost the history base gate's enable 15 ps at 800 MHz. One small buffer
+  beside its driver is now its only new load, and drives the new logic and
+  an inverter; each MIN_LENGTH bit chooses its next value with the rule in
+  the last gate.
 * The reset of the new flops is taken from a net of the reset tree whose
   paths keep 50 ps over the setup aim. The nearest one, loaded, cost a
   reset path of the cache 15 ps.
-* The read-back into ``rdata_hold`` adds one AO21 behind the released read
-  value, which is zero at index 9. The AO21 stands beside the flop.
+* The read-back into ``rdata_hold`` ORs the released read value, which is
+  zero at index 9, with the stored bit at index 9 (a NOR2 of the decode and
+  the flop's inverted output). Where a buffer drives the released value
+  into the register alone, the OR takes the buffer's place and wire (bit 3
+  at 800 MHz); else it stands beside the flop. An AO21 behind the buffer
+  had left that path 81 ps at SS against the goal of 84 ps.
+* The released error into ``err_hold`` also comes through the idle tree
+  and the write rule. Where an inverter drives it alone, the error
+  multiplexer (OAI22) takes the inverter's input, and the inverter goes,
+  so that the path keeps its number of stages; the gate that gives the
+  multiplexer the accepted write stands beside it. An AO22 behind the
+  released error cost that path 53 ps at 800 MHz (signoff-30).
 
 The repair aims at the ECO's setup goal plus 2 ps (86 ps at 800 MHz, 22 ps
 at 900 MHz), since the router read the released layouts' worst register

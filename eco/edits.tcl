@@ -1,13 +1,16 @@
 # ECO 1 netlist edits
 
 # The edits need the taps that eco/find_taps.py found in this layout's
-# netlist: the record_push net and the cells that drive it alone, the access
+# netlist: the record_push nets and the cells that drive them alone, the access
 # strobe and the configuration write rule of the register unit.
 set block [ord::get_db_block]
 set eco_added {}
 set eco_reconnected {}
 set eco_removed {}
 set eco_anchor [dict create]
+# Cells placed at a given spot (x y in database units) or beside another
+# new cell, after the others
+set eco_place [dict create]
 
 # Index the registers by their RTL names. The database keeps the escapes of
 # bus brackets in its names.
@@ -37,6 +40,15 @@ proc net_of { name } {
     set net [$block findNet ${name}_net]
   }
   return $net
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc existing_net { name } {
@@ -180,16 +192,17 @@ add_cell u_regs.eco1_command_write INVx1_ASAP7_75t_R [list A [register_output u_
 add_cell u_regs.eco1_request AND4x1_ASAP7_75t_R [list A [existing_net $eco_tap(access)] B u_regs.eco1_command_write \
   C u_regs.eco1_index D u_regs.eco1_legal Y u_regs.eco1_request]
 set writable [existing_net $eco_tap(config_writable)]
-add_cell u_regs.eco1_writable BUFx4f_ASAP7_75t_SL [list A $writable Y u_regs.eco1_writable]
-add_cell u_regs.eco1_not_writable INVx2_ASAP7_75t_SL [list A $writable Y u_regs.eco1_not_writable]
+add_cell u_regs.eco1_writable BUFx2_ASAP7_75t_SL [list A $writable Y u_regs.eco1_writable]
+add_cell u_regs.eco1_not_writable INVx2_ASAP7_75t_SL {A u_regs.eco1_writable Y u_regs.eco1_not_writable}
 add_cell u_regs.eco1_no_request INVx1_ASAP7_75t_R {A u_regs.eco1_request Y u_regs.eco1_no_request}
 
 # MIN_LENGTH with its enable multiplexer and synchronous reset to 32. The
 # flops store the value and give its inverse. Each bit chooses between the
 # written and the held value, both with the reset applied, first by the
 # request and last by the write rule, which comes late through the idle tree
-# and also enables the base registers' clock gates. A buffer and an inverter
-# beside its driver take the new loads.
+# and also enables the base registers' clock gates, at their margin. One small
+# buffer beside its driver is its only new load; the buffer drives the new
+# logic and an inverter.
 set regs_x 0
 set regs_y 0
 foreach bit {0 1 2 3 4 5 6} {
@@ -213,6 +226,9 @@ foreach bit {0 1 2 3 4 5 6} {
   }
   add_cell u_regs.eco1_requested_$bit AO22x1_ASAP7_75t_R [list A1 u_regs.eco1_request A2 u_regs.eco1_written_$bit \
     B1 u_regs.eco1_no_request B2 u_regs.eco1_held_$bit Y u_regs.eco1_requested_$bit]
+  # The written value takes the reset late, from the reset tree: it stands
+  # by the multiplexer, and the write data, which stays still, has the wire
+  dict set eco_place u_regs.eco1_written_$bit u_regs.eco1_requested_$bit
   add_cell u_regs.eco1_next_$bit AO22x1_ASAP7_75t_SL [list A1 u_regs.eco1_writable A2 u_regs.eco1_requested_$bit \
     B1 u_regs.eco1_not_writable B2 u_regs.eco1_held_$bit Y u_regs.eco1_next_$bit]
   set name "u_regs.min_length\\\[$bit\\\]\$_DFFE_PP_"
@@ -220,24 +236,64 @@ foreach bit {0 1 2 3 4 5 6} {
   lappend ::eco_new_flops $name
 }
 
-# Read back MIN_LENGTH at index 9, where the 1.2 read value is zero
+# Read back MIN_LENGTH at index 9, where the 1.2 read value is zero: each bit
+# ORs the released value with the stored bit at index 9. Where a buffer
+# drives the released value into the register alone, the OR takes the
+# buffer's place and its wire, so that the path keeps its number of stages;
+# else it stands beside the register.
 foreach bit {0 1 2 3 4 5 6} {
   set hold [dict get $eco_registers "u_regs.rdata_hold\[$bit\]"]
-  set old [[[$hold findITerm D] getNet] getName]
-  add_cell u_regs.eco1_value_$bit INVx1_ASAP7_75t_R [list A u_regs.eco1_min_length_$bit Y u_regs.eco1_value_$bit]
-  add_cell u_regs.eco1_read_$bit AO21x2_ASAP7_75t_SL [list A1 u_regs.eco1_index A2 u_regs.eco1_value_$bit \
-    B $old Y u_regs.eco1_read_$bit]
-  reconnect [$hold getName] D [existing_net u_regs.eco1_read_$bit]
+  set old_net [[$hold findITerm D] getNet]
+  set old [$old_net getName]
+  add_cell u_regs.eco1_shown_$bit NOR2xp33_ASAP7_75t_R [list A u_regs.eco1_other_index B u_regs.eco1_min_length_$bit \
+    Y u_regs.eco1_shown_$bit]
+  set driver [net_driver $old_net]
+  if { $driver ne "" && [string match BUFx* [[$driver getMaster] getName]] \
+      && [llength [$old_net getITerms]] == 2 && [llength [$old_net getBTerms]] == 0 } {
+    set source [[[$driver findITerm A] getNet] getName]
+    set place [$driver getLocation]
+    add_cell u_regs.eco1_read_$bit OR2x2_ASAP7_75t_SL [list A $source B u_regs.eco1_shown_$bit \
+      Y u_regs.eco1_read_$bit]
+    reconnect [$hold getName] D [existing_net u_regs.eco1_read_$bit]
+    lappend eco_removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    dict set eco_place u_regs.eco1_read_$bit $place
+  } else {
+    add_cell u_regs.eco1_read_$bit OR2x2_ASAP7_75t_SL [list A $old B u_regs.eco1_shown_$bit \
+      Y u_regs.eco1_read_$bit]
+    reconnect [$hold getName] D [existing_net u_regs.eco1_read_$bit]
+  }
 }
 
-# Error at index 9 only for a refused write, where 1.2 always gives one
+# Error at index 9 only for a refused write, where 1.2 always gives one.
+# The released error comes late, through the idle tree and the write rule.
+# Where an inverter drives it into the error register alone, the multiplexer
+# takes the inverter's input and inverts once itself (OAI22), so that the
+# path keeps one stage in place of gaining one.
 set error_hold [dict get $eco_registers u_regs.err_hold]
-set old_error [[[$error_hold findITerm D] getNet] getName]
-add_cell u_regs.eco1_refused AOI21xp5_ASAP7_75t_R [list A1 $writable A2 u_regs.eco1_legal \
-  B [register_output u_regs.command_write] Y u_regs.eco1_refused]
-add_cell u_regs.eco1_error AO22x1_ASAP7_75t_R [list A1 u_regs.eco1_index A2 u_regs.eco1_refused \
-  B1 u_regs.eco1_other_index B2 $old_error Y u_regs.eco1_error]
-reconnect [$error_hold getName] D [existing_net u_regs.eco1_error]
+set old_error_net [[$error_hold findITerm D] getNet]
+set old_error [$old_error_net getName]
+set error_driver [net_driver $old_error_net]
+if { $error_driver ne "" && [string match INVx* [[$error_driver getMaster] getName]] \
+    && [llength [$old_error_net getITerms]] == 2 && [llength [$old_error_net getBTerms]] == 0 } {
+  set error_source [[[$error_driver findITerm A] getNet] getName]
+  add_cell u_regs.eco1_accepted AO21x1_ASAP7_75t_R [list A1 u_regs.eco1_writable A2 u_regs.eco1_legal \
+    B [register_output u_regs.command_write] Y u_regs.eco1_accepted]
+  add_cell u_regs.eco1_error OAI22xp5_ASAP7_75t_R [list A1 u_regs.eco1_other_index A2 u_regs.eco1_accepted \
+    B1 u_regs.eco1_index B2 $error_source Y u_regs.eco1_error]
+  reconnect [$error_hold getName] D [existing_net u_regs.eco1_error]
+  dict set eco_place u_regs.eco1_accepted u_regs.eco1_error
+  lappend eco_removed [$error_driver getName]
+  odb::dbInst_destroy $error_driver
+  odb::dbNet_destroy $old_error_net
+} else {
+  add_cell u_regs.eco1_refused AOI21xp5_ASAP7_75t_R [list A1 u_regs.eco1_writable A2 u_regs.eco1_legal \
+    B [register_output u_regs.command_write] Y u_regs.eco1_refused]
+  add_cell u_regs.eco1_error AO22x1_ASAP7_75t_R [list A1 u_regs.eco1_index A2 u_regs.eco1_refused \
+    B1 u_regs.eco1_other_index B2 $old_error Y u_regs.eco1_error]
+  reconnect [$error_hold getName] D [existing_net u_regs.eco1_error]
+}
 
 # Scorer
 # Copy MIN_LENGTH next to the compare every cycle, reset to 32
@@ -284,10 +340,18 @@ foreach length {select_length best_length} {
   }
 }
 
-# Replace the logic that drives record_push. Its loads stay on the net. The
-# larger length passes whenever the smaller does, so the OR of the two
-# compares equals the better select of the RTL.
-set push_net [existing_net $eco_tap(record_push)]
+# Replace the logic that drives record_push, on each net that carries it
+# from the released logic (the layout may hold copies in both polarities).
+# Their loads stay on the nets. The larger length passes whenever the
+# smaller does, so the OR of the two compares equals the better select of
+# the RTL.
+if { [llength $eco_tap(record_push)] != [llength $eco_tap(record_push_inverted)] } {
+  error "ECO 1: record_push taps and polarities differ in number"
+}
+set push_nets {}
+foreach name $eco_tap(record_push) {
+  lappend push_nets [existing_net $name]
+}
 set released {}
 foreach name $eco_tap(record_push_removed) {
   set inst [$block findInst $name]
@@ -304,16 +368,22 @@ foreach name $eco_tap(record_push_removed) {
 }
 foreach name [lsort -unique $released] {
   set net [$block findNet $name]
-  if { $name ne $push_net && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+  if { $name ni $push_nets && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
     odb::dbNet_destroy $net
   }
 }
-set push_inputs [list A1 u_scorer.eco1_select_length_below_6 A2 u_scorer.eco1_best_length_below_6 \
-  B [register_output u_scorer.select_valid] C [register_output u_scorer.select_last] Y $push_net]
-if { $eco_tap(record_push_inverted) } {
-  add_cell u_scorer.eco1_record_push AO211x2_ASAP7_75t_R $push_inputs
-} else {
-  add_cell u_scorer.eco1_record_push AOI211xp5_ASAP7_75t_R $push_inputs
+foreach push_net $push_nets inverted $eco_tap(record_push_inverted) {
+  set cell u_scorer.eco1_record_push
+  if { $push_net ne [lindex $push_nets 0] } {
+    set cell u_scorer.eco1_record_push_[lsearch -exact $push_nets $push_net]
+  }
+  set push_inputs [list A1 u_scorer.eco1_select_length_below_6 A2 u_scorer.eco1_best_length_below_6 \
+    B [register_output u_scorer.select_valid] C [register_output u_scorer.select_last] Y $push_net]
+  if { $inverted } {
+    add_cell $cell AO211x2_ASAP7_75t_R $push_inputs
+  } else {
+    add_cell $cell AOI211xp5_ASAP7_75t_R $push_inputs
+  }
 }
 
 puts "ECO 1: [llength $eco_added] cells added, [llength $eco_removed] removed, [llength $eco_reconnected] pins reconnected"

@@ -120,6 +120,25 @@ class Netlist:
         memo[net] = result
         return result
 
+    def starts_through(self, net, others):
+        # Other nets of a set that reach this net's driver through logic
+        found = set()
+        stack = [n for p, n in self.cells[self.driver[net][0]][1].items() if p not in OUTPUTS]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in others and current != net:
+                found.add(current)
+                continue
+            driver = self.driver.get(current)
+            if driver is None or self.sequential(driver[0]):
+                continue
+            stack += [n for p, n in self.cells[driver[0]][1].items() if p not in OUTPUTS]
+        return found
+
     def fanin_nets(self, root, stop):
         # Nets of the cone behind root, not entered past a net that stop accepts
         order = []
@@ -139,9 +158,9 @@ class Netlist:
             stack += [n for p, n in self.cells[driver[0]][1].items() if p not in OUTPUTS]
         return order
 
-    def exclusive_cone(self, net, keep):
-        # The driver of net and every cell that drives only removed cells
-        removed = {self.driver[net][0]}
+    def exclusive_cone(self, nets, keep):
+        # The drivers of nets and every cell that drives only removed cells
+        removed = {self.driver[net][0] for net in nets}
         changed = True
         while changed:
             changed = False
@@ -162,7 +181,14 @@ class Netlist:
 def record_push(netlist, trials):
     # Find the net of the scorer that carries record_push, in either polarity
     sources = re.compile(r"u_scorer\.(select_valid|select_last|select_length|best_length)")
-    roots = [netlist.cells[netlist.register(f"u_scorer.slot_valid[{slot}]")][1]["D"] for slot in range(4)]
+    # Every register and clock gate of the record queue that record_push
+    # reaches: the valid bits, the count, the slots' data selects and gates
+    queue = re.compile(r"u_scorer\.(slot_valid|queue_count|g_record_slot)\b")
+    roots = [pins["D"] for name, (master, pins) in sorted(netlist.cells.items())
+             if queue.match(name) and netlist.sequential(name) and "D" in pins]
+    roots += [netlist.cells[f"u_scorer.g_record_slot[{slot}].u_gate.u_icg"][1]["ENA"] for slot in range(4)]
+    if len(roots) < 4 * 87 + 8:
+        sys.exit(f"find-taps: only {len(roots)} inputs of the record queue found")
 
     def accept(net):
         starts = netlist.starts(net)
@@ -223,20 +249,24 @@ def main():
 
     netlist = Netlist(arguments.netlist, read_functions(arguments.liberty_dir))
 
-    # Choose the record_push net nearest the driver side
+    # Replace every record_push net that no other one drives: synthesis and
+    # the layout's repair can leave parallel copies, in either polarity, and
+    # each of them must take the new rule
     pushes = record_push(netlist, arguments.trials)
     for net, inverted in pushes:
         say(f"record_push {'inverted ' if inverted else ''}on {net}, driven by {netlist.driver[net][0]}, "
             f"{len(netlist.loads[net])} loads")
-    push_net, push_inverted = pushes[0]
+    push_nets = {net for net, _ in pushes}
+    roots = []
     for net, inverted in pushes:
-        driver_inputs = [n for p, n in netlist.cells[netlist.driver[net][0]][1].items() if p not in OUTPUTS]
-        if any(other in driver_inputs for other, _ in pushes):
-            continue
-        push_net, push_inverted = net, inverted
-    keep = {net for net, _ in pushes if net != push_net}
-    removed = netlist.exclusive_cone(push_net, keep)
-    say(f"record_push replaced on {push_net}; cells removed: {' '.join(removed)}")
+        driver_inputs = netlist.starts_through(net, push_nets)
+        if not driver_inputs:
+            roots.append((net, inverted))
+    if not roots:
+        sys.exit("find-taps: every record_push net is driven by another one")
+    keep = push_nets - {net for net, _ in roots}
+    removed = netlist.exclusive_cone([net for net, _ in roots], keep)
+    say(f"record_push replaced on {' '.join(net for net, _ in roots)}; cells removed: {' '.join(removed)}")
 
     # Access strobe and configuration write rule of the register unit
     access = netlist.cells["u_regs.u_response_hold_gate.u_icg"][1]["ENA"]
@@ -275,8 +305,8 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("# ECO 1 taps of this layout's netlist\n")
         handle.write(f"# Written by eco/find_taps.py from {arguments.netlist}. Do not edit.\n")
-        handle.write(f"set eco_tap(record_push) {{{push_net}}}\n")
-        handle.write(f"set eco_tap(record_push_inverted) {int(push_inverted)}\n")
+        handle.write(f"set eco_tap(record_push) {{{' '.join(net for net, _ in roots)}}}\n")
+        handle.write(f"set eco_tap(record_push_inverted) {{{' '.join(str(int(inv)) for _, inv in roots)}}}\n")
         handle.write(f"set eco_tap(record_push_removed) {{{' '.join(removed)}}}\n")
         handle.write(f"set eco_tap(access) {{{access}}}\n")
         handle.write(f"set eco_tap(config_writable) {{{writable[0]}}}\n")

@@ -52,8 +52,8 @@ output_ns = [0.0, 0.392]
 [frozen]
 start = "build/grade900/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_scorer._08985_", "u_regs.min_length*", "u_scorer.record_min_length*"]
-reason = "u_scorer._08985_ drove record_push alone and is replaced by the compare with MIN_LENGTH; the min_length and record_min_length flops are the new clock sinks"
+except = ["u_regs._3754_", "remap16478", "u_scorer._07839_", "u_scorer._08985_", "u_regs.min_length*", "u_scorer.record_min_length*"]
+reason = "u_regs._3754_ drove the error register alone, and the ECO error multiplexer takes its input (one stage in place of two); remap16478, u_scorer._07839_ and u_scorer._08985_ drove the two copies of record_push (one of each polarity) alone and are replaced by the compare with MIN_LENGTH; the min_length and record_min_length flops are the new clock sinks"
 
 # ECO goals
 [[goal]]

@@ -52,8 +52,8 @@ output_ns = [0.0, 0.44]
 [frozen]
 start = "build/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_scorer._07230_", "u_scorer._11966_", "u_regs.min_length*", "u_scorer.record_min_length*"]
-reason = "u_scorer._07230_ and u_scorer._11966_ drove record_push alone and are replaced by the compare with MIN_LENGTH; the min_length and record_min_length flops are the new clock sinks"
+except = ["rebuffer10576", "u_regs._3670_", "u_scorer._07230_", "u_scorer._11966_", "u_regs.min_length*", "u_scorer.record_min_length*"]
+reason = "rebuffer10576 drove the read value of bit 3 into rdata_hold alone, and the ECO read-back OR takes its place; u_regs._3670_ drove the error register alone, and the ECO error multiplexer takes its input (one stage in place of two); u_scorer._07230_ and u_scorer._11966_ drove record_push alone and are replaced by the compare with MIN_LENGTH; the min_length and record_min_length flops are the new clock sinks"
 
 # ECO goals
 [[goal]]
