@@ -85,6 +85,13 @@ foreach name $eco_added {
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
 }
+# Cells that the edits put at a given spot, or beside another new cell
+dict for {name where} $eco_place {
+  if { [llength $where] == 1 } {
+    set where [[$block findInst $where] getLocation]
+  }
+  [$block findInst $name] setLocation {*}$where
+}
 detailed_placement
 foreach name $eco_added {
   set inst [$block findInst $name]
@@ -123,13 +130,20 @@ while { [catch { follow_edits -detailed -route_args $route_args -extract_args $e
 }
 puts "ECO 1: edits placed and routed: $result"
 report_corners "after routing"
+write_db $::env(RESULTS_DIR)/6_0_eco1_routed.odb
 
 # Repair every end under the flow's aims, setup at the slow corner and hold
 # at both, without moving a start cell. The setup repair changes a few cells
 # at a time: its full buffering pass put 1,900 to 2,500 buffers on the die
 # to gain 10 ps in ECO runs g to j, against the ECO's goal of 300 cells.
+# It sizes and adds no buffers on setup paths: each buffer that it tried and
+# took back cost the wires of the nets around it, so that a kept round with
+# buffering rerouted 1,400 to 2,400 nets of the 1.4 layouts against the
+# ECO's goal of 1,000 (run eco1-03). Slew and capacitance
+# repair and hold repair still add buffers.
 repair_routed_timing -rounds 3 -setup_margin $::env(LMF_ECO1_SETUP_MARGIN) -hold_margin $::env(LMF_ECO_HOLD_MARGIN) \
-  -repair_args [list -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -few_cells] \
+  -repair_args [list -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering \
+    -skip_last_gasp -few_cells] \
   -hold_args [list -hold_missed_only -skip_cell_moves] -skip_layers \
   -route_args $route_args -extract_args $extract_args
 
