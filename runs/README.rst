@@ -123,6 +123,10 @@ signoff-28    62,352    sign-off      +93.9      0          +8.4      n/a       
 signoff-29    62,797    sign-off      +25.5      0          +9.3      n/a       0      56.9%
 signoff-30    63,308    sign-off      +69.0      0          +8.9      n/a       0      56.7%
 signoff-31    62,956    sign-off      +30.4      0          +9.3      n/a       0      57.0%
+eco1-03       63,308    ECO 1         +76.9      0          +13.1     0         0      n/a
+eco1-03       62,956    ECO 1         +21.3      0          +13.4     0         0      n/a
+four-copy-10  63,308    four copies   +87.9      0          +15.2     0         0      n/a
+four-copy-10  62,956    four copies   +7.8       0          +18.7     0         0      n/a
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -259,3 +263,14 @@ Records:
 * ``signoff-24.rst`` and ``signoff-25.rst``: release 1.3, ``make signoff
   SIGNOFF_ARGS=--release`` for the two 1.2 configurations in that clone at
   ``f00a14b``; the layouts of signoff-08 and signoff-10 byte for byte.
+* ``layout-14.rst``: the release 1.4 layouts of both grades (runs a to d).
+* ``four-copy-09.rst``: the four-copy trial on the views of layout-14 run d,
+  all four configurations.
+* ``signoff-26.rst`` to ``signoff-31.rst``: the recorded sign-off runs of
+  the 1.4 layouts; signoff-30 and signoff-31 (ECO 1) failed.
+* ``eco1-03.rst``: ECO 1 on the 1.4 layouts: the two copies of the record
+  tap at 900 MHz, the error and read-back paths at 800 MHz, the nets that
+  the repair's buffering rerouted, and the hold at the register port
+  (stage figures; first row 800 MHz, second 900 MHz).
+* ``four-copy-10.rst``: the four-copy trial on the views of those ECO
+  layouts (first row 800 MHz, second 900 MHz).

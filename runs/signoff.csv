@@ -33,33 +33,33 @@ lmf_900,timed_endpoints,75554
 lmf_900,wire_length_um,855701
 lmf_900_eco1,bench_bytes_per_cycle,8
 lmf_900_eco1,bench_hit_latency_cycles,8
-lmf_900_eco1,cell_area_um2,12869.7
+lmf_900_eco1,cell_area_um2,12868.9
 lmf_900_eco1,core_area_um2,48674.7
 lmf_900_eco1,die_area_um2,50654.5
 lmf_900_eco1,excepted_endpoints,696
 lmf_900_eco1,exceptions,14
-lmf_900_eco1,hold_slack_ns,0.009332
-lmf_900_eco1,logic_power_mw,8.61957
+lmf_900_eco1,hold_slack_ns,0.011912
+lmf_900_eco1,logic_power_mw,8.61747
 lmf_900_eco1,max_delays_ns,1.111
 lmf_900_eco1,period_ns,1.111
-lmf_900_eco1,power_mw,147.062
-lmf_900_eco1,setup_slack_ns,0.030381
+lmf_900_eco1,power_mw,147.06
+lmf_900_eco1,setup_slack_ns,0.025477
 lmf_900_eco1,synth_cells,62956
 lmf_900_eco1,timed_endpoints,75610
-lmf_900_eco1,wire_length_um,860365
+lmf_900_eco1,wire_length_um,860048
 lmf_eco1,bench_bytes_per_cycle,8
 lmf_eco1,bench_hit_latency_cycles,8
-lmf_eco1,cell_area_um2,12754.1
+lmf_eco1,cell_area_um2,12753
 lmf_eco1,core_area_um2,48674.7
 lmf_eco1,die_area_um2,50654.5
 lmf_eco1,excepted_endpoints,696
 lmf_eco1,exceptions,14
-lmf_eco1,hold_slack_ns,0.008867
-lmf_eco1,logic_power_mw,7.7191
+lmf_eco1,hold_slack_ns,0.010404
+lmf_eco1,logic_power_mw,7.71707
 lmf_eco1,max_delays_ns,1.25
 lmf_eco1,period_ns,1.25
-lmf_eco1,power_mw,131.164
-lmf_eco1,setup_slack_ns,0.069017
+lmf_eco1,power_mw,131.162
+lmf_eco1,setup_slack_ns,0.090237
 lmf_eco1,synth_cells,63308
 lmf_eco1,timed_endpoints,75610
-lmf_eco1,wire_length_um,847020
+lmf_eco1,wire_length_um,846700
