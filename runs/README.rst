@@ -127,6 +127,8 @@ eco1-03       63,308    ECO 1         +76.9      0          +13.1     0         
 eco1-03       62,956    ECO 1         +21.3      0          +13.4     0         0      n/a
 four-copy-10  63,308    four copies   +87.9      0          +15.2     0         0      n/a
 four-copy-10  62,956    four copies   +7.8       0          +18.7     0         0      n/a
+signoff-32    63,308    sign-off      +90.2      0          +10.4     n/a       0      56.7%
+signoff-33    62,956    sign-off      +25.5      0          +11.9     n/a       0      57.0%
 ============  ========  ============  =========  =========  ========  ========  =====  ============
 
 The figures of final-02, the flow as it stands, run with ``make final`` on the
@@ -274,3 +276,6 @@ Records:
   (stage figures; first row 800 MHz, second 900 MHz).
 * ``four-copy-10.rst``: the four-copy trial on the views of those ECO
   layouts (first row 800 MHz, second 900 MHz).
+* ``signoff-32.rst`` and ``signoff-33.rst``: ``make signoff ECO=1
+  SIGNOFF_ARGS=--record`` for each grade from a clean clone of
+  ``736e411``; SIGNOFF PASS in both.
