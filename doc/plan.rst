@@ -1282,247 +1282,41 @@ section Monitor supply).
 Figures reached
 ---------------
 
-The recorded whole run of the 900 MHz grade (signoff-10) met every check,
-with the figures below. ``runs/signoff-10.rst`` compares them with the
-800 MHz grade's signoff-08.
+The recorded runs of the ECO configurations on the 1.4 layouts, from one
+clean clone, gave the figures below (``runs/signoff-32.rst``,
+``runs/signoff-33.rst``). They met every limit and every goal of the ECO.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - 800 MHz (signoff-08)
-     - 900 MHz (signoff-10)
-   * - Setup, func, SS / TT / FF
-     - +88.1 / +262.8 / +356.9 ps
-     - +24.1 / +196.2 / +284.6 ps
-   * - Hold, SS / TT / FF
-     - +31.1 / +14.4 / +8.4 ps
-     - +26.6 / +16.7 / +10.5 ps
-   * - Port skew at SS (bound)
-     - 32.1 ps (62.5 ps)
-     - 20.4 ps (55.5 ps)
-   * - Placed cells, cell area
-     - 75,944, 12,772 um2
-     - 75,476, 12,708 um2
-   * - SLVT share
-     - 3.0%
-     - 4.6%
-   * - Logic power, workload, SS
-     - 7.75 mW
-     - 8.56 mW
-
-
-Release 1.3: ECO 1, programmable minimum record length
-======================================================
-
-The card's encoder gains little from a match that its own short-range search
-already finds, and every record costs it a cycle of its match port. ECO 1
-turns the scorer's fixed threshold of 32 bytes into the register MIN_LENGTH
-(index 9, reset 32, values 32 to 64, written only while ENABLE = 0, IDLE = 1
-and FLUSHED = 1), so that the card can raise it for a stream. At its reset
-value the slice behaves as release 1.2 at every port, cycle by cycle, except
-on accesses to index 9. Both grades were released and in use, so the change
-is an ECO on each grade's released routed database, not a new layout. The
-frozen RTL, constraints and flow scripts stay as they are, and ``make``
-still builds the 1.2 databases byte for byte. You select the layouts after
-the ECO with ``ECO=1`` on make's command line, beside ``GRADE``.
-
-Where the change lands
-----------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Unit
-     - Change
-   * - ``u_regs``
-     - The decode of index 9, the 7-bit register in the core domain with an
-       enable multiplexer and a synchronous reset on a free leaf of ``clk``
-       (as ``table_size``; no clock gate of the unit opens on both a core
-       reset and this write), its read-back into ``rdata_hold`` and its
-       refusals in ``err_hold``. The held command's crossing covers it, as
-       it covers the other configuration registers.
-   * - ``u_scorer``
-     - A 7-bit copy of MIN_LENGTH, loaded every cycle and reset to 32, by
-       the scorer. The register lies in the north-west and the scorer at the
-       east edge, so the long wire is a flop-to-flop path with a whole
-       period. The value changes only while the slice is idle, so the
-       copy's cycle of delay is never seen at a port.
-   * - ``record_push``
-     - Both lengths are compared with the copy in parallel, and the result
-       drives each released net that carries ``record_push``, whose loads
-       stay. The layout's repair can leave copies of the net, in either
-       polarity (the 900 MHz layout of release 1.4 holds one of each), and
-       every copy takes the new rule. The RTL
-       picks the result with the existing ``better`` select. The netlist
-       edit ORs the two compares instead, which is the same function
-       because the larger length passes whenever the smaller does, and
-       synthesis had merged ``better`` into the length compare of the
-       released netlist.
-
-The change is a patch in ``eco/`` (``rtl.patch``, and ``model.patch``,
-``tb.patch`` and ``eco/cases/`` for the model, testbench and cases) that
-``make eco-copy`` applies to a copy in ``build/eco1/copy``. The copy is
-synthesized at each grade's constraints (``make synth ECO=1``), which gives
-sign-off's ``equiv`` check its reference.
-
-ECO flow
---------
-
-The ECO is one stage for both grades, run on the grade's rebuilt released
-database in a build folder of its own (``build/eco1``,
-``build/grade900/eco1``). It has five steps.
-
-1. ``eco/find_taps.py`` finds in the released netlist the nets that the
-   edits tap: the ``record_push`` nets (by simulating against the record
-   rule, in either polarity, the cones behind every register and clock gate
-   of the record queue; each net that no other such net drives is
-   replaced) and the cells that drive them alone, the access strobe at the response-hold gate's enable and the
-   configuration write rule at the table-stage gate's enable. It also
-   writes the released scan chains. ``eco/edits.tcl`` then names every cell
-   that it adds, removes or reconnects, cut at those nets and at register
-   outputs, which both netlists share.
-2. Every start cell is locked and the new cells are placed. A cell that
-   drives start cells goes beside them, so that their nets stay short, and
-   each other cell beside the start cells of its own unit that it connects
-   to.
-3. ``eco/hookup.tcl`` puts each group of seven flops on the nearest ``clk``
-   chain that no group took, between two flops on free leaves, takes the
-   scan enable from the nearest scan-enable leaf buffer, and clocks the
-   group from a free leaf within 25 um (else the nearest) that clocks only
-   registers and whose registers keep the setup aim plus 25 ps on the
-   paths that they launch, the one among these whose registers have the
-   most hold slack, since the seven loads delay that leaf. A tree net that
-   also drives buffers, or a leaf that launches late paths, made the
-   900 MHz repair take more rounds, and each later round's routing moved
-   over 1,000 nets (run eco1-02).
-4. Only the changed nets are routed. If the detailed router stops on a pin
-   without an access point (DRT-1231), the wires of the nets that it names
-   are taken out as well and the route runs again, never every wire. It did
-   not stop on either grade.
-5. The repair takes every end under the ECO's aims, setup at SS and hold at
-   FF and SS, not only the new nets, without moving a start cell. It sizes
-   cells on setup paths and adds no buffers there: each buffer that it
-   tried and took back cost the wires of the nets around it, and a kept
-   round with buffering rerouted 1,400 to 2,400 nets of the 1.4 layouts
-   (run eco1-03). Slew, capacitance and hold repair still add buffers. Then
-   the rows are filled and the database, DEF, netlist and GDS written.
-
-Four taps needed care, because each adds load or a stage to a path that
-already runs near its margin (runs eco1-01 and eco1-03, signoff-30):
-
-* The configuration write rule arrives late through the idle tree and also
-  enables the base registers' clock gates. Loaded directly with three pins,
-  it cost the history base gate's enable 15 ps at 800 MHz. One small buffer
-  beside its driver is now its only new load, and drives the new logic and
-  an inverter; each MIN_LENGTH bit chooses its next value with the rule in
-  the last gate.
-* The reset of the new flops is taken from a net of the reset tree whose
-  paths keep 50 ps over the setup aim. The nearest one, loaded, cost a
-  reset path of the cache 15 ps.
-* The read-back into ``rdata_hold`` ORs the released read value, which is
-  zero at index 9, with the stored bit at index 9 (a NOR2 of the decode and
-  the flop's inverted output). Where a buffer drives the released value
-  into the register alone, the OR takes the buffer's place and wire (bit 3
-  at 800 MHz); else it stands beside the flop. An AO21 behind the buffer
-  had left that path 81 ps at SS against the goal of 84 ps.
-* The released error into ``err_hold`` also comes through the idle tree
-  and the write rule. Where an inverter drives it alone, the error
-  multiplexer (OAI22) takes the inverter's input, and the inverter goes,
-  so that the path keeps its number of stages; the gate that gives the
-  multiplexer the accepted write stands beside it. An AO22 behind the
-  released error cost that path 53 ps at 800 MHz (signoff-30).
-
-The repair aims at the ECO's setup goal plus 2 ps (86 ps at 800 MHz, 22 ps
-at 900 MHz), since the router read the released layouts' worst register
-path 0.2 and 1.1 ps from sign-off's slack, and changes a few cells at a time.
-Its full buffering pass had put 1,900 to 2,500 buffers on the die to gain
-10 ps, against the ECO's goal of 300 added cells.
-
-Each group of seven flops goes on one chain, so the chains of ``clk`` are
-1,097 to 1,105 flops long after the ECO, against 1,097 to 1,098 in the
-release. ``make check-final ECO=1`` allows that group in the chains' spread.
-A shift of every chain takes 1,105 cycles.
-
-ECO goals
----------
-
-The ECO's own goals stand in its sign-off configurations, beside the locked
-limits of each grade, which apply unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Goal
-     - 800 MHz
-     - 900 MHz
-   * - Start cells moved
-     - 0
-     - 0
-   * - Cells removed, fill aside
-     - at most 50
-     - at most 50
-   * - Cells added, fill aside
-     - at most 300
-     - at most 300
-   * - Nets rerouted
-     - at most 1,000
-     - at most 1,000
-   * - Setup at SS, func
-     - at least +84 ps
-     - at least +20 ps
-   * - Hold, every corner
-     - at least +8 ps
-     - at least +8 ps
-
-Figures reached
----------------
-
-The recorded runs of the ECO configurations, from one clean clone, gave
-the figures below (``runs/signoff-19.rst``, ``runs/signoff-21.rst``). They
-met every limit and every goal of the ECO.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - 800 MHz (signoff-19)
-     - 900 MHz (signoff-21)
+     - 800 MHz (signoff-32)
+     - 900 MHz (signoff-33)
    * - Cells added, removed, moved
-     - 127, 2, 0
-     - 151, 4, 0
+     - 124, 4, 0
+     - 126, 4, 0
    * - Nets rerouted
-     - 315
-     - 306
+     - 226
+     - 272
    * - Setup, func, SS / TT / FF
-     - +86.6 / +262.8 / +356.5 ps
-     - +25.0 / +196.0 / +283.9 ps
+     - +90.2 / +265.5 / +359.7 ps
+     - +25.5 / +196.9 / +287.6 ps
    * - Hold, SS / TT / FF
-     - +32.6 / +16.6 / +8.5 ps
-     - +26.6 / +15.4 / +10.4 ps
+     - +38.4 / +23.5 / +10.4 ps
+     - +29.9 / +21.8 / +11.9 ps
    * - Port skew at SS (bound)
-     - 32.6 ps (62.5 ps)
-     - 20.4 ps (55.5 ps)
+     - 34.0 ps (62.5 ps)
+     - 38.9 ps (55.5 ps)
    * - Clock slew at TT
-     - 34.1 ps
-     - 35.3 ps
+     - 39.8 ps
+     - 48.8 ps
    * - Logic power, workload, SS
-     - 7.77 mW (7.75 in 1.2)
-     - 8.59 mW (8.56 in 1.2)
+     - 7.72 mW (7.70 released)
+     - 8.62 mW (8.60 released)
    * - SLVT share, placed cells
-     - 3.0%, 76,069
-     - 4.6%, 75,626
+     - 2.6%, 75,458
+     - 3.8%, 76,674
 
-The first ECO layouts (signoff-13 and signoff-14) hung the new flops on the
-nearby tree net with the most hold slack, which at both grades drove
-further tree buffers. At 900 MHz that made paths that the ECO does not
-touch later, the repair took a second round, and that round's routing
-moved 1,260 neighbouring nets: 1,533 rerouted nets against the goal of
-1,000. At 800 MHz the response-hold gate's clock net was rerouted round the
-read-back cells, 47.7 ps of port skew against the aim of 45 ps. With true
-leaves that keep setup room on the paths that they launch, the setup repair
-closes in its first round at both grades (run eco1-02).
+The setup repair closes in its first round at both grades; a second round
+is taken back for too little gain.

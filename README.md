@@ -32,73 +32,67 @@ Release 1.4 lays out both grades anew from the fixed RTL, with the
 keep-out centred one third of the die's width from the west edge, and
 applies ECO 1 (the register MIN_LENGTH) to each of them as before. The
 figures below come from the whole sign-off runs signoff-28 (`lmf`,
-800 MHz), signoff-29 (`lmf_900`) and signoff-30 (`lmf_eco1`, 800 MHz after
-ECO 1), each with `--record`, in a clean clone of the project at the
-commits that their records name, and from `runs/signoff.csv`. signoff-28
-and signoff-29 ended in SIGNOFF PASS; signoff-30 failed on the ECO's
-setup goal at SS (below). The fourth
-configuration, `lmf_900_eco1`, failed its whole run (signoff-31): its ECO
-netlist gives records below MIN_LENGTH and differs from the copy's
-synthesis, so it is not signed off.
+800 MHz), signoff-29 (`lmf_900`), signoff-32 (`lmf_eco1`, 800 MHz after
+ECO 1) and signoff-33 (`lmf_900_eco1`), each with `--record`, in a clean
+clone of the project at the commits that their records name, and from
+`runs/signoff.csv`. All four ended in SIGNOFF PASS.
 
-| Target | Specification (800 / 900 MHz) | 800 MHz (signoff-28) | 900 MHz (signoff-29) | 800 MHz after ECO 1 (signoff-30) | Source |
-|---|---|---|---|---|---|
-| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +93.9, TT +266.2, FF +360.3 ps | SS +25.5, TT +195.7, FF +288.0 ps | SS +69.0, TT +272.6, FF +365.1 ps (goal +84 at SS missed, open) | slack |
-| Setup WNS, shift | slack >= 0 at 10 ns | SS +109.2, TT +473.0, FF +684.6 ps | SS +224.7, TT +517.2, FF +675.9 ps | SS +100.2, TT +466.5, FF +675.6 ps | slack |
-| TNS, setup and hold, both modes, every corner | 0 | 0 | 0 | 0 | slack |
-| Hold, 8 ps uncertainty | slack >= 0 | SS +28.1, TT +16.8, FF +8.4 ps | SS +21.8, TT +16.1, FF +9.3 ps | SS +28.7, TT +17.0, FF +8.9 ps | slack |
-| Port budgets | AXI 560 / 498 ps, input 500 / 445 ps, match 440 / 392 ps, register 5 ns on `clk_reg` | held | held | held | sdc, constrained, slack |
-| Port skew at port registers | at most 62.5 / 55.5 ps | 34.0 ps at SS | 39.0 ps at SS | 33.9 ps at SS | clocks |
-| Clock skew, latency, slew | slew at most 60 ps | 87.2, 320.3 (SS), 27.5 ps | 120.3, 329.5 (SS), 27.9 ps | 87.3, 320.4 (SS), 39.8 ps | clocks |
-| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | 0 judged markers | 0 judged markers | drc |
-| LVS | clean | pass | pass | pass | lvs |
-| Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | 1.68% (10.6 mV), estimate | 1.88% (11.9 mV), estimate | 1.68% (10.6 mV), estimate | ir |
-| Power, workload, SS | | 131.1 mW, SRAMs 123.4, logic 7.70, estimate | 147.0 mW, SRAMs 138.4, logic 8.60, estimate | 131.2 mW, SRAMs 123.4, logic 7.72, estimate | power, goals |
-| SLVT share | at most 35% of cells | 2.6% (of 75,324) | 3.7% (of 76,538) | 2.6% (of 75,466) | `make slvt-share` |
-| Utilization | 52% at the start | 56.7% final | 56.9% final | 56.7% final | `make check-final` |
-| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, unchanged | the same die | the same die | goals, frozen |
-| Monitor keep-out | 24 x 24 um, centred one third of the width from the west edge at mid-height | x 82.896 to 106.896 um, y 76.965 to 100.965 um, centre (94.896, 88.965) | the same | the same | `make check-final`, `make check-views` |
-| Cells | about 50,000 | 62,330 synthesized, 75,324 placed | 62,775 synthesized, 76,538 placed | 63,308 synthesized, 75,466 placed | size, placement |
-| Throughput | 8 bytes per cycle | 8.00 (workload run, RTL and netlist) | 8.00, bench at 1.111 ns | 8.00 | bench, gatesim |
-| Cache-hit latency | at most 8 cycles to AR | 8 | 8 | 8 | bench, gatesim |
-| Candidate rate | entries over the DRAM round trip | one every 12.12 cycles at 16 entries in the pace case (plan 11.88), 6.09 at 32 (plan 5.94, open) | the same RTL | the same | bench `fetch_pace`, `make bench-entries32` |
-| Equivalence | final netlist equals synthesis and RTL | proved equal to synthesis; equal to the RTL but for 303 of 55,622 compare points that rest on 20,000 random cycles | the same, 311 points on random cycles | the ECO netlist proved equal to the copy's synthesis; 301 of 55,664 points on random cycles | equiv, rtl |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | the same RTL | 99.7% lines, 99.3% branches | coverage |
-| Mutants | 85% of all, 70% of control | 100% of all, 90% of control (93 and 96 survive) | 100% of all, 90% of control | 100% of all, 90% of control | mutants |
-| Scan | 16 chains on `clk`, 1 on `clk_reg` | 17 of 17 chains shift as the description says (17,644 flops) | 17 of 17 chains pass | 17 of 17 chains pass | `make scan-shift` |
-| Reset X check | no unknown control output after reset | none | the same RTL | none, on the copy's RTL | `make xcheck` |
-| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | the same | the same | `make check-withdrawn` |
-| Hand-off views | one abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; one abstract for all four configurations | pass | pass | `make check-views`, rebuilt |
-| Four copies | all four slices take the abstract unchanged | every port path meets its budget at SS, TT and FF (worst +88.2 ps setup, +12.2 ps hold), monitor sites clear, 0 router violations | worst +8.2 ps setup, +15.2 ps hold | worst +104.9 ps setup, +12.3 ps hold | `make four-copy`, four-copy-09 |
+| Target | Specification (800 / 900 MHz) | 800 MHz (signoff-28) | 900 MHz (signoff-29) | 800 MHz after ECO 1 (signoff-32) | 900 MHz after ECO 1 (signoff-33) | Source |
+|---|---|---|---|---|---|---|
+| Setup WNS, func, 5% OCV, 40 ps uncertainty | slack >= 0 at 1,250 / 1,111 ps | SS +93.9, TT +266.2, FF +360.3 ps | SS +25.5, TT +195.7, FF +288.0 ps | SS +90.2, TT +265.5, FF +359.7 ps | SS +25.5, TT +196.9, FF +287.6 ps | slack |
+| Setup WNS, shift | slack >= 0 at 10 ns | SS +109.2, TT +473.0, FF +684.6 ps | SS +224.7, TT +517.2, FF +675.9 ps | SS +90.2, TT +460.2, FF +671.4 ps | SS +131.2, TT +476.9, FF +671.4 ps | slack |
+| TNS, setup and hold, both modes, every corner | 0 | 0 | 0 | 0 | 0 | slack |
+| Hold, 8 ps uncertainty | slack >= 0 | SS +28.1, TT +16.8, FF +8.4 ps | SS +21.8, TT +16.1, FF +9.3 ps | SS +38.4, TT +23.5, FF +10.4 ps | SS +29.9, TT +21.8, FF +11.9 ps | slack |
+| Port budgets | AXI 560 / 498 ps, input 500 / 445 ps, match 440 / 392 ps, register 5 ns on `clk_reg` | held | held | held | held | sdc, constrained, slack |
+| Port skew at port registers | at most 62.5 / 55.5 ps | 34.0 ps at SS | 39.0 ps at SS | 34.0 ps at SS | 38.9 ps at SS | clocks |
+| Clock skew, latency, slew | slew at most 60 ps | 87.2, 320.3 (SS), 27.5 ps | 120.3, 329.5 (SS), 27.9 ps | 87.2, 320.4 (SS), 39.8 ps | 129.4, 329.6 (SS), 48.8 ps | clocks |
+| DRC | no class beyond a stock block's | 0 judged markers (105 of 522 windows sampled) | 0 judged markers | 0 judged markers | 0 judged markers | drc |
+| LVS | clean | pass | pass | pass | pass | lvs |
+| Static IR drop, SS | at most 3% per rail (18.9 mV), SRAM power scaled by 900/800 at 900 MHz | 1.68% (10.6 mV), estimate | 1.88% (11.9 mV), estimate | 1.68% (10.6 mV), estimate | 1.88% (11.9 mV), estimate | ir |
+| Power, workload, SS | | 131.1 mW, SRAMs 123.4, logic 7.70, estimate | 147.0 mW, SRAMs 138.4, logic 8.60, estimate | 131.2 mW, SRAMs 123.4, logic 7.72, estimate | 147.1 mW, SRAMs 138.4, logic 8.62, estimate | power, goals |
+| SLVT share | at most 35% of cells | 2.6% (of 75,324) | 3.7% (of 76,538) | 2.6% (of 75,458) | 3.8% (of 76,674) | `make slvt-share` |
+| Utilization | 52% at the start | 56.7% final | 56.9% final | 56.7% final | 57.0% final | `make check-final` |
+| Outline | 1.6:1, fixed at RTL freeze | die 50,655 um2, unchanged | the same die | the same die | the same die | goals, frozen |
+| Monitor keep-out | 24 x 24 um, centred one third of the width from the west edge at mid-height | x 82.896 to 106.896 um, y 76.965 to 100.965 um, centre (94.896, 88.965) | the same | the same | the same | `make check-final`, `make check-views` |
+| Cells | about 50,000 | 62,330 synthesized, 75,324 placed | 62,775 synthesized, 76,538 placed | 63,308 synthesized, 75,458 placed | 62,956 synthesized, 76,674 placed | size, placement |
+| Throughput | 8 bytes per cycle | 8.00 (workload run, RTL and netlist) | 8.00, bench at 1.111 ns | 8.00 | 8.00 | bench, gatesim |
+| Cache-hit latency | at most 8 cycles to AR | 8 | 8 | 8 | 8 | bench, gatesim |
+| Candidate rate | entries over the DRAM round trip | one every 12.12 cycles at 16 entries in the pace case (plan 11.88), 6.09 at 32 (plan 5.94, open) | the same RTL | the same | the same | bench `fetch_pace`, `make bench-entries32` |
+| Equivalence | final netlist equals synthesis and RTL | proved equal to synthesis; equal to the RTL but for 303 of 55,622 compare points that rest on 20,000 random cycles | the same, 311 points on random cycles | the ECO netlist proved equal to the copy's synthesis; 300 of 55,664 points on random cycles | the ECO netlist proved equal to the copy's synthesis; 303 of 55,664 points on random cycles | equiv, rtl |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | the same RTL | 99.7% lines, 99.3% branches | 99.7% lines, 99.3% branches | coverage |
+| Mutants | 85% of all, 70% of control | 100% of all, 90% of control (93 and 96 survive) | 100% of all, 90% of control | 100% of all, 90% of control | 100% of all, 90% of control | mutants |
+| Scan | 16 chains on `clk`, 1 on `clk_reg` | 17 of 17 chains shift as the description says (17,644 flops) | 17 of 17 chains pass | 17 of 17 chains pass (17,658 flops) | 17 of 17 chains pass | `make scan-shift` |
+| Reset X check | no unknown control output after reset | none | the same RTL | none, on the copy's RTL | none, on the copy's RTL | `make xcheck` |
+| Withdrawn SRAM shape | named nowhere | no netlist, DEF or LEF names it | the same | the same | the same | `make check-withdrawn` |
+| Hand-off views | one abstract with the keep-out hole, the corridor open on M4 and the monitor supply, Liberty per corner, SDC that stands alone | pass; one abstract for all four configurations | pass | pass | pass | `make check-views`, rebuilt |
+| Four copies | all four slices take the abstract unchanged | every port path meets its budget at SS, TT and FF (worst +88.2 ps setup, +12.2 ps hold), monitor sites clear, 0 router violations | worst +8.2 ps setup, +15.2 ps hold | worst +87.9 ps setup, +15.2 ps hold | worst +7.8 ps setup, +18.7 ps hold | `make four-copy`, four-copy-09, four-copy-10 |
 
 The release 1.1 goals (placed cells at most 82,000, cell area at most
 13,250 um2, logic power at most 8.1 mW, setup at SS at least +84 ps at
 800 MHz and +20 ps at 900 MHz, hold at least +8 ps) are sign-off goals of
-each configuration; they pass in signoff-28 and signoff-29, and in
-signoff-30 all but the setup goal pass. `make check-recovery`
-counts 1,731 hold-repair cells at 800 MHz and 1,999 at 900 MHz (at most
-2,500), 16.7 um2 of row-less core, and 5,158 and 5,232 inverters behind
-flip-flops against 1,500 (open, below). The 900 MHz grade after ECO 1
-has 2,001 hold-repair cells and its four-copy trial passes (worst +16.7 ps
-setup, +15.3 ps hold).
+each configuration, and pass in all four runs. `make check-recovery`
+counts 1,731 hold-repair cells at 800 MHz, 1,999 at 900 MHz, 1,746 and
+2,015 after ECO 1 (at most 2,500), 16.7 um2 of row-less core, and 5,158,
+5,232, 5,168 and 5,242 inverters behind flip-flops against 1,500 (open,
+below).
 
-ECO 1's own goals at 800 MHz, from the frozen check against the 1.4 layout
-(signoff-30):
+ECO 1's own goals, from the frozen check against each grade's 1.4 layout:
 
-| Goal | 800 MHz (signoff-30) |
-|---|---|
-| Start cells moved: 0 | 0 |
-| Cells removed, fill aside: at most 50 | 2 |
-| Cells added, fill aside: at most 300 | 144 |
-| Nets rerouted: at most 1,000 | 377 |
-| Setup at SS, func: at least +84 ps | +69.0 ps, missed (listed in `signoff/pending`) |
-| Hold, every corner: at least +8 ps | +8.9 ps (FF) |
-| Port skew within the bound, flow's aim 45 ps | 33.9 ps |
+| Goal | 800 MHz (signoff-32) | 900 MHz (signoff-33) |
+|---|---|---|
+| Start cells moved: 0 | 0 | 0 |
+| Cells removed, fill aside: at most 50 | 4 | 4 |
+| Cells added, fill aside: at most 300 | 124 | 126 |
+| Nets rerouted: at most 1,000 | 226 | 272 |
+| Setup at SS, func: at least +84 / +20 ps | +90.2 ps | +25.5 ps |
+| Hold, every corner: at least +8 ps | +10.4 ps (FF) | +11.9 ps (FF) |
+| Port skew within the bound, flow's aim 45 ps | 34.0 ps | 38.9 ps |
 
-signoff-30 therefore ended in SIGNOFF FAIL on that one goal; every other
-check passed. The failing path runs from the idle tree through the
-register unit's write rule into the ECO's new error multiplexer ahead of
-`u_regs.err_hold` (`runs/signoff-30.rst`).
+The first ECO layouts of release 1.4 failed: signoff-30 on the setup goal
+at 800 MHz (+69.0 ps), signoff-31 at 900 MHz on its function (the netlist
+held two copies of the record-push net and the ECO replaced one) and on
+its rerouted nets (2,355). `runs/eco1-03.rst` traces the causes and the
+changes to the ECO stage.
 
 Timing and power that touch the SRAMs are estimates, because the SRAM views
 are typical only. The slice is one flat level, so there is no flat timing
@@ -113,10 +107,12 @@ across a hierarchy to run.
 | Keep-out off its centre | centred on a third of the core width, 0.696 um east of the required spot | centred on a third of the die's width and half its height, off the site and row grids | `check_floorplan.py` derives the keep-out from the die (fault `keepout_position`); the four-copy trial checks the card's 24 um monitor site (14 obstructions on the 1.3 abstract) |
 
 The RTL mends are `fixes/scorer.patch`; `rtl/` stays frozen. The run
-records are `runs/layout-14.rst` (layouts), `runs/signoff-26.rst` to
-`runs/signoff-31.rst` and `runs/four-copy-09.rst`. The first 1.4 layouts,
-of the fix before the second group's test, were signed off at 800 MHz in
-signoff-27 and are superseded.
+records are `runs/layout-14.rst` (layouts), `runs/eco1-03.rst` (ECO 1 on
+them), `runs/signoff-26.rst` to `runs/signoff-33.rst`,
+`runs/four-copy-09.rst` and `runs/four-copy-10.rst`. The first 1.4
+layouts, of the fix before the second group's test, were signed off at
+800 MHz in signoff-27 and are superseded; so are the first ECO layouts of
+signoff-30 and signoff-31.
 
 ## Releases
 
@@ -126,17 +122,12 @@ signoff-27 and are superseded.
 | 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
 | 1.2 | `30a9747` | 800 MHz: signoff-11 (figures of signoff-08); 900 MHz: signoff-12 (figures of signoff-10) | the 900 MHz grade beside the 800 MHz one from the same RTL and abstract (`GRADE=900`, `signoff/lmf_900.toml`); both grades signed off from one commit; the 800 MHz layout unchanged byte for byte; the inverter target open in both |
 | 1.3 | `f00a14b` | recorded: signoff-19 (800 MHz), signoff-21 (900 MHz); `--release` from one clean clone: `lmf_eco1` signoff-22, `lmf_900_eco1` signoff-23, `lmf` signoff-24, `lmf_900` signoff-25, all SIGNOFF PASS | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/`; the first ECO layouts (signoff-13 to signoff-18, at `8986b00`) are superseded |
-| 1.4 | `8afe50e` (not yet released; the layouts of `e602f86`) | recorded: `lmf` signoff-28 and `lmf_900` signoff-29, SIGNOFF PASS; `lmf_eco1` signoff-30, SIGNOFF FAIL on the ECO's setup goal; `lmf_900_eco1` signoff-31, SIGNOFF FAIL (ECO netlist functionally wrong) | the scorer's overrun test at the read edge and its pace of one entry in four cycles (`fixes/`), the keep-out centred on one third of the die's width; both grades laid out anew and ECO 1 applied to each; abstract with the moved hole; the first 1.4 layouts (signoff-26, signoff-27) superseded |
+| 1.4 | `e87a95b` (the layouts of `e602f86`, ECO 1 of `736e411`) | recorded: `lmf` signoff-28, `lmf_900` signoff-29, `lmf_eco1` signoff-32, `lmf_900_eco1` signoff-33, all SIGNOFF PASS; `--release` runs from one clean clone: not yet made (see the open list) | the scorer's overrun test at the read edge and its pace of one entry in four cycles (`fixes/`), the keep-out centred on one third of the die's width; both grades laid out anew and ECO 1 applied to each; abstract with the moved hole; the first 1.4 layouts (signoff-26, signoff-27) and the first ECO layouts (signoff-30, signoff-31) superseded |
 
 Open, estimated or unchecked:
 
-- Release 1.4 is not complete. After ECO 1 the 800 MHz layout misses the
-  ECO's setup goal at SS (+69.0 ps against +84 ps, signoff-30, listed in
-  `signoff/pending`); at 900 MHz the ECO 1 netlist is functionally wrong (signoff-31: a record
-  below MIN_LENGTH in the gate-level min_length test, 264 registers
-  different from the copy's synthesis, 2,355 nets rerouted against 1,000;
-  cause not traced, listed in `signoff/pending`); no `--release` run of
-  any configuration was made.
+- The `--release` runs of the four 1.4 configurations from one clean
+  clone are not yet made; the four recorded runs above passed.
 - At 32 fetch entries the pace case turns the table in 194.7 cycles, one
   fetch every 6.09 cycles against the plan's 5.94 (listed in
   `signoff/pending`). The scorer no longer sets the rate, since 16 entries
@@ -162,8 +153,8 @@ Open, estimated or unchecked:
   check-recovery` prints FAIL on it and ends OPEN, with status 0 because
   the miss is listed in `signoff/pending`.
 - Hold at FF is +8.4 ps at 800 MHz against the 1.1 goal of +8 ps, and the
-  900 MHz four-copy trial's worst setup is +8.2 ps (+24.6 ps in release
-  1.3).
+  900 MHz four-copy trial's worst setup is +8.2 ps (+7.8 ps after ECO 1;
+  +24.6 ps in release 1.3).
 - The testbench's DRAM model counts its delay in cycles, so the 900 MHz
   workload run stands for a shorter round trip in time than the card's.
 - The SRAM views are typical only, so SRAM power, IR drop and every timing
