@@ -565,8 +565,8 @@ A card that meets the 800 MHz deadline does not meet the 900 MHz one by
 that alone. A late write makes the scorer compare stale bytes, and no
 counter of the slice shows it.
 
-Release 1.3: ECO 1
-==================
+ECO 1 (releases 1.3 and 1.4)
+============================
 
 ECO 1 adds the register MIN_LENGTH at index 9 (see the LMF slice interface,
 section MIN_LENGTH). It changes the slice's logic, not its outline, pins,
@@ -582,27 +582,28 @@ keep-out, corridor, supply pins or floorplan, so the abstract
    * - Driver
      - Write MIN_LENGTH (32 to 64) while ENABLE = 0, IDLE = 1 and
        FLUSHED = 1, as for TABLE_SIZE. At its reset value of 32 the slice
-       behaves as release 1.2. A core reset sets 32 again, a register-port
-       reset alone keeps the value. A read of index 9 tells the releases
-       apart: a 1.2 slice answers with ``reg_err`` = 1.
+       behaves as the release without ECO 1. A core reset sets 32 again, a
+       register-port reset alone keeps the value. A read of index 9 tells
+       them apart: a slice without ECO 1 answers with ``reg_err`` = 1.
    * - Liberty views
      - Take ``views/eco1/lmf_CORNER.lib`` (800 MHz) or
-       ``views/eco1/lmf_900_CORNER.lib`` (900 MHz) in place of the 1.2
-       views. The cell is still ``lmf``.
+       ``views/eco1/lmf_900_CORNER.lib`` (900 MHz) in place of the
+       release's views. The cell is still ``lmf``.
    * - Netlist, SPEF, GDS, scan chains
      - ``make views ECO=1`` (with ``GRADE=900`` for the 900 MHz grade)
        writes them into ``build/eco1/flow/views`` or
        ``build/grade900/eco1/flow/views``. Two chains of ``clk`` are seven
        flops longer (1,105 flops), and ``lmf_scan.txt`` gives the new order.
    * - Abstract, pins, floorplan, SDC
-     - Unchanged. The SDC of each mode is the grade's own, as in 1.2.
+     - Unchanged. The SDC of each mode is the grade's own, as without
+       ECO 1.
 
 Each group of seven new flops hangs on a free leaf near it that clocks only
 registers and whose registers keep the setup aim plus 25 ps on the paths
 that they launch, the one among these with the most hold slack. The
-slice's earliest and latest ``clk`` registers see the clock within 1.6 ps
-of 1.2. The Liberty views' ``clk`` insertion, from their clock tree arcs,
-in ps:
+registers of ``clk`` of copy 0 in the four-copy trial (the top's clock
+wiring and the Liberty views' clock tree arcs) see the clock, in ps, on
+the release 1.4 views and on its ECO 1 views:
 
 .. list-table::
    :header-rows: 1
@@ -610,34 +611,33 @@ in ps:
 
    * - Grade
      - Corner
-     - 1.2: min to max
-     - 1.3: min to max
+     - 1.4: earliest to latest
+     - 1.4 after ECO 1
    * - 800 MHz
      - SS
-     - 252.3 to 386.2
-     - 252.6 to 387.7
+     - 291.9 to 405.8
+     - 291.9 to 405.8
    * -
      - TT
-     - 183.1 to 266.3
-     - 183.3 to 267.2
+     - 206.2 to 282.6
+     - 206.2 to 282.6
    * -
      - FF
-     - 143.6 to 199.3
-     - 143.8 to 199.9
+     - 157.4 to 216.4
+     - 157.4 to 216.4
    * - 900 MHz
      - SS
-     - 252.6 to 389.0
-     - 252.6 to 389.2
+     - 300.7 to 459.1
+     - 301.8 to 459.2
    * -
      - TT
-     - 183.8 to 266.2
-     - 183.8 to 266.3
+     - 211.0 to 314.3
+     - 211.7 to 314.4
    * -
      - FF
-     - 144.8 to 197.8
-     - 144.8 to 197.9
+     - 158.5 to 233.2
+     - 158.6 to 233.2
 
-The trial on the ECO views (four-copy-08) meets every port budget at SS,
-TT and FF: worst +93.2 ps setup and +13.6 ps hold at 800 MHz, +24.6 ps
-and +15.0 ps at 900 MHz, with 0 router violations, within 1 ps of the 1.2
-views.
+The trial on the ECO views of release 1.4 (four-copy-10) meets every port
+budget at SS, TT and FF: worst +87.9 ps setup and +15.2 ps hold at
+800 MHz, +7.8 ps and +18.7 ps at 900 MHz, with 0 router violations.
