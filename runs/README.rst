@@ -279,3 +279,7 @@ Records:
 * ``signoff-32.rst`` and ``signoff-33.rst``: ``make signoff ECO=1
   SIGNOFF_ARGS=--record`` for each grade from a clean clone of
   ``736e411``; SIGNOFF PASS in both.
+* ``signoff-34.rst`` to ``signoff-36.rst``: release 1.4 runs (``signoff
+  run --release``) from that clone at ``f96682b``: both ECO 1
+  configurations SIGNOFF PASS; ``lmf`` FAIL on two scan-description faults
+  that the clone's stale built views hid.
