@@ -134,7 +134,8 @@ export LMF_SCAN_ENABLE_REACH = 40
 # Sign-off times the register port's inputs from the clock at their
 # reference register, which read their hold 2.3 ps under the stage's own
 # reading on the 800 MHz ECO layout of release 1.4 (7.9 against 10.2 ps;
-# run eco1-03). The ECO stage pads hold 3 ps past the flow's margin of 10.
+# run eco1-03). The ECO 1 stage and the clock ECO of the released layouts
+# (make eco) pad hold 3 ps past the flow's margin of 10.
 export LMF_ECO_HOLD_MARGIN = 13
 
 # SLVT and LVT cells drew 0.54 of the 0.66 mW of logic leakage at SS in the

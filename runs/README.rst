@@ -283,3 +283,6 @@ Records:
   run --release``) from that clone at ``f96682b``: both ECO 1
   configurations SIGNOFF PASS; ``lmf`` FAIL on two scan-description faults
   that the clone's stale built views hid.
+* ``signoff-37.rst`` and ``signoff-38.rst``: release 1.4 runs of ``lmf``
+  and ``lmf_900`` at ``65aa21f``, after the views were rebuilt; SIGNOFF
+  PASS in both.

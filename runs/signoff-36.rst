@@ -26,15 +26,16 @@ folder's dates were not.
 
 The built views were then made again for both grades (``make views``,
 ``make views GRADE=900``). Their Liberty views differed from those
-committed with layout-14 run d: the released layouts were rebuilt from
-the committed sources in this session (``make eco1`` rebuilds the
-released layout first), and the rebuild differs in small timing values
-and by 0.8 um2 of cell area at 800 MHz; the abstract is the same byte for
-byte. Its nets are those of the layout of signoff-28 and signoff-29, net
-for net, and the ECO 1 layouts of signoff-32 to signoff-35 stand on the
-rebuild. The rebuilt views were committed at ``65aa21f``. The 900 MHz
-release run that had started after this one was stopped, since its built
-views were older than its layout in the same way.
+committed with layout-14 run d, because the released layouts had changed:
+the clock ECO of the released layouts (``make eco``) reads the same hold
+margin as the ECO 1 stage, ``LMF_ECO_HOLD_MARGIN``, which went from 10 to
+13 ps at ``0fde682``, and the clone's make steps ran it again. At 800 MHz
+the released layout now has 75,338 placed cells against 75,324 and hold
+at FF +10.4 ps against +8.4 (signoff-37); the abstract is the same byte
+for byte. The ECO 1 layouts of signoff-32 to signoff-35 stand on these
+released layouts. The rebuilt views were committed at ``65aa21f``. The
+900 MHz release run that had started after this one was stopped, since
+its built views were older than its layout in the same way.
 
 Every recorded figure of this run lay within the record of signoff-28
-(the record check passed), on the rebuilt layout.
+(the record check passed).

@@ -122,23 +122,19 @@ signoff-30 and signoff-31.
 | 1.1 | `9a0b842` | signoff-09 (figures of signoff-08) | the monitor corridor on M4 alone and the north-west rows placed, scan chains ordered after the clock tree, hold repair with delay cells, 62 more clock gates in the RTL, flop size and threshold recovery in the ECO, logic power 7.75 mW against 8.73; the inverter target open |
 | 1.2 | `30a9747` | 800 MHz: signoff-11 (figures of signoff-08); 900 MHz: signoff-12 (figures of signoff-10) | the 900 MHz grade beside the 800 MHz one from the same RTL and abstract (`GRADE=900`, `signoff/lmf_900.toml`); both grades signed off from one commit; the 800 MHz layout unchanged byte for byte; the inverter target open in both |
 | 1.3 | `f00a14b` | recorded: signoff-19 (800 MHz), signoff-21 (900 MHz); `--release` from one clean clone: `lmf_eco1` signoff-22, `lmf_900_eco1` signoff-23, `lmf` signoff-24, `lmf_900` signoff-25, all SIGNOFF PASS | ECO 1: MIN_LENGTH at register index 9 on both grades' released databases (`ECO=1`, `signoff/lmf_eco1.toml`, `signoff/lmf_900_eco1.toml`); 1.2 layouts unchanged byte for byte; abstract unchanged; new Liberty views in `views/eco1/`; the first ECO layouts (signoff-13 to signoff-18, at `8986b00`) are superseded |
-| 1.4 | `65aa21f` (the layouts of `e602f86` as rebuilt, ECO 1 of `736e411`) | recorded: `lmf` signoff-28, `lmf_900` signoff-29, `lmf_eco1` signoff-32, `lmf_900_eco1` signoff-33, all SIGNOFF PASS; `--release` from one clean clone: `lmf_eco1` signoff-34 and `lmf_900_eco1` signoff-35 SIGNOFF PASS at `f96682b`; `lmf` signoff-36 FAIL on two faults that stale built views hid (views rebuilt and committed at `65aa21f`); the release runs of `lmf` and `lmf_900` at `65aa21f` were still running when this was written | the scorer's overrun test at the read edge and its pace of one entry in four cycles (`fixes/`), the keep-out centred on one third of the die's width; both grades laid out anew and ECO 1 applied to each; abstract with the moved hole; the first 1.4 layouts (signoff-26, signoff-27) and the first ECO layouts (signoff-30, signoff-31) superseded |
+| 1.4 | `65aa21f` (the layouts of `e602f86` with the clock ECO's hold margin of 13 ps, ECO 1 of `736e411`) | recorded: `lmf` signoff-28, `lmf_900` signoff-29, `lmf_eco1` signoff-32, `lmf_900_eco1` signoff-33; `--release` from one clean clone: `lmf_eco1` signoff-34 and `lmf_900_eco1` signoff-35 at `f96682b`, `lmf` signoff-37 and `lmf_900` signoff-38 at `65aa21f`, all SIGNOFF PASS (signoff-36, a first `lmf` release run, failed on two faults that stale built views hid) | the scorer's overrun test at the read edge and its pace of one entry in four cycles (`fixes/`), the keep-out centred on one third of the die's width; both grades laid out anew and ECO 1 applied to each; abstract with the moved hole; the first 1.4 layouts (signoff-26, signoff-27) and the first ECO layouts (signoff-30, signoff-31) superseded |
 
 Open, estimated or unchecked:
 
-- Release 1.4 is not yet released: the release runs of the two ECO 1
-  configurations passed (signoff-34, signoff-35); that of `lmf` failed
-  (signoff-36) on two scan-description faults, because the clone's built
-  views were older than its rebuilt layout and make wrote the planted
-  description anew; the release runs of `lmf` and `lmf_900` at `65aa21f`
-  had not ended when this was written.
-- The released layouts on which the ECO 1 runs and the release runs stand
-  were rebuilt from the committed sources in this session. Their nets are
-  those of signoff-28 and signoff-29, net for net, but their Liberty views
-  differ in small timing values and, at 800 MHz, by 0.8 um2 of cell area;
-  the views were recommitted at `65aa21f`. The figures of the 800 and
-  900 MHz columns above are those of signoff-28 and signoff-29, and the
-  base four-copy figures those of four-copy-09, on the earlier build.
+- The released layouts of the release runs and of ECO 1 differ from
+  those of signoff-28 and signoff-29: the clock ECO of the released
+  layouts reads the ECO's hold margin, raised from 10 to 13 ps for ECO 1,
+  and ran again in the release clone. At 800 MHz they have 75,338 placed
+  cells (75,324) and hold at FF +10.4 ps (+8.4); at 900 MHz 76,552 and
+  +11.9 ps (+9.3); setup is unchanged (signoff-37, signoff-38). The
+  800 and 900 MHz columns above give signoff-28 and signoff-29, and the
+  base four-copy figures four-copy-09, on the earlier layouts; the
+  release runs found every recorded figure within those records.
 - At 32 fetch entries the pace case turns the table in 194.7 cycles, one
   fetch every 6.09 cycles against the plan's 5.94 (listed in
   `signoff/pending`). The scorer no longer sets the rate, since 16 entries
@@ -163,8 +159,9 @@ Open, estimated or unchecked:
   (`runs/polarity-01.rst`). The target is not pursued further. `make
   check-recovery` prints FAIL on it and ends OPEN, with status 0 because
   the miss is listed in `signoff/pending`.
-- Hold at FF is +8.4 ps at 800 MHz against the 1.1 goal of +8 ps, and the
-  900 MHz four-copy trial's worst setup is +8.2 ps (+7.8 ps after ECO 1;
+- Hold at FF is +10.4 ps at 800 MHz against the 1.1 goal of +8 ps
+  (+8.4 ps in signoff-28), and the 900 MHz four-copy trial's worst setup
+  is +8.2 ps (+7.8 ps after ECO 1;
   +24.6 ps in release 1.3).
 - The testbench's DRAM model counts its delay in cycles, so the 900 MHz
   workload run stands for a shorter round trip in time than the card's.
